@@ -1,0 +1,489 @@
+Interface specification
+=======================
+
+The connection-tracking sequence updater takes TCP window and state updates
+from eight packet engines and applies each flow's updates in the order of
+their arrival numbers. This document gives everything that is seen at the
+ports and registers of ``ctu_top`` and of its partition ``ctu_part``. A
+testbench can be written from it alone.
+
+All data ports are sampled and driven on the rising edge of their clock. Bit 0
+is the least significant bit of every field.
+
+Top ports
+---------
+
+``NUM_PARTITIONS`` is the top's sizing parameter (8, accepted 4 to 8).
+``SCAN_TOP_CHAINS`` is the number of the top's own scan chains, fixed at the
+first synthesis.
+
+==================================  ====  =============================  ========  ==================================================
+Port                                Dir   Width                          Clock     Meaning
+==================================  ====  =============================  ========  ==================================================
+``core_clk``                        in    1                                        core clock, 840 ps
+``ring_clk``                        in    1                                        register ring clock, 5.0 ns
+``scan_clk``                        in    1                                        scan shift clock, 10.0 ns
+``core_rst_n``                      in    1                                        core reset, active low, asynchronous assertion
+``ring_rst_n``                      in    1                                        ring reset, active low, asynchronous assertion
+``eng<k>_upd_valid``                in    1                              core      update offered, k = 0..7
+``eng<k>_upd_ready``                out   1                              core      update taken when valid and ready are both high
+``eng<k>_upd_data``                 in    208                            core      update
+``eng<k>_vrd_valid``                out   1                              core      verdict strobe, never back-pressured
+``eng<k>_vrd_data``                 out   40                             core      verdict
+``ring_in_valid``                   in    1                              ring      frame present on ``ring_in_data``
+``ring_in_data``                    in    48                             ring      frame from the controller
+``ring_out_valid``                  out   1                              ring      frame present on ``ring_out_data``
+``ring_out_data``                   out   48                             ring      frame to the controller
+``scan_en``                         in    1                              scan      shift enable
+``scan_mode``                       in    1                              scan      test mode, selects ``scan_clk`` for both trees
+``scan_in``                         in    8*NUM_PARTITIONS+SCAN_TOP_CHAINS scan      chain inputs, partition chains first
+``scan_out``                        out   8*NUM_PARTITIONS+SCAN_TOP_CHAINS scan      chain outputs
+==================================  ====  =============================  ========  ==================================================
+
+``scan_en`` and ``scan_mode`` are held low in functional use and in memory
+BIST. Chain ``8*p + c`` is chain ``c`` of partition ``p``.
+
+Update
+------
+
+===========  ======  ===============================================================
+Bits         Width   Field
+===========  ======  ===============================================================
+103:0        104     key: source address 31:0, destination address 63:32,
+                     source port 79:64, destination port 95:80, protocol 103:96
+118:104      15      arrival number
+150:119      32      sequence number
+182:151      32      acknowledgment number
+198:183      16      window, as carried in the segment
+206:199      8       TCP flags: FIN 199, SYN 200, RST 201, PSH 202, ACK 203,
+                     URG 204, ECE 205, CWR 206
+207          1       direction
+===========  ======  ===============================================================
+
+The key is in the engine's canonical order, so both directions of one
+connection give one key. The direction bit says which end sent the segment.
+
+When SYN is set, the bits CWR, ECE, URG and PSH (206, 205, 204, 202, read as a
+4-bit number in that order, CWR the most significant) carry the window-scale
+shift that the segment offered. The value 15 means that the segment carried no
+window-scale option. Values 0 to 14 are shifts. When SYN is clear these bits
+are ordinary flags and are ignored.
+
+Arrival numbers count each flow's packets as the chip received them, from 0.
+The engine sends exactly one update for every arrival number, also for a
+packet that it drops. Arrival numbers are compared modulo 2^15.
+
+Verdict
+-------
+
+===========  ======  ==============================================================
+Bits         Width   Field
+===========  ======  ==============================================================
+14:0         15      arrival number of the update
+30:15        16      flow signature, bits 15..0 of the key hash
+34:31        4       outcome
+38:35        4       TCP state of the flow after the update (0 where there is no flow)
+39           1       drained: the update had been parked
+===========  ======  ==============================================================
+
+======  ================  ==================================================================
+Code    Outcome           Meaning
+======  ================  ==================================================================
+0       applied           in order and in window, state updated
+1       out of window     in order, sequence outside the window; state kept, arrival consumed
+2       created           a new flow was made from this SYN
+3       no flow           in order on a flow that does not exist or has closed, or a miss
+4       table full        a miss that needed a way, and all four ways of the set are in use
+5       stale             the arrival number was already consumed
+6       retry             too far ahead, or the update's parking entry is taken
+======  ================  ==================================================================
+
+Codes 7 to 15 are never sent. A parked update gets no verdict until it is
+drained. An update answered with retry has changed nothing, and the engine
+sends it again later.
+
+An engine matches a verdict to its packet by arrival number and signature. Two
+outstanding updates of one engine can carry the same pair when their keys'
+hashes agree in bits 15..0. The engine must hold back an update whose arrival
+number and signature equal those of one of its own outstanding updates until
+that verdict has arrived, and may send other updates meanwhile. The block does
+not check this rule.
+
+Engine ports
+------------
+
+An update is taken at a rising edge of ``core_clk`` at which both
+``eng<k>_upd_valid`` and ``eng<k>_upd_ready`` are high. ``eng<k>_upd_ready``
+is low in every cycle in which ``core_rst_n`` is low, and low from reset until
+both of these hold: every partition has finished its clearing sweep, and the
+traffic-enable bit of the top's control register has been written to 1. It
+falls when that bit is written to 0, and it may fall at any time for flow
+control.
+
+Every taken update gets exactly one verdict on ``eng<k>_vrd_valid`` of the same
+engine port ``k``, unless a core reset intervenes. A parked update's verdict
+comes when it is drained. Verdicts of one engine can come in any order.
+
+Hash, partition and set
+-----------------------
+
+The key hash is CRC-32C (reflected polynomial 0x82F63B78). The CRC register
+starts at the seed register's value, takes the key's 13 bytes from byte 0 (key
+bits 7:0) to byte 12, each byte least significant bit first, and its final
+value, without inversion, is the hash. With the reset seed 0xFFFFFFFF, a key
+of thirteen zero bytes hashes to 0x43A45A1B, and the key whose bytes 0 to 12
+are 1 to 13 hashes to 0x606D21BE. (With the usual final inversion the same
+code gives 0xE3069283 for the ASCII string 123456789, the standard CRC-32C
+check value.)
+
+=====================  ============================================
+Item                   Value
+=====================  ============================================
+partition              ``(hash[31:16] * NUM_PARTITIONS) >> 16``
+set                    ``hash[7:0]``
+signature              ``hash[15:0]``
+=====================  ============================================
+
+Flow table
+----------
+
+Each partition holds 256 sets of four ways. A way holds one flow: its key and
+a valid bit, its state word and its parking bitmap. A partition behaves as if
+it applied the updates that it admits one at a time, in the order of
+admission. The rules below define the result of each.
+
+Let ``N`` be the flow's next expected arrival number and ``a`` the update's
+arrival number, and let ``ahead = (a - N) mod 2^15``.
+
+Hit (the set holds a valid way with this key)
+  * ``ahead = 0``: in order. The update is applied as described under TCP
+    state and window, and ``N`` becomes ``a + 1``.
+  * ``1 <= ahead <= 63``: the update parks, unless its parking entry is taken
+    by another flow or its bitmap bit is already set; then the outcome is
+    retry.
+  * ``64 <= ahead <= 16383``: retry (too far ahead).
+  * ``ahead >= 16384``: stale.
+
+Miss (no valid way of the set holds this key)
+  * ``a = 0`` with SYN set and ACK clear: the flow is created in a free way
+    (outcome created). With no free way, the outcome is table full.
+  * ``1 <= a <= 63``: a provisional flow is made in a free way, in state NONE
+    with ``N = 0``, and the update parks there. With no free way the outcome
+    is table full. If its parking entry is taken the outcome is retry and no
+    way is taken.
+  * otherwise: no flow.
+
+A way is free when its key is not valid, or when its state is NONE or CLOSED
+and nothing is parked on it. The lowest-numbered free way is taken. A free way
+that still holds a key keeps answering for that key until it is taken.
+
+The provisional flow covers an update that overtakes its flow's first update.
+When arrival 0 then comes as a SYN, it creates the flow in that way, and the
+parked updates drain behind it. When arrival 0 is not a SYN, it is answered
+with no flow, and each parked update drains in turn and is answered with no
+flow as well.
+
+Parking and drain
+-----------------
+
+A flow in set ``s`` and way ``w`` parks arrival ``a`` in parked-store entry
+``(s + 64*w + (a mod 64)) mod 256`` and sets bit ``a mod 64`` of its bitmap.
+Flows of one set never share an entry. An entry that another set's flow holds
+makes the update retry. A parked update returns its verdict slot and gets no
+verdict yet.
+
+When an applied update leaves its flow with ``N`` whose bitmap bit
+``N mod 64`` is set, the parked update with arrival ``N`` is drained: it is
+read from the parked store, its entry and bitmap bit are freed, and it is
+admitted again, ahead of the input queue, at the first even cycle at least six
+cycles after the releasing update's admission in which it holds a verdict slot
+for its own engine. It is then applied like any update, and its verdict has
+drained set and goes to the engine that sent it, with its full signature.
+
+Parking and draining cost admission slots. When a fraction ``f`` of the
+updates park, a partition takes ``0.5 / (1 + f)`` new updates a cycle.
+
+TCP state and window
+--------------------
+
+The flow state holds, for each direction ``x`` (0 and 1): the window edge
+``edge[x]`` (32 bits), the largest window ``maxwin[x]`` (16) and the offered
+scale ``scale[x]`` (4, 15 for none), and for the flow the TCP state (4), the
+originator's direction ``orig`` and ``N`` (15).
+
+=====  ===============  ================================================
+Code   State            Meaning
+=====  ===============  ================================================
+0      NONE             provisional flow, or creation failed
+1      SYN_SENT         SYN seen from the originator
+2      SYN_RECV         SYN and ACK seen from the responder
+3      ESTABLISHED      handshake complete
+4      FIN_WAIT_0       FIN seen from direction 0 only
+5      FIN_WAIT_1       FIN seen from direction 1 only
+6      CLOSING          FIN seen from both directions
+7      CLOSED           reset seen, or the last ACK after both FINs
+=====  ===============  ================================================
+
+The effective shift of direction ``x`` is ``sc(x) = scale[x]`` when neither
+``scale[0]`` nor ``scale[1]`` is 15, and 0 otherwise. A segment with SYN set
+always uses a shift of 0 for its own window.
+
+Window check. In states ESTABLISHED, FIN_WAIT_0, FIN_WAIT_1 and CLOSING, an
+update from direction ``d`` (the other direction is ``o``) is in window when
+``(edge[o] - seq) mod 2^32 <= maxwin[o] << sc(o)``. An in-order update that is
+not in window has outcome out of window: only ``N`` changes. In the other
+states no window check is made.
+
+An in-order update that passes (or needs no check) on a flow in state ``S`` is
+applied by the first row that matches:
+
+====  ========================  ====================================  ======================  ===============
+Row   State ``S``               Update                                New state               Outcome
+====  ========================  ====================================  ======================  ===============
+1     NONE or CLOSED            SYN set, ACK clear                    SYN_SENT (flow made)    created
+2     NONE or CLOSED            any other                             unchanged               no flow
+3     any other                 RST set                               CLOSED                  applied
+4     SYN_SENT                  from ``!orig``, SYN and ACK set       SYN_RECV                applied
+5     SYN_RECV                  from ``orig``, ACK set, SYN clear     FIN_WAIT_d if FIN set,  applied
+                                                                      else ESTABLISHED
+6     ESTABLISHED               FIN set                               FIN_WAIT_d              applied
+7     FIN_WAIT_x                FIN set, ``d != x``                   CLOSING                 applied
+8     CLOSING                   ACK set, FIN clear                    CLOSED                  applied
+9     any other                 any other                             unchanged               applied
+====  ========================  ====================================  ======================  ===============
+
+Window fields are updated as follows, for the applied update from ``d`` with
+window ``W`` and acknowledgment ``A``:
+
+* Row 1 (creation): ``orig = d``, ``scale[d]`` = the offered shift,
+  ``scale[o] = 15``, ``maxwin[d] = W``, ``edge[d] = 0``, ``maxwin[o] = 0``,
+  ``edge[o] = 0``.
+* Row 4: ``scale[d]`` = the offered shift, ``maxwin[d] = W``,
+  ``edge[d] = A + W``, and ``edge[o] = seq + 1 + maxwin[o]``.
+* Rows 3 and 5 to 9, when ACK is set: let ``E = A + (W << s)`` with ``s = 0``
+  if SYN is set and ``sc(d)`` otherwise. In states SYN_SENT and SYN_RECV,
+  ``edge[d] = E``. In the other states, ``edge[d] = E`` when
+  ``(E - edge[d]) mod 2^32 < 2^31``, so the edge never moves back. In all these
+  rows ``maxwin[d] = max(maxwin[d], W)``.
+* Row 2 and updates without ACK change no window field.
+
+All sums are modulo 2^32. The state in the verdict is the state after the
+update. For retry, stale and parked updates it is the flow's current state,
+and for a miss that creates nothing it is 0.
+
+Eviction
+--------
+
+A ring write to a partition's evict register names a set and a way. The
+partition then applies an eviction to that way as one admitted operation. If
+the way holds a valid flow, its state becomes CLOSED, which frees it once
+nothing is parked. If updates are parked on it, ``N`` moves to the first
+parked arrival number after ``N``, and the parked updates drain in order, each
+answered with no flow. Eviction gives no verdict. It is the controller's means
+of removing flows that went silent without FIN or RST.
+
+Where requests meet
+-------------------
+
+* Two updates of one flow: applied in arrival-number order, whatever their
+  order of admission. Which of them parks depends on their order of admission.
+* Updates from one engine to one partition are admitted in the order in which
+  the engine sent them. Between engines the order is free.
+* Two creations in one set: the one admitted first takes the lower free way.
+  If only one way is free, the other gets table full. Which is first is free.
+* Two flows whose parking entries coincide: the first to park holds the entry,
+  and the other gets retry until the entry drains.
+* A drained update is admitted ahead of the input queue.
+* Two ring requests to one node are performed in the order in which they
+  arrived at that node.
+* A ring write and an update that reads the written configuration in the same
+  cycle: the update sees the old or the new value.
+
+Latency and throughput
+----------------------
+
+=========================================================  ========
+Figure                                                     Limit
+=========================================================  ========
+partition port to port, unloaded, either arrival phase     10 cycles
+engine port to verdict, unloaded, update applied at once   20 cycles
+updates taken by the top, flows spread evenly, in order    4 a cycle
+BIST start to done, every partition                        20,000 cycles
+=========================================================  ========
+
+The partition's latency counts from the cycle in which ``upd_valid`` is high
+at its port to the cycle in which ``vrd_valid`` is high. The top's counts from
+the edge that takes the update to the cycle in which ``eng<k>_vrd_valid`` is
+high.
+
+Partition ports
+---------------
+
+All partition ports are on the spine edge, and all are registered inside the
+partition: each input goes to a flip-flop, and each output comes from one.
+
+==========================  ====  =====  =====  =============================================
+Port                        Dir   Width  Clock  Meaning
+==========================  ====  =====  =====  =============================================
+``core_clk``                in    1             core clock (``scan_clk`` in shift mode)
+``ring_clk``                in    1             ring clock (``scan_clk`` in shift mode)
+``core_rst_n``              in    1      core   synchronous reset from the top, active low
+``ring_rst_n``              in    1      ring   synchronous reset from the top, active low
+``upd_valid``               in    1      core   update present
+``upd_data``                in    208    core   update
+``upd_set``                 in    8      core   set index, hash bits 7..0
+``upd_sig``                 in    8      core   hash bits 15..8
+``upd_engine``              in    3      core   engine that sent the update
+``upd_credit``              out   1      core   one input-queue slot freed
+``vrd_valid``               out   1      core   verdict present
+``vrd_data``                out   40     core   verdict
+``vrd_engine``              out   3      core   engine to which the verdict goes
+``vrd_credit``              in    8      core   one merge-queue slot freed, a bit an engine
+``ring_in_valid``           in    1      ring   ring frame in
+``ring_in_data``            in    48     ring
+``ring_out_valid``          out   1      ring   ring frame out
+``ring_out_data``           out   48     ring
+``scan_en``                 in    1      scan   shift enable
+``scan_mode``               in    1      scan   test mode
+``scan_in``                 in    8      scan   chain inputs
+``scan_out``                out   8      scan   chain outputs
+``part_id``                 in    3             partition number, tied at the top
+==========================  ====  =====  =====  =============================================
+
+Credits. The partition's input queue has four entries. After a core reset the
+sender holds no credit, and the partition pulses ``upd_credit`` once for each
+entry when its clearing sweep ends, then once for each entry that it frees. The
+sender may raise ``upd_valid`` for one cycle for each credit that it holds. The
+partition starts with two credits for each engine's merge queue, spends one on
+each verdict for that engine, and gets one back for each cycle in which that
+engine's bit of ``vrd_credit`` is high. It sends at most one verdict a cycle.
+
+Register ring
+-------------
+
+The ring runs from ``ring_in`` through the top's node and each partition's
+node in turn, partition 0 first, and back through the top to ``ring_out``.
+Each node adds one ring cycle. A frame is 48 bits:
+
+=======  ======  ===================================================
+Bits     Width   Field
+=======  ======  ===================================================
+31:0     32      data
+41:32    10      register address
+43:42    2       operation: 0 read, 1 write, 2 response, 3 error
+47:44    4       node: 0 the top, ``1 + p`` partition ``p``
+=======  ======  ===================================================
+
+A node passes on unchanged every frame that is a response or an error, or
+that names another node. A frame that names no node comes back unchanged. A
+node takes a read or write that names it off the ring, and that ring cycle
+leaves the node empty. It sends the response, with the request's node and
+address, in a later ring cycle in which no frame arrives at it. A controller
+that sends a frame in every ring cycle gets the responses once it pauses. The
+node takes a frame in every ring cycle, and performs its requests in order.
+
+A response to a read carries the register's value, and to a write the value
+written. An error carries a code in its data:
+
+=====  ==============================================================
+Code   Meaning
+=====  ==============================================================
+1      the node's core side is in reset
+2      the node's request queue is full (four requests)
+3      refused: the register's condition for the write does not hold
+4      no such register, or a write to a read-only register
+=====  ==============================================================
+
+Registers live in the core clock domain, except where noted. A write to a
+register takes effect within ten core cycles after the node takes the frame.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  ==========  ========================================================
+Address  Name            Access  Reset       Meaning
+=======  ==============  ======  ==========  ========================================================
+0x000    ``ID``          R       0x43540000  bits 3:0 give ``NUM_PARTITIONS``
+                                 + count
+0x001    ``CTRL``        RW      0           bit 0 traffic enable
+0x002    ``SEED``        RW      0xFFFFFFFF  hash seed; a write is refused unless traffic is disabled
+                                             and no update has been taken since the core reset
+0x003    ``STATUS``      R       see text    bit 0 traffic enabled, bit 1 every partition has ended
+                                             its sweep, bit 2 an update has been taken since reset
+0x004    ``SNAPSHOT``    W       none        any write copies the counters into their snapshots
+0x010    ``TAKEN``       R       0           snapshot: updates taken over all engines
+0x011    ``VERDICTS``    R       0           snapshot: verdicts sent over all engines
+=======  ==============  ======  ==========  ========================================================
+
+The top's node also refuses, with code 3, a write to a partition's ``CTRL``
+register that sets the BIST start bit while traffic is enabled.
+
+Partition registers (node ``1 + p``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ==============  ======  ==========  ========================================================
+Address  Name            Access  Reset       Meaning
+=======  ==============  ======  ==========  ========================================================
+0x000    ``ID``          R       0x43500000  bits 2:0 give ``part_id``
+                                 + id
+0x001    ``CTRL``        W       none        bit 0 starts BIST, bit 1 copies the counters into their
+                                             snapshots; the BIST start is refused (code 3) while the
+                                             sweep or BIST runs, or while the input queue, the
+                                             pipeline or the verdict queue holds an update
+0x002    ``STATUS``      R       0           bit 0 sweep ended, bit 1 BIST running, bit 2 BIST done,
+                                             bit 3 BIST failed, bits 17:4 failing macros
+0x003    ``EVICT``       W       none        bits 7:0 set, bits 9:8 way; refused (code 3) while an
+                                             eviction is still pending
+0x010    ``APPLIED``     R       0           snapshot counters, one for each outcome in code order:
+  to                                         applied, out of window, created, no flow, table full,
+0x016                                        stale, retry
+0x017    ``PARKED``      R       0           snapshot: updates parked
+0x018    ``DRAINED``     R       0           snapshot: updates drained
+=======  ==============  ======  ==========  ========================================================
+
+Counters are 32 bits and wrap. The failing-macro mask numbers the macros as:
+key ways 0 to 3 (bits 0 to 3), state ways 0 to 3 (4 to 7), bitmap ways 0 to 3
+(8 to 11), parked store low and high words (12 and 13).
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` may be asserted at any time, alone or
+together, for at least four cycles of their clock.
+
+Core reset alone
+  Every update in flight is dropped without a verdict, and the tables,
+  counters, configuration (traffic enable, seed) and BIST state return to
+  their reset values. ``eng<k>_upd_ready`` is low while the reset is low and
+  stays low until the sweeps end and traffic is enabled again. A ring request
+  to a node whose core side is in reset gets error code 1. Ring frames in
+  flight are kept.
+
+Ring reset alone
+  Ring frames in flight and requests queued in the nodes are dropped. A
+  request already passed to the core side may still take effect, but its
+  response is dropped. Configuration, counters, tables and traffic are not
+  touched.
+
+After each reset ends, the first access is served normally: an update offered
+in the first cycle in which ``eng<k>_upd_ready`` is high is taken, and a ring
+frame sent in the first ring cycle after ``ring_rst_n`` rises is taken.
+
+Clearing sweep
+--------------
+
+After a core reset, and again after BIST, each partition clears the key valid
+bits of all 256 sets, one set a cycle, and admits no update until the sweep
+ends. Updates that arrive meanwhile wait in the input queue.
+
+Memory BIST
+-----------
+
+Writing 1 to bit 0 of a partition's ``CTRL`` starts March C- on all fourteen
+macros of that partition together, at the core clock:
+up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). Parked
+updates are first answered with retry verdicts and the parking occupancy is
+cleared. When the march ends, ``STATUS`` shows done, and failed with the mask
+of the macros that read a wrong value. The clearing sweep then runs again, and
+admission resumes after it. BIST in all partitions takes about 2,600 cycles
+from the start write, well under the 20,000-cycle limit.
