@@ -279,8 +279,10 @@ partition then applies an eviction to that way as one admitted operation. If
 the way holds a valid flow, its state becomes CLOSED, which frees it once
 nothing is parked. If updates are parked on it, ``N`` moves to the first
 parked arrival number after ``N``, and the parked updates drain in order, each
-answered with no flow. Eviction gives no verdict. It is the controller's means
-of removing flows that went silent without FIN or RST.
+answered with no flow. The chain stops at the next missing arrival number.
+Updates parked beyond it drain once that arrival comes, or after a further
+eviction of the same way. Eviction gives no verdict. It is the controller's
+means of removing flows that went silent without FIN or RST.
 
 Where requests meet
 -------------------
@@ -319,8 +321,10 @@ high.
 Partition ports
 ---------------
 
-All partition ports are on the spine edge, and all are registered inside the
-partition: each input goes to a flip-flop, and each output comes from one.
+All partition ports are on the spine edge. Every core-clock port is
+registered inside the partition: each input goes to a flip-flop, and each
+output comes from one. The ring ports pass through the node's one ring
+register stage.
 
 ==========================  ====  =====  =====  =============================================
 Port                        Dir   Width  Clock  Meaning
@@ -382,14 +386,19 @@ address, in a later ring cycle in which no frame arrives at it. A controller
 that sends a frame in every ring cycle gets the responses once it pauses. The
 node takes a frame in every ring cycle, and performs its requests in order.
 
+Errors with code 2 or 3 are the exception: they replace the refused request
+in its own ring cycle, so a refusal needs no storage in the node.
+
 A response to a read carries the register's value, and to a write the value
-written. An error carries a code in its data:
+written. A read of a write-only register returns 0. An error carries a code
+in its data:
 
 =====  ==============================================================
 Code   Meaning
 =====  ==============================================================
 1      the node's core side is in reset
-2      the node's request queue is full (four requests)
+2      the node is full: four requests wait for the core side and four
+       responses wait for an idle ring cycle
 3      refused: the register's condition for the write does not hold
 4      no such register, or a write to a read-only register
 =====  ==============================================================
@@ -467,7 +476,10 @@ Ring reset alone
 
 After each reset ends, the first access is served normally: an update offered
 in the first cycle in which ``eng<k>_upd_ready`` is high is taken, and a ring
-frame sent in the first ring cycle after ``ring_rst_n`` rises is taken.
+frame sent in the first ring cycle after ``ring_rst_n`` rises is taken. A node
+learns of its core side's reset through a synchronizer, so a request that
+reaches it within four ring cycles after ``core_rst_n`` rises may still get
+error code 1.
 
 Clearing sweep
 --------------
@@ -482,8 +494,8 @@ Memory BIST
 Writing 1 to bit 0 of a partition's ``CTRL`` starts March C- on all fourteen
 macros of that partition together, at the core clock:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). Parked
-updates are first answered with retry verdicts and the parking occupancy is
-cleared. When the march ends, ``STATUS`` shows done, and failed with the mask
+updates are first answered with retry verdicts, with drained set and the
+flow's current state, and the parking occupancy is cleared. When the march ends, ``STATUS`` shows done, and failed with the mask
 of the macros that read a wrong value. The clearing sweep then runs again, and
 admission resumes after it. BIST in all partitions takes about 2,600 cycles
 from the start write, well under the 20,000-cycle limit.

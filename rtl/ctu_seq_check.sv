@@ -1,0 +1,355 @@
+// Sequence check, parking decision, way allocation and first half of the window check.
+module ctu_seq_check (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // MATCH STAGE
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  ctu_part_pkg::op_t match_op,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]       match_way,
+
+  // SEQUENCE STAGE INPUTS
+  input  ctu_part_pkg::op_t seq_op,
+  input  logic             seq_hit,
+  input  logic             seq_valid,
+  input  logic [1:0]       seq_way,
+  input  ctu_part_pkg::flow_state_t seq_state,
+  input  logic [63:0]      seq_bitmap,
+  input  logic [3:0]       seq_free,
+
+  // RESULT OF THE OPERATION TWO SLOTS AHEAD
+  input  ctu_part_pkg::flow_state_t write_state,
+  input  logic [63:0]      write_bitmap,
+  input  logic             write_free,
+
+  // PARKED-STORE OCCUPANCY
+  input  logic             flush_clear,
+  input  logic [7:0]       flush_index,
+  output logic [255:0]     occupancy,
+
+  // DRAIN REQUEST
+  output logic             drain_request,
+  output logic [7:0]       drain_index,
+
+  // WINDOW STAGE REGISTER
+  output ctu_part_pkg::op_t win_op,
+  output ctu_part_pkg::flow_state_t win_state,
+  output logic [63:0]      win_bitmap,
+  output ctu_part_pkg::window_stage_t win
+);
+
+  import ctu_pkg::*;
+  import ctu_part_pkg::*;
+
+  logic [5:0]       match_slot;
+  logic [7:0]       park_base;
+  logic [7:0]       next_base;
+  logic [7:0]       seq_park_base;
+  logic [7:0]       seq_next_base;
+  logic             win_touch;
+  logic [WAYS-1:0]  touched_ahead;
+  logic [WAYS-1:0]  seq_forward;
+  logic             seq_forward_way;
+  logic             seq_forward_view;   // copy of seq_forward_way with a light load
+  logic [WAYS-1:0]  group_bit;
+  logic [WAYS-1:0]  match_occupied;
+  logic [WAYS-1:0]  seq_occupied;
+
+  logic             forward_way;
+  flow_state_t      state;
+  logic [63:0]      bitmap;
+  logic [WAYS-1:0]  free;
+
+  logic [14:0]      arrival;
+  logic [14:0]      arrival_next;
+  logic [7:0]       flags;
+  logic             syn;
+  logic             ack;
+
+  logic             any_free;
+  logic [1:0]       free_way;
+  logic             opening;
+  logic             early;
+
+  logic             is_update;
+  logic             apply;
+  logic             park_hit;
+  logic             retry_hit;
+  logic             create;
+  logic             provisional;
+  logic             full_miss;
+  logic             retry_miss;
+  logic             evict;
+  logic             evict_drain;
+  logic [1:0]       target_way;
+  logic [7:0]       park_index;
+
+  logic [5:0]       drain_bit;
+
+  logic [255:0]     occupancy_set;
+  logic [255:0]     occupancy_clear;
+
+  // OCCUPANCY LOOKUP IN THE MATCH STAGE
+  // Entry (s + 64*w + a mod 64) for each way w: one 64-entry group per way.
+  assign match_slot = match_op.update[ARR_LSB +: 6];
+  assign park_base  = match_op.set + {2'b0, match_slot};
+  assign next_base  = match_op.set + {2'b0, match_slot + 6'd1};
+
+  always_comb begin
+    for (int g = 0; g < WAYS; g++) begin
+      group_bit[g] = occupancy[64 * g + int'(park_base[5:0])];
+    end
+    for (int w = 0; w < WAYS; w++) begin
+      match_occupied[w] = group_bit[park_base[7:6] + 2'(w)];
+    end
+  end
+
+  // WAYS THAT WINDOW 2 IS ABOUT TO WRITE
+  // The match is made a stage early, while that operation is still in
+  // window 2, to keep the set compare off the sequence stage.
+  assign win_touch = win_op.valid && (win.apply || win.park || win.evict);
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      touched_ahead[w] = win_touch && win_op.set == match_op.set && win.way == 2'(w);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seq_occupied     <= match_occupied;
+    seq_park_base    <= park_base;
+    seq_next_base    <= next_base;
+    seq_forward      <= touched_ahead;
+    seq_forward_way  <= touched_ahead[match_way];
+    seq_forward_view <= touched_ahead[match_way];
+  end
+
+  // FORWARDING FROM THE WRITE STAGE
+  assign forward_way = seq_forward_way;
+  assign state       = forward_way ? write_state : seq_state;
+  assign bitmap      = forward_way ? write_bitmap : seq_bitmap;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      free[w] = seq_forward[w] ? write_free : seq_free[w];
+    end
+  end
+
+  // SEQUENCE CHECK
+  // Like the window terms, the view of the flow is formed from both states
+  // and chosen late, which keeps the arrival compare and the search for a
+  // parked arrival ahead of the forwarding select.
+  typedef struct packed {
+    logic       in_order;
+    logic       ahead_near;
+    logic       stale;
+    logic       successor_parked;
+    logic       any_parked;
+    logic       wrapped;
+    logic [5:0] first_parked;
+    logic [7:0] evict_index;
+  } flow_view_t;
+
+  function automatic flow_view_t flow_view(input logic [14:0] next_arrival, input logic [63:0] parked,
+                                           input logic [14:0] update_number, input logic [7:0] set,
+                                           input logic [1:0] way);
+    logic [14:0] ahead;
+    logic [5:0]  successor_bit;
+    logic [63:0] from_next;
+    logic        found_upper;
+    logic [5:0]  first_upper;
+    logic [5:0]  first_any;
+
+    ahead         = update_number - next_arrival;
+    successor_bit = update_number[5:0] + 6'd1;
+
+    // Bit N mod 64 is never set, so the search for eviction may start at N.
+    from_next   = parked & ~((64'd1 << next_arrival[5:0]) - 64'd1);
+    found_upper = 1'b0;
+    first_upper = '0;
+    first_any   = '0;
+    for (int b = 63; b >= 0; b--) begin
+      if (from_next[b]) begin
+        found_upper = 1'b1;
+        first_upper = 6'(b);
+      end
+      if (parked[b]) begin
+        first_any = 6'(b);
+      end
+    end
+
+    flow_view.in_order         = ahead == '0;
+    flow_view.ahead_near       = ahead[14:6] == '0 && ahead != '0;
+    flow_view.stale            = ahead[14];
+    flow_view.successor_parked = parked[successor_bit];
+    flow_view.any_parked       = parked != '0;
+    flow_view.wrapped          = !found_upper;
+    flow_view.first_parked     = found_upper ? first_upper : first_any;
+    flow_view.evict_index      = set + {way, flow_view.first_parked};
+  endfunction
+
+  flow_view_t read_view;
+  flow_view_t forward_view;
+  flow_view_t view;
+
+  assign arrival      = update_arrival(seq_op.update);
+  assign arrival_next = arrival + 15'd1;
+  assign flags        = update_flags(seq_op.update);
+  assign syn          = flags[FLAG_SYN];
+  assign ack          = flags[FLAG_ACK];
+  assign read_view    = flow_view(seq_state.next_arrival, seq_bitmap, arrival, seq_op.set, seq_way);
+  assign forward_view = flow_view(write_state.next_arrival, write_bitmap, arrival, seq_op.set, seq_way);
+  assign view         = seq_forward_view ? forward_view : read_view;
+
+  always_comb begin
+    any_free = 1'b0;
+    free_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (free[w]) begin
+        any_free = 1'b1;
+        free_way = 2'(w);
+      end
+    end
+  end
+
+  assign opening = arrival == '0 && syn && !ack;
+  assign early   = arrival[14:6] == '0 && arrival != '0;
+
+  // OUTCOME CLASSES
+  assign is_update   = seq_op.valid && seq_op.kind == KIND_UPDATE;
+  assign apply       = is_update && seq_hit && view.in_order;
+  assign park_hit    = is_update && seq_hit && view.ahead_near && !seq_occupied[seq_way];
+  assign retry_hit   = is_update && seq_hit && !view.in_order && !view.stale && !park_hit;
+  assign create      = is_update && !seq_hit && opening && any_free;
+  assign provisional = is_update && !seq_hit && early && any_free && !seq_occupied[free_way];
+  assign full_miss   = is_update && !seq_hit && (opening || early) && !any_free;
+  assign retry_miss  = is_update && !seq_hit && early && any_free && seq_occupied[free_way];
+  assign evict       = seq_op.valid && seq_op.kind == KIND_EVICT && seq_valid;
+  assign evict_drain = evict && view.any_parked;
+
+  assign target_way = seq_hit || !is_update ? seq_way : free_way;
+  assign park_index = {seq_park_base[7:6] + target_way, seq_park_base[5:0]};
+  assign drain_bit  = evict ? view.first_parked : arrival_next[5:0];
+
+  // DRAIN REQUEST
+  assign drain_request = (apply && view.successor_parked) || evict_drain;
+  assign drain_index   = evict ? view.evict_index : {seq_next_base[7:6] + seq_way, seq_next_base[5:0]};
+
+  // OCCUPANCY UPDATE
+  always_comb begin
+    occupancy_set   = '0;
+    occupancy_clear = '0;
+    occupancy_set[park_index]    = park_hit || provisional;
+    occupancy_clear[drain_index] = drain_request;
+    if (flush_clear) begin
+      occupancy_clear[flush_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= '0;
+    end else begin
+      occupancy <= (occupancy | occupancy_set) & ~occupancy_clear;
+    end
+  end
+
+  // WINDOW CHECK, FIRST HALF
+  // The terms are formed from both the read state and the forwarded one, and
+  // chosen at the end, because the forwarding select is late in this stage.
+  typedef struct packed {
+    logic [31:0] gap;
+    logic [31:0] limit;
+    logic [31:0] window_scaled;
+    logic [31:0] ack_less_edge;
+    logic [31:0] syn_edge_o;
+    logic [15:0] maxwin_grown;
+  } window_terms_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic window_terms_t window_terms(input flow_state_t flow, input logic [UPD_W-1:0] update);
+    logic        direction;
+    logic        scaling;
+    logic [7:0]  segment_flags;
+    logic [31:0] edge_own;
+    logic [31:0] edge_other;
+    logic [15:0] maxwin_own;
+    logic [15:0] maxwin_other;
+    logic [3:0]  shift_own;
+    logic [3:0]  shift_other;
+    logic [15:0] window;
+
+    direction     = update[DIR_BIT];
+    window        = update_window(update);
+    segment_flags = update_flags(update);
+    scaling       = flow.scale0 != NO_SCALE && flow.scale1 != NO_SCALE;
+    edge_own      = direction ? flow.edge1 : flow.edge0;
+    edge_other    = direction ? flow.edge0 : flow.edge1;
+    maxwin_own    = direction ? flow.maxwin1 : flow.maxwin0;
+    maxwin_other  = direction ? flow.maxwin0 : flow.maxwin1;
+    shift_own     = scaling && !segment_flags[FLAG_SYN] ? (direction ? flow.scale1 : flow.scale0) : 4'd0;
+    shift_other   = scaling ? (direction ? flow.scale0 : flow.scale1) : 4'd0;
+
+    window_terms.gap           = edge_other - update_seq(update);
+    window_terms.limit         = {16'd0, maxwin_other} << shift_other;
+    window_terms.window_scaled = {16'd0, window} << shift_own;
+    window_terms.ack_less_edge = update_ack(update) - edge_own;
+    window_terms.syn_edge_o    = update_seq(update) + 32'd1 + {16'd0, maxwin_other};
+    window_terms.maxwin_grown  = window > maxwin_own ? window : maxwin_own;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  window_terms_t read_terms;
+  window_terms_t forward_terms;
+  window_terms_t terms;
+
+  assign read_terms    = window_terms(seq_state, seq_op.update);
+  assign forward_terms = window_terms(write_state, seq_op.update);
+  assign terms         = forward_way ? forward_terms : read_terms;
+
+  // WINDOW STAGE REGISTER
+  always_ff @(posedge clk) begin
+    win_op <= seq_op;
+    if (!rst_n) begin
+      win_op.valid <= 1'b0;
+    end
+    win.way           <= target_way;
+    win.apply         <= apply || create;
+    win.park          <= park_hit || provisional;
+    win.drain         <= drain_request;
+    win.evict         <= evict;
+    win.key_write     <= create || provisional;
+    win.drain_bit     <= drain_bit;
+    win.park_index    <= park_index;
+    win.next_arrival  <= evict ? {state.next_arrival[14:6] + {8'd0, view.wrapped}, view.first_parked}
+                               : arrival_next;
+    // A new flow starts from an empty word and bitmap.
+    win_state         <= create || provisional ? '0 : state;
+    win_bitmap        <= create || provisional ? '0 : bitmap;
+    win.gap           <= terms.gap;
+    win.limit         <= terms.limit;
+    win.window_scaled <= terms.window_scaled;
+    win.ack_less_edge <= terms.ack_less_edge;
+    win.syn_edge_d    <= update_ack(seq_op.update) + {16'd0, update_window(seq_op.update)};
+    win.syn_edge_o    <= terms.syn_edge_o;
+    win.maxwin_grown  <= terms.maxwin_grown;
+    // applied updates get their outcome in window 2
+    win.verdict       <= seq_op.valid && !(park_hit || provisional || seq_op.kind == KIND_EVICT);
+    if (seq_op.kind == KIND_FLUSH || retry_hit || retry_miss) begin
+      win.outcome <= OUT_RETRY;
+    end else if (is_update && seq_hit && view.stale) begin
+      win.outcome <= OUT_STALE;
+    end else if (full_miss) begin
+      win.outcome <= OUT_TABLE_FULL;
+    end else begin
+      win.outcome <= OUT_NO_FLOW;
+    end
+    if ((is_update && seq_hit) || (seq_op.kind == KIND_FLUSH && seq_valid)) begin
+      win.verdict_state <= state.tcp;
+    end else begin
+      win.verdict_state <= ST_NONE;
+    end
+  end
+
+endmodule
