@@ -194,11 +194,27 @@ verdict yet.
 
 When an applied update leaves its flow with ``N`` whose bitmap bit
 ``N mod 64`` is set, the parked update with arrival ``N`` is drained: it is
-read from the parked store, its entry and bitmap bit are freed, and it is
-admitted again, ahead of the input queue, at the first even cycle at least six
-cycles after the releasing update's admission in which it holds a verdict slot
-for its own engine. It is then applied like any update, and its verdict has
-drained set and goes to the engine that sent it, with its full signature.
+read from the parked store, its parking entry is freed, and it is admitted
+again, ahead of the input queue, at the first even cycle at least six cycles
+after the releasing update's admission in which it holds a verdict slot for
+its own engine. Its bitmap bit stays set until that admission, and the
+drained update clears it in its own write, so the way is not free while a
+drain is on its way back. The drained update is then applied like any update,
+and its verdict has drained set and goes to the engine that sent it, with its
+full signature.
+
+Parked-update timeout. A partition timer ticks every ``TIMEOUT`` core cycles
+(a register, 65,536 after reset). An update that is still parked at two
+successive ticks expires: it is answered with no flow if its flow is in state
+NONE, and with retry otherwise, with drained set in both cases, and its
+parking entry and bitmap bit are freed. ``N`` does not change. This reclaims
+provisional flows whose arrival 0 never comes (its update was answered before
+the provisional flow was made, the set was full, or the way was taken by
+another key), and gives an answer to every parked update within two timer
+periods of a lost arrival.
+
+Creation and provisional allocation write the way's whole state word and
+bitmap, so nothing of an earlier flow in that way survives.
 
 Parking and draining cost admission slots. When a fraction ``f`` of the
 updates park, a partition takes ``0.5 / (1 + f)`` new updates a cycle.
@@ -278,8 +294,11 @@ A ring write to a partition's evict register names a set and a way. The
 partition then applies an eviction to that way as one admitted operation. If
 the way holds a valid flow, its state becomes CLOSED, which frees it once
 nothing is parked. If updates are parked on it, ``N`` moves to the first
-parked arrival number after ``N``, and the parked updates drain in order, each
-answered with no flow. The chain stops at the next missing arrival number.
+parked arrival number after ``N``, and the parked updates drain in order,
+each applied by the rows of the state table on the CLOSED flow (no flow, or a
+new flow for a SYN without ACK). An eviction that finds the bitmap bit of
+``N`` itself set (a drain on its way back) leaves ``N`` alone. The chain
+stops at the next missing arrival number.
 Updates parked beyond it drain once that arrival comes, or after a further
 eviction of the same way. Eviction gives no verdict. It is the controller's
 means of removing flows that went silent without FIN or RST.
@@ -438,16 +457,20 @@ Address  Name            Access  Reset       Meaning
 0x001    ``CTRL``        W       none        bit 0 starts BIST, bit 1 copies the counters into their
                                              snapshots; the BIST start is refused (code 3) while the
                                              sweep or BIST runs, or while the input queue, the
-                                             pipeline or the verdict queue holds an update
+                                             pipeline, the drain buffer or the verdict queue
+                                             holds an update
 0x002    ``STATUS``      R       0           bit 0 sweep ended, bit 1 BIST running, bit 2 BIST done,
                                              bit 3 BIST failed, bits 17:4 failing macros
 0x003    ``EVICT``       W       none        bits 7:0 set, bits 9:8 way; refused (code 3) while an
                                              eviction is still pending
+0x004    ``TIMEOUT``     RW      65536       parked-update timer period in core cycles, 256 to
+                                             2^24 - 1; other values are refused (code 3)
 0x010    ``APPLIED``     R       0           snapshot counters, one for each outcome in code order:
   to                                         applied, out of window, created, no flow, table full,
 0x016                                        stale, retry
 0x017    ``PARKED``      R       0           snapshot: updates parked
 0x018    ``DRAINED``     R       0           snapshot: updates drained
+0x019    ``EXPIRED``     R       0           snapshot: parked updates that expired
 =======  ==============  ======  ==========  ========================================================
 
 Counters are 32 bits and wrap. The failing-macro mask numbers the macros as:
