@@ -18,13 +18,20 @@ module ctu_admit (
   input  logic [1:0]       evict_way,
   output logic             evict_taken,
 
+  // PARKED-UPDATE EXPIRY
+  input  logic             expire_valid,
+  input  logic [7:0]       expire_index,
+  output logic             expire_taken,
+
   // DRAIN BUFFER
   input  logic [2:0]       entry_ready,
   input  logic [2:0]       entry_flush,
+  input  logic [2:0]       entry_expire,
   input  ctu_part_pkg::park_word_t entry_word [3],
   input  logic [2:0]       entry_older [3],
   input  logic [1:0]       entries_used,
   input  logic             undecided,      // operation in the match stage
+  input  ctu_part_pkg::op_kind_t undecided_kind,
   output logic [2:0]       entry_take,
 
   // VERDICT SLOTS
@@ -42,8 +49,10 @@ module ctu_admit (
   logic [ENGINES-1:0] credit_held;
   logic [2:0]         entry_eligible;
   logic               any_drain;
+  logic               releasing;
   logic               room;
   logic               take_evict;
+  logic               take_probe;
   logic               take_queue;
   logic [2:0]         head_engine;
   logic [2:0]         drain_engine;
@@ -79,15 +88,39 @@ module ctu_admit (
 
   assign any_drain = entry_take != '0;
 
-  // An operation that can drain needs a free buffer entry when it decides,
-  // so the buffer's entries and the undecided operations stay within three.
-  assign room       = {1'b0, entries_used} + {2'b0, undecided} <= 3'd2;
-  assign take_evict = admit_cycle && allow_queue && !any_drain && room && evict_valid;
-  assign take_queue = admit_cycle && allow_queue && !any_drain && room && !evict_valid &&
+  // DRAIN BUFFER ROOM
+  // Every admitted operation that can still claim a drain-buffer entry is
+  // counted against the three entries. An update, a drained update, an
+  // eviction and an expiry probe each claim at most one entry, at their
+  // sequence stage (t+3). At an even admission cycle t the only such
+  // operation not yet decided is the one admitted at t-2, now in the match
+  // stage: the one admitted at t-4 claimed at t-1, which the entry count
+  // shows at t, and odd cycles admit nothing. So used entries plus claimants
+  // never exceed three:
+  //  - a drain admission frees its entry at the end of t and adds at most one
+  //    claimant, so the sum does not grow;
+  //  - a queued update, an eviction or a probe adds one claimant and is taken
+  //    only while the sum is two or less;
+  //  - a claim turns a claimant into a used entry, and expiries and flushes
+  //    claim nothing;
+  //  - the BIST flush scan claims only while no update is in flight, because
+  //    its start waits for an empty pipeline and drain buffer.
+  // Hence a claim always finds a free entry; the parked store asserts this.
+  assign releasing  = undecided && undecided_kind != KIND_FLUSH && undecided_kind != KIND_EXPIRE;
+  assign room       = {1'b0, entries_used} + {2'b0, releasing} <= 3'd2;
+
+  // An eviction goes only behind an empty slot, so that its sequence stage
+  // needs no forwarding and its search for the first parked arrival is made
+  // in the match stage. While it waits for that slot, queued updates and
+  // probes wait too.
+  assign take_evict = admit_cycle && allow_queue && !any_drain && room && evict_valid && !undecided;
+  assign take_probe = admit_cycle && allow_queue && !any_drain && room && !evict_valid && expire_valid;
+  assign take_queue = admit_cycle && allow_queue && !any_drain && room && !evict_valid && !expire_valid &&
                       head_valid && credit_held[head_engine];
 
-  assign pop         = take_queue;
-  assign evict_taken = take_evict;
+  assign pop          = take_queue;
+  assign evict_taken  = take_evict;
+  assign expire_taken = take_probe;
 
   // ADMITTED OPERATION
   always_comb begin
@@ -103,9 +136,15 @@ module ctu_admit (
 
   always_comb begin
     admit_op       = '0;
-    admit_op.valid = any_drain || take_evict || take_queue;
+    admit_op.valid = any_drain || take_evict || take_probe || take_queue;
     if (any_drain) begin
-      admit_op.kind    = (entry_take & entry_flush) != '0 ? KIND_FLUSH : KIND_UPDATE;
+      if ((entry_take & entry_flush) != '0) begin
+        admit_op.kind = KIND_FLUSH;
+      end else if ((entry_take & entry_expire) != '0) begin
+        admit_op.kind = KIND_EXPIRE;
+      end else begin
+        admit_op.kind = KIND_UPDATE;
+      end
       admit_op.drained = 1'b1;
       admit_op.engine  = drain_word.engine;
       admit_op.sig     = drain_word.sig;
@@ -116,6 +155,9 @@ module ctu_admit (
       admit_op.kind = KIND_EVICT;
       admit_op.way  = evict_way;
       admit_op.set  = evict_set;
+    end else if (take_probe) begin
+      admit_op.kind = KIND_PROBE;
+      admit_op.set  = expire_index;
     end else begin
       admit_op.kind   = KIND_UPDATE;
       admit_op.engine = head_engine;

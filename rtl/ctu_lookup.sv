@@ -39,6 +39,8 @@ module ctu_lookup (
 
   // READ AND MATCH STAGE OPERATIONS
   output logic             read_valid,
+  output logic [7:0]       read_set,
+  output logic [5:0]       read_slot,
   output ctu_part_pkg::op_t match_op,
   output logic [1:0]       match_way,
 
@@ -49,7 +51,13 @@ module ctu_lookup (
   output logic [1:0]       seq_way,
   output ctu_part_pkg::flow_state_t seq_state,
   output logic [63:0]      seq_bitmap,
-  output logic [3:0]       seq_free
+  output logic [3:0]       seq_free,
+
+  // EVICTION SEARCH FOR THE SEQUENCE STAGE
+  output logic             seq_evict_hold,       // bit N set: a drain is on its way back
+  output logic             seq_evict_found,
+  output logic [14:0]      seq_evict_arrival,    // first parked arrival after N
+  output logic [7:0]       seq_evict_index
 );
 
   import ctu_pkg::*;
@@ -84,6 +92,14 @@ module ctu_lookup (
   logic             any_hit;
   logic [1:0]       hit_way;
   logic [1:0]       select_way;
+
+  logic [14:0]      evict_next;
+  logic [63:0]      evict_bitmap;
+  logic [63:0]      evict_upper;
+  logic             evict_wrapped;
+  logic [5:0]       evict_first;
+  logic [5:0]       evict_lowest;
+  logic [5:0]       evict_above;
 
   // MACRO CONTROL
   // Reads come from admission in even cycles and writes from the write stage
@@ -194,7 +210,9 @@ module ctu_lookup (
     end
   end
 
-  assign read_valid = read_op.valid;
+  assign read_valid   = read_op.valid;
+  assign read_set     = read_op.set;
+  assign read_slot    = read_op.update[ARR_LSB +: 6];
 
   // The write stage then holds the operation admitted two slots earlier,
   // whose write lands after this read, so its way is taken from it instead.
@@ -249,7 +267,38 @@ module ctu_lookup (
   assign select_way = match_op.kind == KIND_UPDATE ? hit_way : match_op.way;
   assign match_way  = select_way;
 
+  // EVICTION SEARCH
+  // An eviction is admitted behind an empty slot, so the way it names is
+  // final here, and N moves to the first parked arrival after it, searching
+  // upward from N mod 64 and then from bit 0 past the wrap.
+  assign evict_next   = match_state[match_op.way].next_arrival;
+  assign evict_bitmap = match_bitmap[match_op.way];
+  assign evict_upper  = evict_bitmap & ~((64'd1 << evict_next[5:0]) - 64'd1);
+
+  always_comb begin
+    evict_lowest = '0;
+    evict_above  = '0;
+    for (int b = 63; b >= 0; b--) begin
+      if (evict_bitmap[b]) begin
+        evict_lowest = 6'(b);
+      end
+      if (evict_upper[b]) begin
+        evict_above = 6'(b);
+      end
+    end
+  end
+
+  assign evict_wrapped = evict_upper == '0;
+  assign evict_first   = evict_wrapped ? evict_lowest : evict_above;
+
   // SEQUENCE STAGE REGISTER
+  always_ff @(posedge clk) begin
+    seq_evict_hold    <= evict_bitmap[evict_next[5:0]];
+    seq_evict_found   <= evict_bitmap != '0;
+    seq_evict_arrival <= {evict_next[14:6] + {8'd0, evict_wrapped}, evict_first};
+    seq_evict_index   <= match_op.set + {match_op.way, evict_first};
+  end
+
   always_ff @(posedge clk) begin
     seq_op <= match_op;
     if (!rst_n) begin

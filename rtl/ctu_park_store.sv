@@ -14,10 +14,12 @@ module ctu_park_store (
   input  logic [7:0]       drain_index,
   input  logic             flush_request,
   input  logic [7:0]       flush_index,
+  input  logic             flush_expire,     // the read is for an expiry, not the BIST flush
 
   // DRAIN BUFFER
   output logic [2:0]       entry_ready,
   output logic [2:0]       entry_flush,
+  output logic [2:0]       entry_expire,
   output ctu_part_pkg::park_word_t entry_word [3],
   output logic [2:0]       entry_older [3],   // entry_older[i][j]: i was filled before j
   output logic [1:0]       entries_used,
@@ -70,6 +72,14 @@ module ctu_park_store (
   end
 
   assign entry_free = entry_busy != '1;
+
+  // Admission keeps a free entry for every request, so none is dropped here.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!request || entry_free);
+      assert (!(drain_request && flush_request));
+    end
+  end
 
   always_comb begin
     entries_used = '0;
@@ -158,7 +168,8 @@ module ctu_park_store (
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (allocate[e]) begin
-        entry_flush[e] <= flush_request;
+        entry_flush[e]  <= flush_request && !flush_expire;
+        entry_expire[e] <= flush_request && flush_expire;
       end
       if (capture_valid && capture_entry[e]) begin
         entry_word[e] <= park_word_t'(park_rdata);

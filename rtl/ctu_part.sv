@@ -75,6 +75,8 @@ module ctu_part (
   // PIPELINE
   op_t          admit_op;
   logic         read_valid;
+  logic [7:0]   read_set;
+  logic [5:0]   read_slot;
   op_t          match_op;
   logic [1:0]   match_way;
   op_t          seq_op;
@@ -84,10 +86,26 @@ module ctu_part (
   flow_state_t  seq_state;
   logic [63:0]  seq_bitmap;
   logic [3:0]   seq_free;
+  logic         seq_evict_hold;
+  logic         seq_evict_found;
+  logic [14:0]  seq_evict_arrival;
+  logic [7:0]   seq_evict_index;
 
   logic [255:0] occupancy;
   logic         drain_request;
   logic [7:0]   drain_index;
+
+  // PARKED-UPDATE EXPIRY
+  logic [23:0]  timeout_period;
+  logic [23:0]  timer_count;
+  logic         expire_valid;
+  logic [7:0]   expire_index;
+  logic         expire_taken;
+  logic         probe_request;
+  logic [7:0]   probe_index;
+  logic         read_request;
+  logic [7:0]   read_index;
+  logic         expired_event;
 
   op_t          win_op;
   window_stage_t win;
@@ -116,6 +134,7 @@ module ctu_part (
   // DRAIN BUFFER
   logic [2:0]   entry_ready;
   logic [2:0]   entry_flush;
+  logic [2:0]   entry_expire;
   park_word_t   entry_word [3];
   logic [2:0]   entry_older [3];
   logic [1:0]   entries_used;
@@ -212,12 +231,17 @@ module ctu_part (
     .evict_set    (evict_set),
     .evict_way    (evict_way),
     .evict_taken  (evict_taken),
+    .expire_valid (expire_valid),
+    .expire_index (expire_index),
+    .expire_taken (expire_taken),
     .entry_ready  (entry_ready),
     .entry_flush  (entry_flush),
+    .entry_expire (entry_expire),
     .entry_word   (entry_word),
     .entry_older  (entry_older),
     .entries_used (entries_used),
     .undecided    (match_op.valid),
+    .undecided_kind(match_op.kind),
     .entry_take   (entry_take),
     .credit_return(credit_returned),
     .park_release (park_release),
@@ -254,6 +278,8 @@ module ctu_part (
     .bist_clear     (bist_clear),
     .collar_fail    (collar_fail[11:0]),
     .read_valid     (read_valid),
+    .read_set       (read_set),
+    .read_slot      (read_slot),
     .match_op       (match_op),
     .match_way      (match_way),
     .seq_op         (seq_op),
@@ -262,13 +288,19 @@ module ctu_part (
     .seq_way        (seq_way),
     .seq_state      (seq_state),
     .seq_bitmap     (seq_bitmap),
-    .seq_free       (seq_free)
+    .seq_free       (seq_free),
+    .seq_evict_hold (seq_evict_hold),
+    .seq_evict_found(seq_evict_found),
+    .seq_evict_arrival(seq_evict_arrival),
+    .seq_evict_index(seq_evict_index)
   );
 
   // SEQUENCE CHECK AND PARKING
   ctu_seq_check u_seq_check (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .read_set         (read_set),
+    .read_slot        (read_slot),
     .match_op         (match_op),
     .match_way        (match_way),
     .seq_op           (seq_op),
@@ -278,12 +310,23 @@ module ctu_part (
     .seq_state        (seq_state),
     .seq_bitmap       (seq_bitmap),
     .seq_free         (seq_free),
+    .seq_evict_hold   (seq_evict_hold),
+    .seq_evict_found  (seq_evict_found),
+    .seq_evict_arrival(seq_evict_arrival),
+    .seq_evict_index  (seq_evict_index),
     .write_state      (write_state),
     .write_bitmap     (write_bitmap),
     .write_free       (write_free),
     .flush_clear      (flush_request),
     .flush_index      (flush_index),
     .occupancy        (occupancy),
+    .timer_count      (timer_count),
+    .allow_expire     (allow_queue),
+    .expire_valid     (expire_valid),
+    .expire_index     (expire_index),
+    .expire_taken     (expire_taken),
+    .probe_request    (probe_request),
+    .probe_index      (probe_index),
     .drain_request    (drain_request),
     .drain_index      (drain_index),
     .win_op           (win_op),
@@ -317,10 +360,16 @@ module ctu_part (
     .verdict_valid    (verdict_valid),
     .verdict_data     (verdict_data),
     .verdict_engine   (verdict_engine),
-    .parked_event     (parked_event)
+    .parked_event     (parked_event),
+    .expired_event    (expired_event)
   );
 
   // PARKED STORE AND DRAIN BUFFER
+  // The BIST flush scan and the expiry probes share the second read port of
+  // the drain buffer; the probe runs only outside BIST.
+  assign read_request = flush_request || probe_request;
+  assign read_index   = probe_request ? probe_index : flush_index;
+
   ctu_park_store u_park_store (
     .clk             (core_clk),
     .rst_n           (rst_n),
@@ -330,10 +379,12 @@ module ctu_part (
     .write_park_word (write_park_word),
     .drain_request   (drain_request),
     .drain_index     (drain_index),
-    .flush_request   (flush_request),
-    .flush_index     (flush_index),
+    .flush_request   (read_request),
+    .flush_index     (read_index),
+    .flush_expire    (probe_request),
     .entry_ready     (entry_ready),
     .entry_flush     (entry_flush),
+    .entry_expire    (entry_expire),
     .entry_word      (entry_word),
     .entry_older     (entry_older),
     .entries_used    (entries_used),
@@ -374,7 +425,7 @@ module ctu_part (
     end
   end
 
-  assign drained_event = verdict_valid && verdict_data[VRD_DRAINED_BIT];
+  assign drained_event = verdict_valid && verdict_data[VRD_DRAINED_BIT] && !expired_event;
 
   // CONTROL
   // Both are formed from registers alone. Admission needs a queued update, a
@@ -393,6 +444,8 @@ module ctu_part (
     .sweep_set    (sweep_set),
     .sweep_done   (sweep_done),
     .grant_all    (grant_all),
+    .timeout_period(timeout_period),
+    .timer_count  (timer_count),
     .bist_start   (bist_start),
     .occupancy    (occupancy),
     .entry_free   (entry_free),
@@ -468,11 +521,13 @@ module ctu_part (
     .outcome_event(outcome_event),
     .parked_event (parked_event),
     .drained_event(drained_event),
+    .expired_event(expired_event),
     .bist_start   (bist_start),
     .evict_valid  (evict_valid),
     .evict_set    (evict_set),
     .evict_way    (evict_way),
-    .evict_taken  (evict_taken)
+    .evict_taken  (evict_taken),
+    .timeout_period(timeout_period)
   );
 
   // SCAN

@@ -14,6 +14,10 @@ module ctu_part_ctrl (
   output logic             sweep_done,
   output logic             grant_all,
 
+  // PARKED-UPDATE TIMER
+  input  logic [23:0]      timeout_period,
+  output logic [23:0]      timer_count,
+
   // BIST SEQUENCE
   input  logic             bist_start,
   input  logic [255:0]     occupancy,
@@ -52,7 +56,9 @@ module ctu_part_ctrl (
   end
 
   assign admit_cycle = !phase;
-  assign allow_queue = state == RUN;
+  // An accepted BIST start stops admission at once, in the cycle before the
+  // flush begins.
+  assign allow_queue = state == RUN && !bist_start;
   assign allow_drain = state == RUN || state == FLUSH || state == FLUSH_WAIT;
 
   // FLUSH SCAN
@@ -113,6 +119,17 @@ module ctu_part_ctrl (
 
   assign march_start = state == MARCH_START;
   assign bist_active = state == FLUSH || state == FLUSH_WAIT || state == MARCH_START || state == MARCH;
+
+  // PARKED-UPDATE TIMER
+  // A tick is the cycle with the count at 0. Counting up against the period
+  // lets a shorter period take effect at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n || timer_count >= timeout_period - 24'd1) begin
+      timer_count <= '0;
+    end else begin
+      timer_count <= timer_count + 24'd1;
+    end
+  end
 
   // CLEARING SWEEP
   assign sweep_write = state == SWEEP;

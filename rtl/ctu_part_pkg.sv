@@ -21,10 +21,12 @@ package ctu_part_pkg;
   localparam int KEY_VALID_BIT = 104;
 
   // OPERATION KINDS
-  typedef enum logic [1:0] {
-    KIND_UPDATE = 2'd0,
-    KIND_EVICT = 2'd1,
-    KIND_FLUSH = 2'd2
+  typedef enum logic [2:0] {
+    KIND_UPDATE = 3'd0,
+    KIND_EVICT = 3'd1,
+    KIND_FLUSH = 3'd2,
+    KIND_PROBE = 3'd3,    // parked-store read for an expiry, set holds the entry
+    KIND_EXPIRE = 3'd4
   } op_kind_t;
 
   // OPERATION IN THE PIPELINE
@@ -55,10 +57,9 @@ package ctu_part_pkg;
     logic [1:0]  way;
     logic        apply;
     logic        park;
-    logic        drain;
     logic        evict;
     logic        key_write;
-    logic [5:0]  drain_bit;
+    logic        clear_own;    // drained or expired update frees its bitmap bit
     logic [7:0]  park_index;
     logic [14:0] next_arrival;
     logic        verdict;

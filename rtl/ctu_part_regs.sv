@@ -26,21 +26,26 @@ module ctu_part_regs
   input  logic [6:0]  outcome_event,
   input  logic        parked_event,
   input  logic        drained_event,
+  input  logic        expired_event,
 
   // CONTROL
   output logic        bist_start,
   output logic        evict_valid,
   output logic [7:0]  evict_set,
   output logic [1:0]  evict_way,
-  input  logic        evict_taken
+  input  logic        evict_taken,
+  output logic [23:0] timeout_period
 );
 
   localparam logic [9:0] ADDR_ID       = 10'h000;
   localparam logic [9:0] ADDR_CTRL     = 10'h001;
   localparam logic [9:0] ADDR_STATUS   = 10'h002;
   localparam logic [9:0] ADDR_EVICT    = 10'h003;
-  localparam logic [9:0] ADDR_COUNTERS = 10'h010;  // seven outcomes, parked, drained
-  localparam int         COUNTERS      = 9;
+  localparam logic [9:0] ADDR_TIMEOUT  = 10'h004;
+  localparam logic [9:0] ADDR_COUNTERS = 10'h010;  // seven outcomes, parked, drained, expired
+  localparam int         COUNTERS      = 10;
+  localparam logic [23:0] TIMEOUT_RESET = 24'd65536;
+  localparam logic [31:0] TIMEOUT_MIN   = 32'd256;
 
   logic [31:0] live     [COUNTERS];
   logic [31:0] snapshot [COUNTERS];
@@ -52,6 +57,8 @@ module ctu_part_regs
   logic        start_refused;
   logic        write_ctrl;
   logic        write_evict;
+  logic        write_timeout;
+  logic        timeout_refused;
   logic        take_snapshot;
   logic        error;
   logic [31:0] error_code;
@@ -62,6 +69,7 @@ module ctu_part_regs
   assign counter_index = req_addr[3:0];
   assign counter_addr  = (req_addr[9:4] == ADDR_COUNTERS[9:4]) && (counter_index < 4'(COUNTERS));
   assign start_refused = req_data[0] && (!sweep_done || bist_running || busy);
+  assign timeout_refused = req_data < TIMEOUT_MIN || req_data[31:24] != '0;
 
   always_comb begin
     error      = 1'b0;
@@ -84,6 +92,11 @@ module ctu_part_regs
         error      = req_write && evict_valid;
         error_code = RING_ERR_REFUSED;
       end
+      req_addr == ADDR_TIMEOUT: begin
+        read_value = {8'd0, timeout_period};
+        error      = req_write && timeout_refused;
+        error_code = RING_ERR_REFUSED;
+      end
       counter_addr: begin
         for (int i = 0; i < COUNTERS; i++) begin
           if (counter_index == 4'(i)) begin
@@ -100,6 +113,7 @@ module ctu_part_regs
 
   assign write_ctrl    = access && req_write && !error && (req_addr == ADDR_CTRL);
   assign write_evict   = access && req_write && !error && (req_addr == ADDR_EVICT);
+  assign write_timeout = access && req_write && !error && (req_addr == ADDR_TIMEOUT);
   assign take_snapshot = write_ctrl && req_data[1];
 
   // RESPONSE
@@ -135,8 +149,17 @@ module ctu_part_regs
     end
   end
 
+  // PARKED-UPDATE TIMEOUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_period <= TIMEOUT_RESET;
+    end else if (write_timeout) begin
+      timeout_period <= req_data[23:0];
+    end
+  end
+
   // COUNTERS
-  assign events = {drained_event, parked_event, outcome_event};
+  assign events = {expired_event, drained_event, parked_event, outcome_event};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin

@@ -3,7 +3,9 @@ module ctu_seq_check (
   input  logic             clk,
   input  logic             rst_n,
 
-  // MATCH STAGE
+  // READ AND MATCH STAGES
+  input  logic [7:0]       read_set,
+  input  logic [5:0]       read_slot,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ctu_part_pkg::op_t match_op,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -17,6 +19,10 @@ module ctu_seq_check (
   input  ctu_part_pkg::flow_state_t seq_state,
   input  logic [63:0]      seq_bitmap,
   input  logic [3:0]       seq_free,
+  input  logic             seq_evict_hold,
+  input  logic             seq_evict_found,
+  input  logic [14:0]      seq_evict_arrival,
+  input  logic [7:0]       seq_evict_index,
 
   // RESULT OF THE OPERATION TWO SLOTS AHEAD
   input  ctu_part_pkg::flow_state_t write_state,
@@ -27,6 +33,15 @@ module ctu_seq_check (
   input  logic             flush_clear,
   input  logic [7:0]       flush_index,
   output logic [255:0]     occupancy,
+
+  // PARKED-UPDATE EXPIRY
+  input  logic [23:0]      timer_count,   // cycles since the last tick
+  input  logic             allow_expire,
+  output logic             expire_valid,
+  output logic [7:0]       expire_index,
+  input  logic             expire_taken,
+  output logic             probe_request,
+  output logic [7:0]       probe_index,
 
   // DRAIN REQUEST
   output logic             drain_request,
@@ -42,9 +57,8 @@ module ctu_seq_check (
   import ctu_pkg::*;
   import ctu_part_pkg::*;
 
-  logic [5:0]       match_slot;
-  logic [7:0]       park_base;
-  logic [7:0]       next_base;
+  logic [7:0]       match_park_base;
+  logic [7:0]       match_next_base;
   logic [7:0]       seq_park_base;
   logic [7:0]       seq_next_base;
   logic             win_touch;
@@ -52,9 +66,13 @@ module ctu_seq_check (
   logic [WAYS-1:0]  seq_forward;
   logic             seq_forward_way;
   logic             seq_forward_view;   // copy of seq_forward_way with a light load
-  logic [WAYS-1:0]  group_bit;
+  logic [WAYS-1:0]  park_group;
+  logic [WAYS-1:0]  next_group;
   logic [WAYS-1:0]  match_occupied;
+  logic [WAYS-1:0]  match_next_occupied;
   logic [WAYS-1:0]  seq_occupied;
+  logic [WAYS-1:0]  seq_next_occupied;
+  logic             seq_probe_live;
 
   logic             forward_way;
   flow_state_t      state;
@@ -62,7 +80,6 @@ module ctu_seq_check (
   logic [WAYS-1:0]  free;
 
   logic [14:0]      arrival;
-  logic [14:0]      arrival_next;
   logic [7:0]       flags;
   logic             syn;
   logic             ack;
@@ -81,34 +98,47 @@ module ctu_seq_check (
   logic             full_miss;
   logic             retry_miss;
   logic             evict;
+  logic             evict_move;
   logic             evict_drain;
+  logic             expire;
+  logic             probe;
   logic [1:0]       target_way;
   logic [7:0]       park_index;
 
-  logic [5:0]       drain_bit;
-
   logic [255:0]     occupancy_set;
   logic [255:0]     occupancy_clear;
+  logic [255:0]     seen;
+  logic             visit;
+  logic [7:0]       visit_index;
+  logic             visit_due;
+  logic             visit_freed;
+  logic             pending_freed;
+
+  // PARKING ENTRY BASES IN THE READ STAGE
+  // Entry (s + 64*w + a mod 64) for each way w: one 64-entry group per way.
+  always_ff @(posedge clk) begin
+    match_park_base <= read_set + {2'b0, read_slot};
+    match_next_base <= read_set + {2'b0, read_slot + 6'd1};
+  end
 
   // OCCUPANCY LOOKUP IN THE MATCH STAGE
-  // Entry (s + 64*w + a mod 64) for each way w: one 64-entry group per way.
-  assign match_slot = match_op.update[ARR_LSB +: 6];
-  assign park_base  = match_op.set + {2'b0, match_slot};
-  assign next_base  = match_op.set + {2'b0, match_slot + 6'd1};
-
+  // The vector changes only in odd cycles, at the sequence stage of the
+  // operation ahead, so this even-cycle view holds for the sequence stage.
   always_comb begin
     for (int g = 0; g < WAYS; g++) begin
-      group_bit[g] = occupancy[64 * g + int'(park_base[5:0])];
+      park_group[g] = occupancy[64 * g + int'(match_park_base[5:0])];
+      next_group[g] = occupancy[64 * g + int'(match_next_base[5:0])];
     end
     for (int w = 0; w < WAYS; w++) begin
-      match_occupied[w] = group_bit[park_base[7:6] + 2'(w)];
+      match_occupied[w]      = park_group[match_park_base[7:6] + 2'(w)];
+      match_next_occupied[w] = next_group[match_next_base[7:6] + 2'(w)];
     end
   end
 
   // WAYS THAT WINDOW 2 IS ABOUT TO WRITE
   // The match is made a stage early, while that operation is still in
   // window 2, to keep the set compare off the sequence stage.
-  assign win_touch = win_op.valid && (win.apply || win.park || win.evict);
+  assign win_touch = win_op.valid && (win.apply || win.park || win.evict || win.clear_own);
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -117,12 +147,14 @@ module ctu_seq_check (
   end
 
   always_ff @(posedge clk) begin
-    seq_occupied     <= match_occupied;
-    seq_park_base    <= park_base;
-    seq_next_base    <= next_base;
-    seq_forward      <= touched_ahead;
-    seq_forward_way  <= touched_ahead[match_way];
-    seq_forward_view <= touched_ahead[match_way];
+    seq_occupied      <= match_occupied;
+    seq_next_occupied <= match_next_occupied;
+    seq_park_base     <= match_park_base;
+    seq_next_base     <= match_next_base;
+    seq_probe_live    <= occupancy[match_op.set];
+    seq_forward       <= touched_ahead;
+    seq_forward_way   <= touched_ahead[match_way];
+    seq_forward_view  <= touched_ahead[match_way];
   end
 
   // FORWARDING FROM THE WRITE STAGE
@@ -138,55 +170,29 @@ module ctu_seq_check (
 
   // SEQUENCE CHECK
   // Like the window terms, the view of the flow is formed from both states
-  // and chosen late, which keeps the arrival compare and the search for a
-  // parked arrival ahead of the forwarding select.
+  // and chosen late, which keeps the arrival compare ahead of the forwarding
+  // select.
   typedef struct packed {
-    logic       in_order;
-    logic       ahead_near;
-    logic       stale;
-    logic       successor_parked;
-    logic       any_parked;
-    logic       wrapped;
-    logic [5:0] first_parked;
-    logic [7:0] evict_index;
+    logic in_order;
+    logic ahead_near;
+    logic stale;
+    logic successor_parked;
+    logic own_parked;
   } flow_view_t;
 
   function automatic flow_view_t flow_view(input logic [14:0] next_arrival, input logic [63:0] parked,
-                                           input logic [14:0] update_number, input logic [7:0] set,
-                                           input logic [1:0] way);
+                                           input logic [14:0] update_number);
     logic [14:0] ahead;
     logic [5:0]  successor_bit;
-    logic [63:0] from_next;
-    logic        found_upper;
-    logic [5:0]  first_upper;
-    logic [5:0]  first_any;
 
     ahead         = update_number - next_arrival;
     successor_bit = update_number[5:0] + 6'd1;
-
-    // Bit N mod 64 is never set, so the search for eviction may start at N.
-    from_next   = parked & ~((64'd1 << next_arrival[5:0]) - 64'd1);
-    found_upper = 1'b0;
-    first_upper = '0;
-    first_any   = '0;
-    for (int b = 63; b >= 0; b--) begin
-      if (from_next[b]) begin
-        found_upper = 1'b1;
-        first_upper = 6'(b);
-      end
-      if (parked[b]) begin
-        first_any = 6'(b);
-      end
-    end
 
     flow_view.in_order         = ahead == '0;
     flow_view.ahead_near       = ahead[14:6] == '0 && ahead != '0;
     flow_view.stale            = ahead[14];
     flow_view.successor_parked = parked[successor_bit];
-    flow_view.any_parked       = parked != '0;
-    flow_view.wrapped          = !found_upper;
-    flow_view.first_parked     = found_upper ? first_upper : first_any;
-    flow_view.evict_index      = set + {way, flow_view.first_parked};
+    flow_view.own_parked       = parked[update_number[5:0]];
   endfunction
 
   flow_view_t read_view;
@@ -194,12 +200,11 @@ module ctu_seq_check (
   flow_view_t view;
 
   assign arrival      = update_arrival(seq_op.update);
-  assign arrival_next = arrival + 15'd1;
   assign flags        = update_flags(seq_op.update);
   assign syn          = flags[FLAG_SYN];
   assign ack          = flags[FLAG_ACK];
-  assign read_view    = flow_view(seq_state.next_arrival, seq_bitmap, arrival, seq_op.set, seq_way);
-  assign forward_view = flow_view(write_state.next_arrival, write_bitmap, arrival, seq_op.set, seq_way);
+  assign read_view    = flow_view(seq_state.next_arrival, seq_bitmap, arrival);
+  assign forward_view = flow_view(write_state.next_arrival, write_bitmap, arrival);
   assign view         = seq_forward_view ? forward_view : read_view;
 
   always_comb begin
@@ -217,24 +222,35 @@ module ctu_seq_check (
   assign early   = arrival[14:6] == '0 && arrival != '0;
 
   // OUTCOME CLASSES
+  // An eviction that finds bit N set leaves N alone, because that arrival is
+  // a drain on its way back. A parked arrival whose entry is already free is
+  // being expired, so it is not drained a second time.
   assign is_update   = seq_op.valid && seq_op.kind == KIND_UPDATE;
   assign apply       = is_update && seq_hit && view.in_order;
-  assign park_hit    = is_update && seq_hit && view.ahead_near && !seq_occupied[seq_way];
+  assign park_hit    = is_update && seq_hit && view.ahead_near && !view.own_parked && !seq_occupied[seq_way];
   assign retry_hit   = is_update && seq_hit && !view.in_order && !view.stale && !park_hit;
   assign create      = is_update && !seq_hit && opening && any_free;
   assign provisional = is_update && !seq_hit && early && any_free && !seq_occupied[free_way];
   assign full_miss   = is_update && !seq_hit && (opening || early) && !any_free;
   assign retry_miss  = is_update && !seq_hit && early && any_free && seq_occupied[free_way];
   assign evict       = seq_op.valid && seq_op.kind == KIND_EVICT && seq_valid;
-  assign evict_drain = evict && view.any_parked;
+  assign evict_move  = evict && seq_evict_found && !seq_evict_hold;
+  assign evict_drain = evict_move && occupancy[seq_evict_index];
+  assign expire      = seq_op.valid && seq_op.kind == KIND_EXPIRE && seq_valid;
+  assign probe       = seq_op.valid && seq_op.kind == KIND_PROBE && seq_probe_live;
 
   assign target_way = seq_hit || !is_update ? seq_way : free_way;
   assign park_index = {seq_park_base[7:6] + target_way, seq_park_base[5:0]};
-  assign drain_bit  = evict ? view.first_parked : arrival_next[5:0];
 
   // DRAIN REQUEST
-  assign drain_request = (apply && view.successor_parked) || evict_drain;
-  assign drain_index   = evict ? view.evict_index : {seq_next_base[7:6] + seq_way, seq_next_base[5:0]};
+  assign drain_request = (apply && view.successor_parked && seq_next_occupied[seq_way]) || evict_drain;
+  assign drain_index   = evict ? seq_evict_index : {seq_next_base[7:6] + seq_way, seq_next_base[5:0]};
+
+  // EXPIRY PROBE
+  // The probe holds the parking entry in its set field. Its slot has nothing
+  // that can drain, so the parked-store read needs no arbitration.
+  assign probe_request = probe;
+  assign probe_index   = seq_op.set;
 
   // OCCUPANCY UPDATE
   always_comb begin
@@ -242,6 +258,9 @@ module ctu_seq_check (
     occupancy_clear = '0;
     occupancy_set[park_index]    = park_hit || provisional;
     occupancy_clear[drain_index] = drain_request;
+    if (probe) begin
+      occupancy_clear[probe_index] = 1'b1;
+    end
     if (flush_clear) begin
       occupancy_clear[flush_index] = 1'b1;
     end
@@ -252,6 +271,48 @@ module ctu_seq_check (
       occupancy <= '0;
     end else begin
       occupancy <= (occupancy | occupancy_set) & ~occupancy_clear;
+    end
+  end
+
+  // PARKING AGE
+  // In the first 256 cycles after a timer tick entry i is visited in cycle i,
+  // so every entry sees ticks exactly one period apart. An entry occupied at
+  // a visit is seen, and one still occupied and seen at the next visit is
+  // due. A due entry waits for the next visit while another expiry is
+  // pending.
+  assign visit       = timer_count[23:8] == '0;
+  assign visit_index = timer_count[7:0];
+  assign visit_due   = visit && occupancy[visit_index] && seen[visit_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen <= '0;
+    end else begin
+      seen <= seen & ~occupancy_clear;
+      if (visit) begin
+        seen[visit_index] <= occupancy[visit_index] && !visit_freed;
+      end
+    end
+  end
+
+  // An entry freed by a drain, a probe or the BIST flush is never offered,
+  // and a pending expiry whose entry is freed is withdrawn.
+  assign visit_freed   = (drain_request && drain_index == visit_index) ||
+                         (probe && probe_index == visit_index) ||
+                         (flush_clear && flush_index == visit_index);
+  assign pending_freed = (drain_request && drain_index == expire_index) ||
+                         (probe && probe_index == expire_index) ||
+                         (flush_clear && flush_index == expire_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expire_valid <= 1'b0;
+      expire_index <= '0;
+    end else if (!allow_expire || expire_taken || (expire_valid && pending_freed)) begin
+      expire_valid <= 1'b0;
+    end else if (!expire_valid && visit_due && !visit_freed) begin
+      expire_valid <= 1'b1;
+      expire_index <= visit_index;
     end
   end
 
@@ -317,13 +378,11 @@ module ctu_seq_check (
     win.way           <= target_way;
     win.apply         <= apply || create;
     win.park          <= park_hit || provisional;
-    win.drain         <= drain_request;
     win.evict         <= evict;
     win.key_write     <= create || provisional;
-    win.drain_bit     <= drain_bit;
+    win.clear_own     <= (apply && seq_op.drained) || expire;
     win.park_index    <= park_index;
-    win.next_arrival  <= evict ? {state.next_arrival[14:6] + {8'd0, view.wrapped}, view.first_parked}
-                               : arrival_next;
+    win.next_arrival  <= evict ? (evict_move ? seq_evict_arrival : seq_state.next_arrival) : arrival + 15'd1;
     // A new flow starts from an empty word and bitmap.
     win_state         <= create || provisional ? '0 : state;
     win_bitmap        <= create || provisional ? '0 : bitmap;
@@ -335,8 +394,11 @@ module ctu_seq_check (
     win.syn_edge_o    <= terms.syn_edge_o;
     win.maxwin_grown  <= terms.maxwin_grown;
     // applied updates get their outcome in window 2
-    win.verdict       <= seq_op.valid && !(park_hit || provisional || seq_op.kind == KIND_EVICT);
-    if (seq_op.kind == KIND_FLUSH || retry_hit || retry_miss) begin
+    win.verdict       <= seq_op.valid && !(park_hit || provisional || seq_op.kind == KIND_EVICT ||
+                                           seq_op.kind == KIND_PROBE);
+    if (seq_op.kind == KIND_EXPIRE) begin
+      win.outcome <= seq_valid && state.tcp != ST_NONE ? OUT_RETRY : OUT_NO_FLOW;
+    end else if (seq_op.kind == KIND_FLUSH || retry_hit || retry_miss) begin
       win.outcome <= OUT_RETRY;
     end else if (is_update && seq_hit && view.stale) begin
       win.outcome <= OUT_STALE;
@@ -345,7 +407,7 @@ module ctu_seq_check (
     end else begin
       win.outcome <= OUT_NO_FLOW;
     end
-    if ((is_update && seq_hit) || (seq_op.kind == KIND_FLUSH && seq_valid)) begin
+    if ((is_update && seq_hit) || ((seq_op.kind == KIND_FLUSH || seq_op.kind == KIND_EXPIRE) && seq_valid)) begin
       win.verdict_state <= state.tcp;
     end else begin
       win.verdict_state <= ST_NONE;

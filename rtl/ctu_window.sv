@@ -33,7 +33,8 @@ module ctu_window (
   output logic             verdict_valid,
   output logic [39:0]      verdict_data,
   output logic [2:0]       verdict_engine,
-  output logic             parked_event
+  output logic             parked_event,
+  output logic             expired_event
 );
 
   import ctu_pkg::*;
@@ -56,7 +57,7 @@ module ctu_window (
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]      ack_edge_step;  // only its sign is used
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [14:0]      arrival;
+  logic [5:0]       slot;
   logic             closed;
   logic             row_create;
   logic             row_no_flow;
@@ -70,6 +71,13 @@ module ctu_window (
   logic [3:0]       verdict_state;
   logic             touch;
 
+  logic [UPD_W-1:0] write_update;
+  logic [2:0]       write_engine;
+  logic [7:0]       write_sig;
+  logic             write_drained;
+  logic [3:0]       write_outcome;
+  logic [3:0]       write_verdict_state;
+
   // SEGMENT FIELDS
   assign dir           = win_op.update[DIR_BIT];
   assign flags         = update_flags(win_op.update);
@@ -79,7 +87,7 @@ module ctu_window (
   assign ack           = flags[FLAG_ACK];
   assign offered_scale = {flags[FLAG_CWR], flags[FLAG_ECE], flags[FLAG_URG], flags[FLAG_PSH]};
   assign window        = update_window(win_op.update);
-  assign arrival       = update_arrival(win_op.update);
+  assign slot          = win_op.update[ARR_LSB +: 6];
   assign state_code    = win_state.tcp;
   assign fin_wait      = dir ? ST_FIN_WAIT_1 : ST_FIN_WAIT_0;
 
@@ -168,22 +176,22 @@ module ctu_window (
     end
 
     if (win.evict) begin
-      next_state.tcp = ST_CLOSED;
-      if (win.drain) begin
-        next_state.next_arrival = win.next_arrival;
-      end
+      next_state.tcp          = ST_CLOSED;
+      next_state.next_arrival = win.next_arrival;
     end
 
+    // A released update keeps its bit until it is admitted again, so that
+    // its way is not taken while it is on its way back.
     if (win.park) begin
-      next_bitmap[arrival[5:0]] = 1'b1;
+      next_bitmap[slot] = 1'b1;
     end
-    if (win.drain) begin
-      next_bitmap[win.drain_bit] = 1'b0;
+    if (win.clear_own) begin
+      next_bitmap[slot] = 1'b0;
     end
   end
 
   assign verdict_state = win.apply ? next_state.tcp : win.verdict_state;
-  assign touch         = win_op.valid && (win.apply || win.park || win.evict);
+  assign touch         = win_op.valid && (win.apply || win.park || win.evict || win.clear_own);
 
   // VERDICT SLOT RELEASE
   assign park_release = win_op.valid && win.park;
@@ -197,30 +205,40 @@ module ctu_window (
       write_key     <= 1'b0;
       write_park    <= 1'b0;
       verdict_valid <= 1'b0;
-      parked_event  <= 1'b0;
+      expired_event <= 1'b0;
     end else begin
       write_valid   <= win_op.valid;
       write_touch   <= touch;
       write_key     <= win_op.valid && win.key_write;
       write_park    <= win_op.valid && win.park;
       verdict_valid <= win_op.valid && win.verdict;
-      parked_event  <= win_op.valid && win.park;
+      expired_event <= win_op.valid && win_op.kind == KIND_EXPIRE;
     end
   end
 
+  // The parked word, the key write and the verdict share one copy of the
+  // operation's fields.
   always_ff @(posedge clk) begin
-    write_set        <= win_op.set;
-    write_way        <= win.way;
-    write_key_value  <= update_key(win_op.update);
-    write_state      <= next_state;
-    write_bitmap     <= next_bitmap;
-    write_free       <= (next_state.tcp == ST_NONE || next_state.tcp == ST_CLOSED) && next_bitmap == '0;
-    write_park_index <= win.park_index;
-    write_park_word  <= '{spare: '0, valid: 1'b1, sig: win_op.sig, engine: win_op.engine, way: win.way,
-                          set: win_op.set, update: win_op.update};
-    verdict_data     <= {win_op.drained, verdict_state, outcome,
-                         win_op.sig, win_op.set, arrival};
-    verdict_engine   <= win_op.engine;
+    write_set           <= win_op.set;
+    write_way           <= win.way;
+    write_update        <= win_op.update;
+    write_engine        <= win_op.engine;
+    write_sig           <= win_op.sig;
+    write_drained       <= win_op.drained;
+    write_outcome       <= outcome;
+    write_verdict_state <= verdict_state;
+    write_state         <= next_state;
+    write_bitmap        <= next_bitmap;
+    write_free          <= (next_state.tcp == ST_NONE || next_state.tcp == ST_CLOSED) && next_bitmap == '0;
+    write_park_index    <= win.park_index;
   end
+
+  assign parked_event    = write_park;
+  assign write_key_value = update_key(write_update);
+  assign write_park_word = '{spare: '0, valid: 1'b1, sig: write_sig, engine: write_engine, way: write_way,
+                             set: write_set, update: write_update};
+  assign verdict_data    = {write_drained, write_verdict_state, write_outcome, write_sig, write_set,
+                            update_arrival(write_update)};
+  assign verdict_engine  = write_engine;
 
 endmodule
