@@ -204,10 +204,14 @@ and its verdict has drained set and goes to the engine that sent it, with its
 full signature.
 
 Parked-update timeout. A partition timer ticks every ``TIMEOUT`` core cycles
-(a register, 65,536 after reset). An update that is still parked at two
-successive ticks expires: it is answered with no flow if its flow is in state
-NONE, and with retry otherwise, with drained set in both cases, and its
-parking entry and bitmap bit are freed. ``N`` does not change. This reclaims
+(a register, 65,536 after reset), and each parking entry is checked once in
+the 256 cycles after a tick. An update that is still parked at two successive
+checks of its entry expires: it is answered with no flow if its flow is in
+state NONE, and with retry otherwise, with drained set in both cases, and its
+parking entry and bitmap bit are freed. ``N`` does not change. Expiries are
+answered one at a time, so when several entries fall due together, one may
+wait for the next check. Expiries count in ``EXPIRED`` and not in
+``DRAINED``. This reclaims
 provisional flows whose arrival 0 never comes (its update was answered before
 the provisional flow was made, the set was full, or the way was taken by
 another key), and gives an answer to every parked update within two timer
