@@ -405,16 +405,19 @@ module ctu_part (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       vrd_valid  <= 1'b0;
+      vrd_engine <= '0;
       upd_credit <= 1'b0;
     end else begin
       vrd_valid  <= verdict_valid;
       upd_credit <= queue_credit;
+      if (verdict_valid) begin
+        vrd_engine <= verdict_engine;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    vrd_data   <= verdict_data;
-    vrd_engine <= verdict_engine;
+    vrd_data <= verdict_data;
   end
 
   // EVENTS FOR THE COUNTERS
