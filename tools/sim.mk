@@ -1,0 +1,190 @@
+# SIMULATOR AND CHECK SETTINGS
+POPPY ?= poppy
+PYTHON ?= python3
+CHECK_THREADS ?= 2
+CHECKS = $(BUILD)/checks
+check_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+.PHONY: xcheck-part xcheck-top xcheck-part-netlist xcheck-top-netlist xcheck-part-bad xcheck-part-netlist-bad \
+        scan-part scan-top scan-selftest flat-timing flat-timing-placed
+
+# $(call simulate,TOP,ARGUMENTS,LOG) compiles and runs at once, in four states.
+# It exits 1 on $error or a failed assertion.
+simulate = cd $(ROOT) && $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --top $(1) $(2) > $(3) 2>&1
+
+# $(call passes,COMMAND,LOG,LINE) fails unless the command succeeds and its
+# log holds the verdict line.
+passes = { $(1) && grep '$(3)' $(2); } || { grep -sv '^ *Time:' $(2) | tail -20; exit 1; }
+
+# $(call fails,COMMAND,LOG,LINE) is for a bad input: the command must fail,
+# and its log must hold the line.
+fails = ! ( $(1) ) && grep -A 1 -m 1 '$(3)' $(2) && tail -1 $(2) | grep FAIL
+
+# CELL MODELS
+# The kit models RVT cells only. The run-time copy repeats every model for
+# each Vt, and gives flops and latches 20 ps from clock to output, so that
+# data cannot race a clock that passes more zero-delay cells.
+SIM_KIT_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+SIM_CELLS = $(CHECKS)/models/cells.v
+SIM_MODELS = -nospecify -v $(SIM_CELLS) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+
+$(SIM_CELLS): $(SIM_KIT_FILES)
+	mkdir -p $(@D)
+	for vt in $(KIT_VT_TAGS); do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e 's/^\(\s*\)buf (\(QN*\), /\1buf #0.02 (\2, /' $^; \
+	done > $@
+
+# NETLISTS FROM THE LAYOUT
+# Each level's newest database is written out as Verilog.
+newest_db = $(lastword $(wildcard $(addprefix $(call check_results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+CHECK_DB_ctu_part ?= $(call newest_db,ctu_part)
+CHECK_DB_ctu_top ?= $(call newest_db,ctu_top)
+CHECK_NETLIST_ctu_part = $(CHECKS)/netlist/ctu_part.v
+CHECK_NETLIST_ctu_top = $(CHECKS)/netlist/ctu_top.v
+
+# $(call netlist_rule,LEVEL)
+define netlist_rule
+$(CHECK_NETLIST_$(1)): $(CHECK_DB_$(1)) $(ROOT)/flow/checks/write_netlist.tcl
+	@test -n "$(CHECK_DB_$(1))" || { echo "$(1) has no placed database"; exit 1; }
+	mkdir -p $$(@D)
+	NETLIST_DB=$(CHECK_DB_$(1)) NETLIST_OUT=$$@ \
+	  $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/write_netlist.tcl > $$@.log 2>&1
+endef
+$(foreach level,ctu_part ctu_top,$(eval $(call netlist_rule,$(level))))
+
+# FOUR-STATE RESET CHECK
+# Every flop starts at X. +x_reset=core or +x_reset=ring releases that reset
+# to X in place of 1, which the check must catch.
+XCHECK_DIR = $(CHECKS)/xcheck
+XCHECK_ARGS ?=
+XCHECK_DESIGN_rtl_ctu_part = -f rtl/ctu_part.f
+XCHECK_DESIGN_rtl_ctu_top = -f rtl/ctu_top.f
+XCHECK_DESIGN_netlist_ctu_part = $(CHECK_NETLIST_ctu_part)
+XCHECK_DESIGN_netlist_ctu_top = $(CHECK_NETLIST_ctu_top) $(CHECK_NETLIST_ctu_part)
+
+# $(call xcheck,LEVEL,VIEW,PLUSARGS,LOG)
+xcheck = $(call simulate,$(1)_xcheck,$(SIM_MODELS) $(XCHECK_DESIGN_$(2)_$(1)) \
+  tests/xcheck/ctu_xcheck_pkg.sv tests/xcheck/ctu_xcheck_ring.sv tests/xcheck/$(1)_xcheck.sv $(3),$(XCHECK_DIR)/$(4).log)
+
+xcheck-part: $(SIM_CELLS)
+	mkdir -p $(XCHECK_DIR)
+	$(call passes,$(call xcheck,ctu_part,rtl,$(XCHECK_ARGS),ctu_part_rtl),$(XCHECK_DIR)/ctu_part_rtl.log,XCHECK PASS)
+
+xcheck-top: $(SIM_CELLS)
+	mkdir -p $(XCHECK_DIR)
+	$(call passes,$(call xcheck,ctu_top,rtl,$(XCHECK_ARGS),ctu_top_rtl),$(XCHECK_DIR)/ctu_top_rtl.log,XCHECK PASS)
+
+xcheck-part-netlist: $(SIM_CELLS) $(CHECK_NETLIST_ctu_part)
+	mkdir -p $(XCHECK_DIR)
+	$(call passes,$(call xcheck,ctu_part,netlist,$(XCHECK_ARGS),ctu_part_netlist),$(XCHECK_DIR)/ctu_part_netlist.log,XCHECK PASS)
+
+xcheck-top-netlist: $(SIM_CELLS) $(CHECK_NETLIST_ctu_top) $(CHECK_NETLIST_ctu_part)
+	mkdir -p $(XCHECK_DIR)
+	$(call passes,$(call xcheck,ctu_top,netlist,$(XCHECK_ARGS),ctu_top_netlist),$(XCHECK_DIR)/ctu_top_netlist.log,XCHECK PASS)
+
+# Bad inputs. The RTL hides an X reset behind its if statements, so there it
+# shows as a credit pulsed in reset. In the netlist it reaches the outputs as X.
+xcheck-part-bad: $(SIM_CELLS)
+	mkdir -p $(XCHECK_DIR)
+	$(call fails,$(call xcheck,ctu_part,rtl,+x_reset=core,ctu_part_rtl_bad),$(XCHECK_DIR)/ctu_part_rtl_bad.log,credit in reset)
+
+xcheck-part-netlist-bad: $(SIM_CELLS) $(CHECK_NETLIST_ctu_part)
+	mkdir -p $(XCHECK_DIR)
+	$(call fails,$(call xcheck,ctu_part,netlist,+x_reset=ring,ctu_part_netlist_bad),\
+	  $(XCHECK_DIR)/ctu_part_netlist_bad.log,unknown ring valid)
+
+# SCAN SHIFT
+# The chains are traced in the netlist, and a bench written from the trace
+# shifts a pattern through all of them at once.
+SCAN_DIR = $(CHECKS)/scan
+SCAN_TOP_CHAINS = $(shell sed -n 's/.*parameter int SCAN_TOP_CHAINS = \([0-9]*\).*/\1/p' $(ROOT)/rtl/ctu_top.sv)
+NUM_PARTITIONS = $(shell sed -n 's/.*parameter int NUM_PARTITIONS = \([0-9]*\).*/\1/p' $(ROOT)/rtl/ctu_top.sv)
+SCAN_NETLISTS_ctu_part ?= $(CHECK_NETLIST_ctu_part)
+SCAN_NETLISTS_ctu_top ?= $(CHECK_NETLIST_ctu_top) $(CHECK_NETLIST_ctu_part)
+SCAN_ARGS_ctu_part = --chains 8 --clock core_clk --clock ring_clk --high core_rst_n --high ring_rst_n
+SCAN_ARGS_ctu_top = --chains $$((8 * $(NUM_PARTITIONS) + $(SCAN_TOP_CHAINS))) --clock scan_clk \
+  --high core_rst_n --high ring_rst_n
+
+# $(call scan_shift,NETLISTS,ARGUMENTS,DIR)
+scan_shift = mkdir -p $(3) && \
+  $(PYTHON) $(ROOT)/flow/checks/scan_chains.py $(1) $(2) --report $(3)/chains.txt --bench $(3)/scan_shift_tb.sv && \
+  $(call simulate,scan_shift_tb,$(SIM_MODELS) $(1) $(3)/scan_shift_tb.sv,$(3)/shift.log)
+
+scan-part: $(SIM_CELLS) $(SCAN_NETLISTS_ctu_part)
+	$(call passes,$(call scan_shift,$(SCAN_NETLISTS_ctu_part),$(SCAN_ARGS_ctu_part),$(SCAN_DIR)/ctu_part),\
+	  $(SCAN_DIR)/ctu_part/shift.log,SCAN SHIFT PASS)
+
+scan-top: $(SIM_CELLS) $(SCAN_NETLISTS_ctu_top)
+	$(call passes,$(call scan_shift,$(SCAN_NETLISTS_ctu_top),$(SCAN_ARGS_ctu_top),$(SCAN_DIR)/ctu_top),\
+	  $(SCAN_DIR)/ctu_top/shift.log,SCAN SHIFT PASS)
+
+# Two small chains pass, one flop's scan input tied low fails the trace, and
+# one flop's scan enable tied low fails the shift.
+SCAN_CASE = $(ROOT)/tests/cases/scan_chains/small.v
+SCAN_CASE_DIR = $(SCAN_DIR)/selftest
+scan-selftest: $(SIM_CELLS)
+	mkdir -p $(SCAN_CASE_DIR)
+	sed "s/\.SI(a1_buf)/.SI(1'b0)/" $(SCAN_CASE) > $(SCAN_CASE_DIR)/broken.v
+	sed "/chain0_flop1/,/;/s/\.SE(scan_en)/.SE(1'b0)/" $(SCAN_CASE) > $(SCAN_CASE_DIR)/blocked.v
+	$(call passes,$(call scan_shift,$(SCAN_CASE),--chains 2 --clock clk,$(SCAN_CASE_DIR)/good),\
+	  $(SCAN_CASE_DIR)/good/shift.log,SCAN SHIFT PASS)
+	! $(PYTHON) $(ROOT)/flow/checks/scan_chains.py $(SCAN_CASE_DIR)/broken.v --chains 2
+	$(call fails,$(call scan_shift,$(SCAN_CASE_DIR)/blocked.v,--chains 2 --clock clk,$(SCAN_CASE_DIR)/blocked),\
+	  $(SCAN_CASE_DIR)/blocked/shift.log,SCAN SHIFT FAIL)
+
+# FLAT TIMING
+# Both levels' netlists with each copy of the partition under its own
+# parasitics, a session for each mode and corner. The inputs default to the
+# sign-off run's final netlists and parasitics.
+FLAT_DIR = $(CHECKS)/flat
+FLAT_MODES = func bist shift
+FLAT_CORNERS = SS FF
+FLAT_NETLIST_ctu_top ?= $(BUILD)/signoff/ctu_top/layout/final.v
+FLAT_NETLIST_ctu_part ?= $(BUILD)/signoff/ctu_part/layout/final.v
+flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+FLAT_CLOCKS ?= propagated
+# Timing repair also places SLVT cells, which synthesis leaves out.
+flat_libs = $(call kit_libs,$(1)) $(MACRO_LIBS) \
+  $(foreach library,$(call kit_libs,$(1)),$(if $(findstring _LVT_,$(library)),$(subst _LVT_,_SLVT_,$(library))))
+
+# $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,OUT)
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
+  FLAT_TOP_NETLIST=$(FLAT_NETLIST_ctu_top) FLAT_PART_NETLIST=$(FLAT_NETLIST_ctu_part) \
+  FLAT_TOP_SPEF=$(3) FLAT_PART_SPEF=$(4) FLAT_SDC=$(ROOT)/constraints/ctu_top/$(1).sdc \
+  FLAT_CONSTRAINTS=$(ROOT)/constraints FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(5) \
+  $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
+
+# $(call flat_all,OUT,TOP SPEF,PARTITION SPEF) runs every mode and corner. The
+# SPEF arguments name functions of the corner.
+define flat_all
+	rm -rf $(1) && mkdir -p $(1)
+	$(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),\
+	  { $(call flat_session,$(m),$(c),$(call $(2),$(c)),$(call $(3),$(c)),$(1)) || tail -5 $(1)/$(m)_$(c).log; };))
+	cat $(foreach m,$(FLAT_MODES),$(foreach c,$(FLAT_CORNERS),$(1)/$(m)_$(c)_summary.txt)) | tee $(1)/summary.txt
+	@test $$(grep -c ' PASS$$' $(1)/summary.txt) -eq $(words $(foreach m,$(FLAT_MODES),$(FLAT_CORNERS))) || \
+	  { echo "FLAT TIMING FAIL"; exit 1; }
+	@echo "FLAT TIMING PASS"
+endef
+
+flat_top_spef = $(call flat_spef,ctu_top,$(1))
+flat_part_spef = $(call flat_spef,ctu_part,$(1))
+flat-timing:
+	$(call flat_all,$(FLAT_DIR)/final,flat_top_spef,flat_part_spef)
+
+# Placed stand-in: the newest databases with wires estimated from placement
+# and ideal clocks, until both levels are routed.
+FLAT_PLACED_DIR = $(FLAT_DIR)/placed
+$(FLAT_PLACED_DIR)/%.spef: $(CHECKS)/netlist/%.v $(ROOT)/flow/checks/placed_spef.tcl
+	mkdir -p $(@D)
+	SPEF_LIBS='$(call flat_libs,SS) $(PART_VIEWS)/ctu_part_slow.lib' SPEF_DB=$(CHECK_DB_$*) SPEF_OUT=$@ \
+	  PLATFORM_DIR=$(KIT_DIR) $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/placed_spef.tcl > $@.log 2>&1
+
+flat_placed_top = $(FLAT_PLACED_DIR)/ctu_top.spef
+flat_placed_part = $(FLAT_PLACED_DIR)/ctu_part.spef
+flat-timing-placed: FLAT_NETLIST_ctu_top = $(CHECK_NETLIST_ctu_top)
+flat-timing-placed: FLAT_NETLIST_ctu_part = $(CHECK_NETLIST_ctu_part)
+flat-timing-placed: FLAT_CLOCKS = ideal
+flat-timing-placed: $(FLAT_PLACED_DIR)/ctu_top.spef $(FLAT_PLACED_DIR)/ctu_part.spef
+	$(call flat_all,$(FLAT_PLACED_DIR)/timing,flat_placed_top,flat_placed_part)
