@@ -1,0 +1,2 @@
+# SCAN FLOPS
+source [file dirname [info script]]/../scan_swap.tcl

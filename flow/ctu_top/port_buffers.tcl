@@ -1,0 +1,52 @@
+# ENGINE PORT BUFFERS
+# An engine pin's wire crosses a partition on M6, where no cell can stand.
+# Repair buffers on it were pushed into the channels by legalization and
+# made detours of over 200 um, so each engine pin's buffer is moved to the
+# spine's edge at the pin's height, and the wire from the pin to it is kept
+# from repair. The 148 um of M6 need no buffer, but an output buffer needs
+# the drive of a BUFx6f for them.
+set block [ord::get_db_block]
+set spine_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set spine_right [ord::dbu_to_microns [[$block getCoreArea] xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ctu_part"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set spine_left [expr {max($spine_left, [ord::dbu_to_microns [$box xMax]])}]
+  } else {
+    set spine_right [expr {min($spine_right, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+# Clear of the rows' halo at the partitions' edges
+set margin 2.0
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match eng* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    utl::error FLW 960 "Engine pin [$bterm getName] has [llength $iterms] cell pins on its net, expected its buffer alone"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    regexp {_ASAP7_75t_([A-Z]+)$} [[$buffer getMaster] getName] -> vt
+    $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$vt]
+  }
+  set pin_box [$bterm getBBox]
+  set y [ord::dbu_to_microns [$pin_box yMin]]
+  if {[ord::dbu_to_microns [$pin_box xMin]] < $spine_left} {
+    set x [expr {$spine_left + $margin}]
+  } else {
+    set x [expr {$spine_right - $margin - [ord::dbu_to_microns [[$buffer getMaster] getWidth]]}]
+  }
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+  incr moved
+}
+utl::info FLW 961 "Moved $moved engine port buffers to the spine's edges"

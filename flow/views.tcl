@@ -1,0 +1,46 @@
+# PARTITION VIEWS
+# One corner in each session, so that the other corner's delays cannot leak
+# into the model. The model is written from the functional mode's SDC: the
+# flow SDC puts scan_clk on both clock ports, which gave ring outputs false
+# arcs from core_clk. The SDC is read without its driving cells, which the
+# model would otherwise count into every arc.
+set view_corner $::env(VIEW_CORNER)
+set ::env(CORNERS) $view_corner
+# The typical corner is not one of the flow's, so its libraries are named here.
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set ::env(CTU_TIMING_VIEW) 1
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set name [current_design]
+write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(VIEW_DIR)/${name}_$view_corner.lib
+
+# ABSTRACT
+# Every routing layer is closed over the partition but for M6 in the reserved
+# band, which the top's engine buses cross.
+if {$view_corner eq "slow"} {
+  set lef $::env(VIEW_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef.full
+  lassign $::env(RESERVED_M6_BAND) band_bottom band_top
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set source [open $lef.full]
+  set text [read $source]
+  close $source
+  set m6 [format "\n    LAYER M6 ;\n      RECT 0 0 %.3f %.3f ;\n      RECT 0 %.3f %.3f %.3f ;\n" \
+    $width $band_bottom $band_top $width $height]
+  set count [regsub {\n    LAYER M6 ;\n(\s+RECT[^\n]*\n)+} $text $m6 text]
+  if {$count != 1} {
+    utl::error FLW 930 "Found $count M6 obstructions in the abstract, expected one"
+  }
+  set target [open $lef w]
+  puts -nonewline $target $text
+  close $target
+  file delete $lef.full
+}

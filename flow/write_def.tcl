@@ -1,0 +1,3 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+write_def $::env(DEF_OUT)
