@@ -1,0 +1,3 @@
+# NETLIST OF A SAVED STEP
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
