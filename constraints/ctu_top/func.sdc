@@ -1,0 +1,15 @@
+# CLOCKS
+create_clock -name core_clk -period 840 [get_ports core_clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+# MODE
+# Functional use and BIST: scan is off, and the clock muxes pass core_clk and
+# ring_clk.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+set here [file dirname [info script]]
+source [file join $here .. margins.sdc]
+source [file join $here partitions.sdc]
+source [file join $here core_ring.sdc]
+source [file join $here resets.sdc]
+source [file join $here .. crossings.sdc]

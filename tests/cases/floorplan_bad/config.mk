@@ -1,0 +1,3 @@
+export CORE_UTILIZATION = 62
+export MACRO_PLACE_HALO = 2 2
+export MAX_ROUTING_LAYER = M6
