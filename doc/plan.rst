@@ -1,0 +1,298 @@
+Connection-tracking sequence updater: plan
+==========================================
+
+The block sits in a stateful firewall processor that terminates four 800GbE
+ports. Its eight packet engines finish TCP segments out of order. The block
+takes one window and state update per segment from each engine and applies
+each flow's updates in the order in which the chip received the segments,
+then returns a verdict to the engine that sent the update. The kit is ASAP7
+and the core clock runs at 1.19 GHz (840 ps).
+
+The top ``ctu_top`` hashes each update's key, steers it along a central spine
+to one of eight flow-table partitions and merges the verdicts. The partition
+``ctu_part`` is one hard block placed eight times in mirrored pairs. It holds
+1,024 flows in four ways of 256 sets and fourteen SRAM macros. The whole
+design holds 112 macros.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document gives the structure, the budgets and the
+floorplan, and derives the main sizes.
+
+Throughput and latency
+----------------------
+
+A partition admits one update every two cycles, because each single-port
+macro is read at the edge that ends an even cycle and written at the edge
+that ends an odd one. Eight partitions take four updates a cycle. A 64-byte
+frame with its preamble and gap takes 84 bytes on the wire, so an 800GbE port
+carries 1.19 G frames a second, which is one frame a cycle at 1.19 GHz, and
+four ports need four updates a cycle.
+
+Line rate holds for evenly spread flows whose updates arrive in order. A
+parked update costs a second admission when it drains, so with a fraction
+``f`` parked a partition takes ``0.5 / (1 + f)`` new updates a cycle, and the
+chip ``4 / (1 + f)``.
+
+=============================================================  ===========
+Segment                                                        Cycles
+=============================================================  ===========
+engine pin to ingress register, hash                           2
+spine to the partition arbiter                                 2
+partition port to port, queue register and even-cycle wait     8 or 9
+spine back to the merge queue                                  2
+merge queue and output register                                2
+total, unloaded                                                16 or 17
+=============================================================  ===========
+
+The limits are 10 cycles through a partition and 20 from engine pin to
+verdict. The figures that the benches measure are in the README.
+
+Partition
+---------
+
+Units: input queue, lookup, sequence check and parking, window check and
+update, parked-update drain, verdict return. Around them sit the ring node,
+the register block, the BIST controller, one BIST collar per macro, and the
+partition control (clearing sweep, BIST sequence, eviction).
+
+=================  ===============  =====  ================================================
+Memory             Macro            Count  Content
+=================  ===============  =====  ================================================
+keys               fakeram_256x128  4      key 104, valid, spare
+flow state         fakeram_256x128  4      per direction edge 32, maximum window 16, scale 4;
+                                           TCP state 4, originator 1, next arrival 15
+parking bitmap     fakeram_256x64   4      bit ``a mod 64`` set when arrival ``a`` is parked
+parked updates     fakeram_256x128  2      update 208, set, way, engine, signature 15..8,
+                                           valid (230 of 256 bits)
+=================  ===============  =====  ================================================
+
+For an update admitted in cycle ``t``:
+
+=====  ===================  =============================================================
+Cycle  Stage                Work
+=====  ===================  =============================================================
+t      admit                pick the drained or the queued update, drive the set index to
+                            the twelve way macros
+t+1    read                 capture the macro outputs in registers
+t+2    match                compare four keys and the keys in flight, select the way
+t+3    sequence, window 1   in order, parkable or consumed; first half of the window check
+t+4    window 2             second half, new state, forward to the updates behind
+t+5    write                state, bitmap, key and parked-store writes reach the macros
+t+6    verdict              verdict register toward the spine
+=====  ===================  =============================================================
+
+The loop from the sequence stage through window 2 and back to the sequence
+stage is the required two-cycle loop: an update sees the state that its
+flow's previous update, admitted two cycles earlier, is about to write.
+State, bitmap and key allocation are forwarded from the two updates in
+flight. An update is admitted only with a slot reserved in the verdict queue,
+so nothing stalls inside the pipeline. A park gives its slot back at once. A
+drained update is read from the parked store at the even edge that ends
+``t+4`` and re-enters at ``t+6`` or later, ahead of the queue, once it holds a
+verdict slot for the engine stored with it.
+
+Top
+---
+
+Ingress, one per engine port: input register, CRC-32C of the key, partition
+select and set index, and a small pool from which an update leaves as soon as
+its partition has a free slot for this ingress. The pool keeps one ingress
+from blocking behind a busy partition while the credit of its last update to
+that partition is still on its way back.
+
+Spine: eight update lanes and eight verdict lanes running the height of the
+die, registered at every partition row. At each partition an arbiter holds
+one slot for each ingress, and flow control is by credits, so nothing inside
+the spine stalls. At each engine port a merge queue takes verdicts from all
+partitions and drains one a cycle without back-pressure.
+
+North control: clock muxes, reset synchronizers, the ring's top node with the
+top's registers, and the root of the scan-enable tree.
+
+Sizing
+------
+
+``NUM_PARTITIONS`` is set at the first synthesis to come nearest the planned
+size, judged on cells and macros together. Only eight partitions give the 112
+macros, so eight are kept unless the cell count is off by more than a
+partition. The requirement's estimates were 33,000 cells per partition and
+35,000 in the top. The spine's 64 arbiter slots of about 230 bits each
+(about 14,700 flops) put the top above that estimate. The measured counts are
+in the first synthesis record under runs/.
+
+Floorplan
+---------
+
+Partition. The macros take 10 x (16.72 x 84) + 4 x (16.72 x 42) =
+16,854 um2. With about 3,700 um2 of cells, 62% starting utilization needs
+(16,854 + 3,700) / 0.62 = 33,150 um2, which at an aspect of 1:1.5 is
+149 x 223 um. Each way's key, state and bitmap macros form one column of
+84 + 84 + 42 = 210 um, so the core is 222 um high with 6 um at the column
+ends, and 148 um wide:
+
+===========================================  =========
+Band, from the spine edge eastward           Width um
+===========================================  =========
+port band: ports, queues, ring node, BIST    28
+parked-store column, pins west               16.72
+W0 (pins east, MY)                           16.72
+logic channel W0/W1                          18
+W1 (pins west)                               16.72
+W2 (pins east, MY)                           16.72
+logic channel W2/W3                          18
+W3 (pins west)                               16.72
+===========================================  =========
+
+The columns stand back to back, so every macro's pin edge faces logic. The
+layout snaps these sizes to the site (0.054 um), the row (0.27 um) and the
+M4 and M5 pitch (0.048 um), so that mirrored copies stay on the top's tracks:
+the partition is 147.744 by 220.32 um, with the way columns from y = 5.18 to
+215.18 um and the M6 band from y = 73.44 to 146.88 um. The
+partition routes on M1 to M6 and has its supply pins on M6. One contiguous
+band of a third of the partition's height (74 um) carries no partition signal
+wire on M6, and the partition's LEF leaves it open, so that the top can route
+the engine buses across it. The LEF is made with the pins on the west edge.
+The partitions in the east column are placed R0, and those in the west
+column MY, so all face the spine.
+
+Top. About 2,350 wires cross the spine's middle: eight update lanes of about
+228 bits, eight verdict lanes of about 44, the credits, the partition scan
+chains and the ring. At about 35 usable vertical tracks per um on M3, M5 and
+M7 after local wiring and straps, the spine is 70 um wide. Four partitions
+stand on each side, with channels of at most 10 um, under a north strip of
+about 20 um for the north control and the ring and test pins. The die is
+148 + 70 + 148 = 366 um wide and 4 x 222 + 3 x 10 + 20 = 938 um high. As
+laid out with the snapped partition it is 365.472 by 931.23 um, with a
+69.984 um spine, 9.984 um channels and a 20 um north strip. Partition ``p``
+stands in row ``p mod 4`` from the north, in the west column for ``p < 4``,
+and engine port ``k`` in row ``k mod 4``, so the spine registers each lane
+once per row.
+Engine ports 0 to 3 have their pins on the west edge and 4 to 7 on the east
+edge, each at the height of its row's reserved M6 band, so each bus crosses
+one partition on M6. The top routes to M7, and M8 and M9 carry power.
+
+Budgets
+-------
+
+Every partition port is registered on both sides. On the top side the
+register is the spine register at the partition's row (arbiter, lane tap or
+merge queue), and on the partition side it is the port register in the port
+band. A port path is therefore one register-to-register path, which the two
+levels share at the partition pin. Budgets count from the mean clock arrival
+at the registers, because the top delivers each partition's clock early by
+the partition's insertion delay.
+
+Core ports. A core path has 840 - 25 = 815 ps after the setup uncertainty.
+The top's part is the spine register's clock-to-output and at most the spine
+width (70 um) plus a channel of wire, about 150 ps at the slow corner. The
+partition's part runs within the 28 um port band. We give the outside 300 ps
+in each direction, so the partition keeps 515 ps from pin to register and
+from register to pin, and both levels have margin.
+
+Ring ports. Ring frames pass straight from one partition's output register
+to the next partition's input register, so a ring path has a partition at
+both ends and the top's wire between them, up to a partition height and a
+channel (about 230 um) plus the spine. Both inner parts and the wire must fit
+in 5000 - 25 = 4975 ps. With 3.0 ns outside each port, each partition keeps
+1975 ps and the wire gets the remaining 1025 ps. Equal budgets below half
+the period would leave the wire nothing.
+
+Scan ports. scan_in and scan_out run straight to the top's pins, whose budget
+is 4.0 ns of the 10 ns shift period. The top's wire from the north pins to
+the farthest partition row (about 700 um) gets up to 2.0 ns, so 6.0 ns lie
+outside the partition and it keeps 3975 ps. In shift every other partition
+port is also on scan_clk and takes the same budget. In functional use and in
+BIST the scan ports carry nothing, and they take the budget of their chain's
+clock (chain 7 holds the ring flops).
+
+Minimum delays are 0 everywhere: the other level may change a port at the
+clock edge, and each level meets its own hold.
+
+=============================  ======  =========  ===========  ===========
+Ports                          Mode    Period     Input max    Output max
+=============================  ======  =========  ===========  ===========
+core_rst_n, upd_*, vrd_*,      func,   840 ps     0.30 ns      0.30 ns
+part_id, scan chains 0 to 6    bist
+ring_*, ring_rst_n,            func,   5.0 ns     3.0 ns       3.0 ns
+scan chain 7                   bist
+every data port                shift   10.0 ns    6.0 ns       6.0 ns
+=============================  ======  =========  ===========  ===========
+
+At the top the port budgets are the specification's: 380 ps each way on the
+engine ports, 2.0 ns on the ring ports and 4.0 ns on the scan ports in shift.
+core_rst_n and ring_rst_n are asynchronous. They clear only the reset
+synchronizers, and their paths are bounded by a maximum delay with hold
+not checked.
+
+Clocks and resets
+-----------------
+
+==========  =======  ===================  ========================================
+Clock       Period   Modes                Source
+==========  =======  ===================  ========================================
+core_clk    840 ps   func, bist           top port, through the core clock mux
+ring_clk    5.0 ns   func, bist           top port, through the ring clock mux
+scan_clk    10.0 ns  shift                top port; the muxes put it on both trees
+==========  =======  ===================  ========================================
+
+The three clocks are asynchronous to each other. Each partition has its own
+trees below its ``core_clk`` and ``ring_clk`` pins. The top delivers each
+partition's clock early by that partition's insertion delay, so the
+registers on both sides of a partition port see the same arrival.
+
+Every crossing between the ring and core domains goes through a
+synchronizer wrapper. Each ring node passes requests to the core side through
+a four-entry asynchronous FIFO with Gray pointers, so it takes one frame
+every ring cycle and never waits on the core.
+
+Resets are asserted asynchronously at the top's pins and released through
+the top's synchronizers. They reach the partitions and the top's own flops as
+registered, timed signals, and every datapath flop has a synchronous reset,
+so every flop can take a scan flop. Only the synchronizers have asynchronous
+resets, and they stay out of the chains. ``eng<k>_upd_ready`` falls as soon as
+``core_rst_n`` asserts.
+
+Power
+-----
+
+The requirement's estimates are 2.0 mW for each active 256x128 and 1.2 mW for
+each 256x64, about 25 mW per partition with every macro active. The kit's
+typical-only Liberty gives each macro 1.345 pJ a clock edge, about 3.3 mW at
+1.19 GHz with leakage, or 47 mW per partition in BIST. The grid and the bump
+pitch are sized for the larger figure, and no estimate is added on top of the
+Liberty's own power. Every IR figure rests on that typical-only model and is
+an estimate. In functional use each macro's clock is gated to its access
+cycles.
+
+Of the 3% static drop allowed on each rail, the partition takes 1% and the top
+2%, since their drops add.
+
+Test
+----
+
+Scan: eight chains in each partition of at most 1,000 flops, and as many top
+chains of at most 1,000 flops as the top's flops need, fixed at the first
+synthesis. A chain never mixes the core and ring trees without a lockup latch
+and never ends on a synchronizer's first stage. Chains are stitched by
+location after the first global placement.
+
+Memory BIST runs March C- (10 operations a word) on all fourteen macros of a
+partition together and in all partitions together: 256 x 10 = 2,560 cycles
+plus a few cycles of start and compare latency, against the limit of 20,000.
+
+Timing modes: ``func`` holds the collar select at the functional leg by case
+analysis, which removes only the BIST legs. ``bist`` has no case analysis on
+the collars, so the functional legs, the BIST legs and the select tree are all
+timed. ``shift`` times the scan paths on ``scan_clk``. No path has a multicycle
+exception, and no functional path to or from an SRAM has any exception.
+
+Two exceptions stand at the top. Outside ``shift`` the setup paths of the
+scan data ports are false, because ``scan_en`` is held at 0 there by case
+analysis, so ``scan_in`` reaches only the deselected scan leg of a chain's
+first flop and ``scan_out`` shows a flop that nothing reads until shift. Their
+hold stays checked. The reset pins clear only the reset synchronizers, in the
+north control and beside each engine port, and their assertion is bounded to
+reach every synchronizer within one core period, with no hold or removal
+check. Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one
+core period with hold not checked, since each goes through a synchronizer or
+a Gray-pointer FIFO.
