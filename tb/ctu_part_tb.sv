@@ -1,0 +1,1079 @@
+// Self-checking testbench of one flow-table partition.
+`timescale 1ns / 1ps
+
+module ctu_part_tb;
+
+  import ctu_ref_pkg::*;
+
+  localparam int IN_CREDITS = 4;
+  localparam int VRD_CREDITS = 2;
+
+  // CLOCKS
+  real  core_period;
+  real  ring_period;
+  real  ring_phase;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    core_period = 0.840;
+    ring_period = 5.0;
+    ring_phase = 0.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
+    fork
+      forever #(core_period / 2) core_clk = ~core_clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // DUT
+  logic         core_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         upd_valid = 1'b0;
+  update_t      upd_data = '0;
+  logic [7:0]   upd_set = '0;
+  logic [7:0]   upd_sig = '0;
+  logic [2:0]   upd_engine = '0;
+  logic         upd_credit;
+  logic         vrd_valid;
+  verdict_t     vrd_data;
+  logic [2:0]   vrd_engine;
+  logic [7:0]   vrd_credit = '0;
+  logic         ring_in_valid;
+  logic [47:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [47:0]  ring_out_data;
+  logic [7:0]   scan_out;
+  logic [2:0]   part_id = 3'd5;
+
+  ctu_part dut (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .upd_valid     (upd_valid),
+    .upd_data      (upd_data),
+    .upd_set       (upd_set),
+    .upd_sig       (upd_sig),
+    .upd_engine    (upd_engine),
+    .upd_credit    (upd_credit),
+    .vrd_valid     (vrd_valid),
+    .vrd_data      (vrd_data),
+    .vrd_engine    (vrd_engine),
+    .vrd_credit    (vrd_credit),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out),
+    .part_id       (part_id)
+  );
+
+  ctu_ring_master ring (
+    .clk      (ring_clk),
+    .out_valid(ring_in_valid),
+    .out_data (ring_in_data),
+    .in_valid (ring_out_valid),
+    .in_data  (ring_out_data)
+  );
+
+  ctu_tb_traffic traffic (
+    .clk(core_clk)
+  );
+
+  // BENCH STATE
+  int     in_credits;
+  int     vrd_credits[8];
+  longint credit_due[8][$];
+  bit     credit_hold[8];
+  int     credit_delay_max;
+  bit     checking;
+  int     rr;
+  longint first_credit_cycle;
+  longint first_send_cycle;
+  string  test;
+  int     node;
+
+  // CORE-CLOCK PORT LOGIC
+  // Verdicts and credits are sampled before the edge; the next update and
+  // the credits returned are driven after it.
+  always @(posedge core_clk) begin
+    traffic.tick();
+    if (!core_rst_n) begin
+      in_credits = 0;
+      first_credit_cycle = -1;
+      first_send_cycle = -1;
+      for (int e = 0; e < 8; e++) begin
+        vrd_credits[e] = VRD_CREDITS;
+        credit_due[e].delete();
+      end
+      upd_valid <= 1'b0;
+      vrd_credit <= '0;
+    end else if (checking) begin
+      watch_verdict();
+      if (upd_credit) begin
+        in_credits++;
+        if (first_credit_cycle < 0)
+          first_credit_cycle = traffic.cycle;
+        if (in_credits > IN_CREDITS)
+          traffic.fail($sformatf("input credits reached %0d", in_credits));
+      end
+      drive_update();
+      return_credits();
+    end
+  end
+
+  task automatic watch_verdict();
+    int engine = int'(vrd_engine);
+    if (!vrd_valid)
+      return;
+    if (vrd_credits[engine] == 0)
+      traffic.fail($sformatf("verdict for engine %0d without a merge-queue credit", engine));
+    vrd_credits[engine]--;
+    credit_due[engine].push_back(traffic.cycle + $urandom_range(credit_delay_max, 0));
+    traffic.answered(engine, vrd_data);
+  endtask
+
+  task automatic drive_update();
+    upd_valid <= 1'b0;
+    if (in_credits == 0)
+      return;
+    for (int k = 0; k < 8; k++) begin
+      int e = (rr + k) % 8;
+      logic [31:0] hash;
+      pending_t p;
+      if (!traffic.ready_to_offer(e, p))
+        continue;
+      traffic.taken(e);
+      hash = traffic.sb.hash(p.upd.key);
+      upd_valid <= 1'b1;
+      upd_data <= p.upd;
+      upd_set <= hash[7:0];
+      upd_sig <= hash[15:8];
+      upd_engine <= 3'(e);
+      in_credits--;
+      if (first_send_cycle < 0)
+        first_send_cycle = traffic.cycle;
+      rr = (e + 1) % 8;
+      return;
+    end
+  endtask
+
+  task automatic return_credits();
+    logic [7:0] credit = '0;
+    for (int e = 0; e < 8; e++)
+      if (!credit_hold[e] && credit_due[e].size() != 0 && credit_due[e][0] <= traffic.cycle) begin
+        void'(credit_due[e].pop_front());
+        credit[e] = 1'b1;
+        vrd_credits[e]++;
+      end
+    vrd_credit <= credit;
+    for (int e = 0; e < 8; e++)
+      traffic.sb.blocked[e] = vrd_credits[e] == 0;
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Nothing waits to be sent, the input queue is empty and no verdict is due
+  // but those of updates still parked.
+  task automatic wait_quiet(input int parked = 0, input int limit = 20000);
+    int waited = 0;
+    int still = 0;
+    while (still < 24) begin
+      @(posedge core_clk);
+      still = (traffic.queued() == 0 && in_credits == IN_CREDITS && traffic.sb.open_count() == parked) ? still + 1 : 0;
+      if (++waited > limit) begin
+        traffic.fail($sformatf("not quiet: %0d open, %0d input credits", traffic.sb.open_count(), in_credits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sweep();
+    int waited = 0;
+    while (in_credits != IN_CREDITS) begin
+      @(posedge core_clk);
+      if (++waited > 2000) begin
+        traffic.fail("the clearing sweep did not return the input credits");
+        return;
+      end
+    end
+  endtask
+
+  function automatic key_t key_in(input int set);
+    return traffic.key_at(0, set);
+  endfunction
+
+  // REGISTERS
+  task automatic expect_reg(input logic [9:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
+    ring.expect_reg(node, addr, value, mask);
+  endtask
+
+  task automatic write_reg(input logic [9:0] addr, input logic [31:0] value);
+    ring.write_reg(node, addr, value);
+  endtask
+
+  task automatic expect_error(input logic [1:0] op, input logic [9:0] addr, input logic [31:0] value, input int code);
+    ring.expect_error(node, op, addr, value, code);
+  endtask
+
+  // The counters at a quiet moment, through the snapshot.
+  task automatic check_counters();
+    write_reg(PART_CTRL, 32'h2);
+    for (int o = 0; o < OUTCOMES; o++)
+      expect_reg(PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[0][o]));
+    expect_reg(PART_PARKED, 32'(traffic.sb.drained_count[0] + traffic.sb.expired_count[0]));
+    expect_reg(PART_DRAINED, 32'(traffic.sb.drained_count[0]));
+    expect_reg(PART_EXPIRED, 32'(traffic.sb.expired_count[0]));
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    traffic.sb.reset();
+    traffic.flush();
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring.forget();
+    ring_rst_n = 1'b1;
+  endtask
+
+  // FLOWS
+  task automatic open_flow(input key_t key, input int engine0, input int engine1, input logic [31:0] isn0,
+                           input logic [31:0] isn1);
+    traffic.open_flow(key, engine0, engine1, isn0, isn1);
+  endtask
+
+  task automatic step(input int engine, input update_t u, input int outcome, input int state, input int drained,
+                      output int id);
+    traffic.step(engine, u, outcome, state, drained, id);
+  endtask
+
+  task automatic send(input int engine, input update_t u, output int id);
+    traffic.send(engine, u, id);
+  endtask
+
+  function automatic int post(input int engine, input update_t u);
+    return traffic.post(engine, u);
+  endfunction
+
+  function automatic update_t data_update(input key_t key, input int arrival, input bit dir, input logic [31:0] seq,
+                                          input logic [31:0] ack);
+    return traffic.data_update(key, arrival, dir, seq, ack);
+  endfunction
+
+  // TEST: REGISTERS, LATENCY AND THE TCP RULES
+  task automatic test_basic();
+    key_t a = key_in(10);
+    key_t b = key_in(10);
+    key_t c = key_in(11);
+    key_t d = key_in(11);
+    key_t e = key_in(12);
+    key_t f = key_in(12);
+    int id;
+    int latency;
+    int worst = 0;
+    int best = 1000;
+
+    expect_reg(PART_ID, PART_ID_BASE + 32'(part_id));
+    expect_reg(PART_STATUS, 32'h1, 32'h3_FFFF);
+
+    // Unloaded latency on both phases, one update at a time
+    for (int i = 0; i < 8; i++) begin
+      update_t u;
+      wait_quiet();
+      wait_cycles(i);
+      case (i)
+        0: u = make_update(a, 0, 0, syn_flags(NO_SCALE, 0), 1000, 0, 8000);
+        1: u = make_update(a, 1, 1, syn_flags(NO_SCALE, 1), 5000, 1001, 6000);
+        2: u = make_update(a, 2, 0, ACK, 1001, 5001, 8000);
+        default: u = data_update(a, i, i % 2, i % 2 ? 32'd5001 : 32'd1001, i % 2 ? 32'd1001 : 32'd5001);
+      endcase
+      send(1 + i % 2, u, id);
+      traffic.wait_done(id);
+      latency = int'(traffic.sb.records[id].answered_at - traffic.sb.records[id].taken_at) - 1;
+      worst = latency > worst ? latency : worst;
+      best = latency < best ? latency : best;
+    end
+    $display("partition latency: %0d to %0d cycles", best, worst);
+    $display("FIGURE partition_latency_cycles %0d", worst);
+    traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+
+    // Established flow through both FINs to CLOSED
+    step(1, data_update(a, 8, 0, 1001, 5001), APPLIED, ESTABLISHED, 0, id);
+    step(2, data_update(a, 9, 1, 5001, 1001), APPLIED, ESTABLISHED, 0, id);
+    step(1, data_update(a, 10, 0, 1001 + 32'h0100_0000, 5001), OUT_OF_WINDOW, ESTABLISHED, 0, id);
+    step(2, make_update(a, 11, 1, ACK | FIN, 5001, 1001, 6000), APPLIED, FIN_WAIT_1, 0, id);
+    step(1, data_update(a, 12, 0, 1001, 5002), APPLIED, FIN_WAIT_1, 0, id);
+    step(2, make_update(a, 13, 1, ACK | FIN, 5002, 1001, 6000), APPLIED, FIN_WAIT_1, 0, id);
+    step(1, make_update(a, 14, 0, ACK | FIN, 1001, 5002, 8000), APPLIED, CLOSING, 0, id);
+    step(1, make_update(a, 15, 0, ACK | FIN, 1001, 5002, 8000), APPLIED, CLOSING, 0, id);
+    step(2, make_update(a, 16, 1, ACK, 5002, 1002, 6000), APPLIED, CLOSED, 0, id);
+    step(1, data_update(a, 17, 0, 1002, 5002), NO_FLOW, CLOSED, 0, id);
+
+    // A consumed arrival sent again is stale; this duplicate breaks the
+    // engine's rule on purpose to reach the outcome.
+    step(3, data_update(a, 4, 0, 1001, 5001), STALE, CLOSED, 0, id);
+
+    // RST in SYN_RECV; SYN and ACK from the originator in SYN_SENT
+    step(3, make_update(b, 0, 1, syn_flags(3, 0), 700, 0, 9000), CREATED, SYN_SENT, 0, id);
+    step(3, make_update(b, 1, 1, syn_flags(3, 1), 700, 0, 9000), APPLIED, SYN_SENT, 0, id);
+    step(4, make_update(b, 2, 0, syn_flags(2, 1), 90, 701, 7000), APPLIED, SYN_RECV, 0, id);
+    step(4, make_update(b, 3, 0, RST, 91, 0, 0), APPLIED, CLOSED, 0, id);
+    step(4, make_update(b, 4, 0, syn_flags(2, 0), 91, 0, 7000), CREATED, SYN_SENT, 0, id);
+
+    // FIN with the last ACK of the handshake, then the other FIN
+    step(5, make_update(c, 0, 0, syn_flags(NO_SCALE, 0), 10, 0, 4000), CREATED, SYN_SENT, 0, id);
+    step(6, make_update(c, 1, 1, syn_flags(NO_SCALE, 1), 20, 11, 4000), APPLIED, SYN_RECV, 0, id);
+    step(5, make_update(c, 2, 0, ACK | FIN, 11, 21, 4000), APPLIED, FIN_WAIT_0, 0, id);
+    step(6, make_update(c, 3, 1, ACK | FIN, 21, 12, 4000), APPLIED, CLOSING, 0, id);
+    step(5, make_update(c, 4, 0, ACK | FIN, 12, 22, 4000), APPLIED, CLOSING, 0, id);
+    step(5, make_update(c, 5, 0, ACK, 12, 22, 4000), APPLIED, CLOSED, 0, id);
+
+    // Misses that create nothing
+    step(7, data_update(d, 100, 0, 1, 1), NO_FLOW, NONE, 0, id);
+    step(7, data_update(d, 0, 0, 1, 1), NO_FLOW, NONE, 0, id);
+    step(7, make_update(d, 0, 0, syn_flags(NO_SCALE, 1), 1, 1, 100), NO_FLOW, NONE, 0, id);
+
+    // Window scale in the SYN flags: a segment 10,000 bytes ahead is in the
+    // window scaled by 7 and outside the unscaled one.
+    open_scaled(e, 7, 7);
+    step(0, data_update(e, 4, 0, 11001, 50001), APPLIED, ESTABLISHED, 0, id);
+    open_scaled(f, 7, NO_SCALE);
+    step(0, data_update(f, 4, 0, 11001, 50001), OUT_OF_WINDOW, ESTABLISHED, 0, id);
+
+    // Too far ahead is retried; once its predecessors are in, it applies
+    step(0, data_update(e, 69, 1, 50001, 11001), RETRY, ESTABLISHED, 0, id);
+    for (int i = 5; i < 69; i++)
+      void'(post(i % 2 ? 2 : 0, data_update(e, i, i % 2, i % 2 ? 32'd50001 : 32'd11001, i % 2 ? 32'd11001 : 32'd50001)));
+    step(2, data_update(e, 69, 1, 50001, 11001), APPLIED, ESTABLISHED, -1, id);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Handshake with chosen scales, then the receiver's ACK that opens its window.
+  task automatic open_scaled(input key_t key, input int scale0, input int scale1);
+    int id;
+    step(0, make_update(key, 0, 0, syn_flags(scale0, 0), 1000, 0, 1000), CREATED, SYN_SENT, 0, id);
+    step(2, make_update(key, 1, 1, syn_flags(scale1, 1), 50000, 1001, 1000), APPLIED, SYN_RECV, 0, id);
+    step(0, make_update(key, 2, 0, ACK, 1001, 50001, 1000), APPLIED, ESTABLISHED, 0, id);
+    step(2, make_update(key, 3, 1, ACK, 50001, 1001, 200), APPLIED, ESTABLISHED, 0, id);
+  endtask
+
+  task automatic test_random();
+    credit_delay_max = 12;
+    traffic.run_random(2500, 5, 7, 6, 12);
+    wait_quiet();
+    check_idle_credits();
+    check_counters();
+  endtask
+
+  // Exactly two verdicts of each engine pass while its credits are held.
+  task automatic check_idle_credits();
+    int ids[$];
+    for (int e = 0; e < 8; e++) begin
+      key_t k = key_in(240 + e);
+      int first;
+      credit_hold[e] = 1;
+      traffic.wait_taken(post(e, make_update(k, 100, 0, ACK, 1, 1, 1)), first);
+      for (int i = 1; i < 3; i++)
+        void'(post(e, make_update(k, 100 + i, 0, ACK, 1, 1, 1)));
+      wait_cycles(60);
+      if (traffic.sb.records[first].done + traffic.sb.records[first + 1].done + traffic.sb.records[first + 2].done != 2)
+        traffic.fail($sformatf("engine %0d: %0d verdicts passed on two credits", e,
+                       traffic.sb.records[first].done + traffic.sb.records[first + 1].done + traffic.sb.records[first + 2].done));
+      credit_hold[e] = 0;
+      wait_quiet();
+    end
+  endtask
+
+  // TEST: D1, PARKED UPDATES BEYOND THE VERDICT CREDITS
+  task automatic test_credits();
+    key_t x = key_in(33);
+    key_t y = key_in(34);
+    int   parked[$];
+    int   id;
+    int   other;
+    open_flow(x, 6, 2, 100, 200);
+    open_flow(y, 0, 1, 300, 400);
+
+    // Engine 2 parks five updates on two credits before engine 6 sends the predecessor
+    credit_hold[2] = 1;
+    for (int a = 4; a < 9; a++) begin
+      send(2, data_update(x, a, 1, 201, 101), id);
+      parked.push_back(id);
+    end
+    wait_cycles(40);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+
+    // Other engines go on meanwhile
+    for (int a = 3; a < 12; a++) begin
+      send(a % 2, data_update(y, a, a % 2, a % 2 ? 32'd401 : 32'd301, a % 2 ? 32'd301 : 32'd401), id);
+    end
+    traffic.wait_done(id);
+    step(6, data_update(x, 3, 0, 101, 201), APPLIED, ESTABLISHED, 0, id);
+    wait_cycles(60);
+    if (traffic.sb.records[parked[0]].done + traffic.sb.records[parked[1]].done + traffic.sb.records[parked[2]].done != 2)
+      traffic.fail("engine 2 did not get exactly two drained verdicts on its two credits");
+    credit_hold[2] = 0;
+    foreach (parked[i]) begin
+      traffic.wait_done(parked[i]);
+      traffic.expect_got(parked[i], APPLIED, ESTABLISHED, 1);
+    end
+
+    // Traffic from another engine while engine 2 still waits
+    credit_hold[2] = 1;
+    for (int a = 9; a < 12; a++)
+      void'(post(2, data_update(x, a, 1, 201, 101)));
+    send(5, data_update(y, 12, 0, 301, 401), other);
+    traffic.wait_done(other);
+    credit_hold[2] = 0;
+    wait_quiet();
+    case_park_returns_verdict_slot();
+    case_drain_buffer_three_releases();
+    case_eviction_during_drain();
+    wait_quiet();
+    check_idle_credits();
+    check_counters();
+  endtask
+
+  // TEST: PARKING ENTRIES, FREE WAYS, PROVISIONAL FLOWS AND EVICTION
+  task automatic test_table();
+    int id;
+    int first;
+    int second;
+    int provisional;
+    int duplicate;
+    int ids[$];
+    key_t full[$];
+    key_t g = key_in(20);
+    key_t h = key_in(24);
+    key_t p = key_in(25);
+
+    // D11: set 5, way 0 at 1010 and way 1 at 946 both park
+    begin
+      key_t w0 = key_in(5);
+      key_t w1 = key_in(5);
+      open_flow(w0, 0, 1, 1, 1);
+      open_flow(w1, 2, 3, 1, 1);
+      for (int a = 3; a < 1009; a++) begin
+        void'(post(0, data_update(w0, a, 0, 2, 2)));
+        if (a < 945)
+          void'(post(2, data_update(w1, a, 0, 2, 2)));
+      end
+      wait_quiet();
+      send(1, data_update(w0, 1010, 1, 2, 2), first);
+      send(3, data_update(w1, 946, 1, 2, 2), second);
+      wait_cycles(40);
+      traffic.expect_open(first);
+      traffic.expect_open(second);
+      send(0, data_update(w0, 1009, 0, 2, 2), id);
+      send(2, data_update(w1, 945, 0, 2, 2), id);
+      traffic.wait_done(first);
+      traffic.wait_done(second);
+      traffic.expect_got(first, APPLIED, ESTABLISHED, 1);
+      traffic.expect_got(second, APPLIED, ESTABLISHED, 1);
+    end
+
+    // Closing frees a way: a fifth connection after one of four closes
+    for (int i = 0; i < 5; i++)
+      full.push_back(key_in(9));
+    for (int i = 0; i < 4; i++)
+      open_flow(full[i], i, 7 - i, 10, 20);
+    step(4, make_update(full[4], 0, 0, syn_flags(NO_SCALE, 0), 5, 0, 100), TABLE_FULL, NONE, 0, id);
+    step(1, make_update(full[1], 3, 0, RST, 11, 0, 0), APPLIED, CLOSED, 0, id);
+    step(1, data_update(full[1], 4, 0, 11, 21), NO_FLOW, CLOSED, 0, id);
+    full[4] = key_in(9);
+    step(4, make_update(full[4], 0, 0, syn_flags(NO_SCALE, 0), 5, 0, 100), CREATED, SYN_SENT, 0, id);
+    step(1, data_update(full[1], 5, 0, 11, 21), TABLE_FULL, NONE, 0, id);
+
+    // Eviction of a silent flow through the ring frees its way (way 2)
+    evict(9, 2);
+    wait_cycles(10);
+    step(5, make_update(key_in(9), 0, 0, syn_flags(NO_SCALE, 0), 5, 0, 100), CREATED, SYN_SENT, 0, id);
+    step(2, data_update(full[2], 3, 0, 11, 21), TABLE_FULL, NONE, 0, id);
+
+    // Arrivals 1 and 2 overtake the SYN: a provisional flow, drained behind it
+    begin
+      key_t q = key_in(12);
+      key_t r = key_in(13);
+      send(2, make_update(q, 1, 1, syn_flags(NO_SCALE, 1), 900, 51, 5000), first);
+      send(3, make_update(q, 2, 0, ACK, 51, 901, 5000), second);
+      wait_cycles(40);
+      traffic.expect_open(first);
+      traffic.expect_open(second);
+      step(3, make_update(q, 0, 0, syn_flags(NO_SCALE, 0), 50, 0, 5000), CREATED, SYN_SENT, 0, id);
+      traffic.wait_done(first);
+      traffic.wait_done(second);
+      traffic.expect_got(first, APPLIED, SYN_RECV, 1);
+      traffic.expect_got(second, APPLIED, ESTABLISHED, 1);
+
+      // ... and drained as no flow when arrival 0 is not a SYN
+      send(2, data_update(r, 1, 1, 900, 51), first);
+      send(3, data_update(r, 2, 0, 51, 901), second);
+      wait_cycles(40);
+      traffic.expect_open(first);
+      step(3, data_update(r, 0, 0, 50, 900), NO_FLOW, NONE, 0, id);
+      traffic.wait_done(first);
+      traffic.wait_done(second);
+      traffic.expect_got(first, NO_FLOW, NONE, 1);
+      traffic.expect_got(second, NO_FLOW, NONE, 1);
+    end
+
+    // Parking entries shared between sets: set 20 way 0 arrival 6 holds
+    // entry 26, which set 25 way 0 arrival 1 and set 24 way 0 arrival 66 need.
+    open_flow(g, 0, 1, 1, 1);
+    open_flow(h, 2, 3, 1, 1);
+    send(0, data_update(g, 6, 0, 2, 2), first);
+    wait_cycles(30);
+    send(4, make_update(p, 1, 1, syn_flags(NO_SCALE, 1), 900, 51, 5000), provisional);
+    send(2, data_update(h, 66, 0, 2, 2), second);
+    traffic.wait_retry(provisional);
+    traffic.wait_retry(second);
+    step(3, data_update(h, 67, 0, 2, 2), RETRY, ESTABLISHED, 0, id);
+
+    // The bitmap bit is already set: a second copy from another engine
+    // breaks the engine's rule on purpose to reach this retry.
+    send(5, data_update(g, 6, 0, 2, 2), duplicate);
+    traffic.wait_retry(duplicate);
+    for (int a = 3; a < 6; a++)
+      send(1, data_update(g, a, 1, 2, 2), id);
+    traffic.wait_done(first);
+    traffic.expect_got(first, APPLIED, ESTABLISHED, 1);
+    step(5, data_update(g, 6, 0, 2, 2), STALE, ESTABLISHED, 0, id);
+
+    // The retried provisional update parks once the entry is free
+    wait_cycles(60);
+    traffic.expect_open(provisional);
+    step(4, make_update(p, 0, 0, syn_flags(NO_SCALE, 0), 50, 0, 5000), CREATED, SYN_SENT, 0, id);
+    traffic.wait_done(provisional);
+    traffic.expect_got(provisional, APPLIED, SYN_RECV, 1);
+
+    // Eviction drains the flow's parked updates as no flow
+    wait_cycles(60);
+    traffic.expect_open(second);
+    send(2, data_update(h, 65, 0, 2, 2), id);
+    wait_cycles(30);
+    evict(24, 0);
+    traffic.wait_done(second);
+    traffic.wait_done(id);
+    traffic.expect_got(second, NO_FLOW, CLOSED, 1);
+    traffic.expect_got(id, NO_FLOW, CLOSED, 1);
+    case_creation_forwarding();
+    case_drain_keeps_way();
+    case_eviction_with_parked_syn();
+    case_stranded_provisional_flow();
+    case_bitmap_written_on_allocation();
+    wait_quiet();
+    check_counters();
+  endtask
+
+
+  // CASES FROM THE PROTOCOL MODELS
+  function automatic update_t syn(input key_t key, input int arrival);
+    return make_update(key, arrival, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000);
+  endfunction
+
+  function automatic update_t ack(input key_t key, input int arrival);
+    return make_update(key, arrival, 0, ACK, 2, 2, 30000);
+  endfunction
+
+  // Sends the updates back to back and waits for their verdicts.
+  task automatic burst(input int engines[$], input update_t updates[$], output int ids[$]);
+    int tickets[$];
+    ids.delete();
+    foreach (updates[i])
+      tickets.push_back(post(engines[i], updates[i]));
+    foreach (tickets[i]) begin
+      int id;
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+  endtask
+
+  task automatic expect_all(input int ids[$], input int outcomes[$], input int states[$], input int drained[$]);
+    foreach (ids[i]) begin
+      traffic.wait_done(ids[i]);
+      traffic.expect_got(ids[i], outcomes[i], states[i], drained[i]);
+    end
+  endtask
+
+  // Updates close behind a creation or a provisional flow see its way.
+  task automatic case_creation_forwarding();
+    int set = 140;
+    key_t a = key_in(set);
+    key_t b = key_in(set);
+    key_t c = key_in(set);
+    key_t d = key_in(set);
+    key_t e = key_in(set);
+    key_t z = key_in(set + 1);
+    int ids[$];
+    int first;
+    int id;
+    burst('{1, 0, 0}, '{ack(a, 1), syn(z, 0), syn(b, 0)}, ids);
+    first = ids[0];
+    expect_all(ids[1:2], '{CREATED, CREATED}, '{SYN_SENT, SYN_SENT}, '{0, 0});
+    traffic.expect_open(first);
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    traffic.wait_done(first);
+    traffic.expect_got(first, APPLIED, SYN_SENT, 1);
+    burst('{0, 0, 0, 0, 0}, '{syn(c, 0), ack(c, 1), syn(d, 0), ack(z, 1), syn(e, 0)}, ids);
+    expect_all(ids, '{CREATED, APPLIED, CREATED, APPLIED, TABLE_FULL}, '{SYN_SENT, SYN_SENT, SYN_SENT, SYN_SENT, NONE},
+               '{0, 0, 0, 0, 0});
+  endtask
+
+  // A drained update keeps its way until it is admitted again.
+  task automatic case_drain_keeps_way();
+    int set = 150;
+    key_t a = key_in(set);
+    key_t b = key_in(set);
+    key_t c = key_in(set);
+    key_t d = key_in(set);
+    key_t e = key_in(set);
+    key_t f = key_in(set);
+    int ids[$];
+    int parked;
+    int id;
+    step(0, syn(b, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(d, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(e, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    send(1, ack(a, 2), parked);
+    wait_cycles(30);
+    burst('{0, 2}, '{make_update(a, 1, 0, RST, 2, 0, 0), syn(c, 0)}, ids);
+    expect_all(ids, '{APPLIED, TABLE_FULL}, '{CLOSED, NONE}, '{0, 0});
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, NO_FLOW, CLOSED, 1);
+    step(2, syn(f, 0), CREATED, SYN_SENT, 0, id);
+  endtask
+
+  // After an eviction, the parked updates are applied to the closed flow by the rows.
+  task automatic case_eviction_with_parked_syn();
+    int set = 160;
+    key_t a = key_in(set);
+    int parked;
+    int id;
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    send(1, syn(a, 2), parked);
+    wait_cycles(30);
+    traffic.expect_open(parked);
+    evict(set, 0);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, CREATED, SYN_SENT, 1);
+    step(0, ack(a, 1), STALE, SYN_SENT, 0, id);
+  endtask
+
+  // A provisional flow whose arrival 0 has already been answered is
+  // reclaimed by an eviction.
+  task automatic case_stranded_provisional_flow();
+    int set = 170;
+    key_t k = key_in(set);
+    int parked;
+    int id;
+    step(0, ack(k, 0), NO_FLOW, NONE, 0, id);
+    send(0, ack(k, 1), parked);
+    wait_cycles(60);
+    traffic.expect_open(parked);
+    evict(set, 0);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, NO_FLOW, CLOSED, 1);
+    step(0, ack(k, 2), NO_FLOW, CLOSED, 0, id);
+  endtask
+
+  // A way taken for a new or provisional flow gets a whole new bitmap; the
+  // run fills the bitmap macros with ones at power-up.
+  task automatic case_bitmap_written_on_allocation();
+    int set = 180;
+    key_t a = key_in(set);
+    key_t b = key_in(set);
+    key_t c = key_in(set);
+    key_t d = key_in(set);
+    key_t e = key_in(set);
+    int parked;
+    int id;
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    step(0, ack(a, 1), APPLIED, SYN_SENT, 0, id);
+    step(0, syn(b, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(c, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(d, 0), CREATED, SYN_SENT, 0, id);
+    step(0, make_update(a, 2, 0, RST, 2, 0, 0), APPLIED, CLOSED, 0, id);
+    step(0, syn(e, 0), CREATED, SYN_SENT, 0, id);
+    send(0, ack(e, 3), parked);
+    step(0, ack(e, 1), APPLIED, SYN_SENT, 0, id);
+    step(0, ack(e, 2), APPLIED, SYN_SENT, 0, id);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, SYN_SENT, 1);
+  endtask
+
+  // One engine parks more updates than it holds merge credits.
+  task automatic case_park_returns_verdict_slot();
+    key_t a = key_in(190);
+    int ids[$];
+    int id;
+    step(6, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    burst('{2, 2, 2}, '{ack(a, 2), ack(a, 3), ack(a, 4)}, ids);
+    step(6, ack(a, 1), APPLIED, SYN_SENT, 0, id);
+    expect_all(ids, '{APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT}, '{1, 1, 1});
+    step(2, ack(a, 5), APPLIED, SYN_SENT, 0, id);
+  endtask
+
+  // Uses up both merge credits of engine 1 and keeps them.
+  task automatic hold_engine_one();
+    int id;
+    wait (vrd_credits[1] == VRD_CREDITS);
+    credit_hold[1] = 1;
+    step(1, syn(key_in(201), 0), CREATED, SYN_SENT, 0, id);
+    step(1, syn(key_in(202), 0), CREATED, SYN_SENT, 0, id);
+  endtask
+
+  // Three drains wait together while their engine has no merge credit.
+  task automatic case_drain_buffer_three_releases();
+    key_t a = key_in(210);
+    key_t b = key_in(211);
+    key_t c = key_in(212);
+    int parked[$];
+    int ids[$];
+    int id;
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(b, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(c, 0), CREATED, SYN_SENT, 0, id);
+    burst('{1, 1, 1}, '{ack(a, 2), ack(b, 2), ack(c, 2)}, parked);
+    hold_engine_one();
+    burst('{0, 3, 4}, '{ack(a, 1), ack(b, 1), ack(c, 1)}, ids);
+    expect_all(ids, '{APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT}, '{0, 0, 0});
+    wait_cycles(40);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+    credit_hold[1] = 0;
+    expect_all(parked, '{APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT}, '{1, 1, 1});
+  endtask
+
+  // An eviction that arrives while a drained update waits for admission leaves N alone.
+  task automatic case_eviction_during_drain();
+    int set = 220;
+    key_t a = key_in(set);
+    int parked[$];
+    int id;
+    burst('{1, 1}, '{ack(a, 1), ack(a, 2)}, parked);
+    hold_engine_one();
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    evict(set, 0);
+    wait_cycles(20);
+    credit_hold[1] = 0;
+    expect_all(parked, '{NO_FLOW, NO_FLOW}, '{CLOSED, CLOSED}, '{1, 1});
+  endtask
+
+  // BIST start is refused while a drained update waits for admission.
+  task automatic case_bist_start_with_pending_drain();
+    key_t a = key_in(230);
+    int parked;
+    int id;
+    send(1, ack(a, 1), parked);
+    hold_engine_one();
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    expect_error(OP_WRITE, PART_CTRL, 32'h1, ERR_REFUSED);
+    credit_hold[1] = 0;
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, SYN_SENT, 1);
+  endtask
+
+  // The model evicts when the frame is sent: the partition acts on it long
+  // before the response comes back.
+  task automatic evict(input int set, input int way);
+    traffic.sb.evict(0, set, way);
+    write_reg(PART_EVICT, 32'(set) | 32'(way) << 8);
+  endtask
+
+  // The timer answers parked updates that nothing releases.
+  task automatic case_timeout();
+    key_t k = key_in(235);
+    key_t f = key_in(236);
+    int stranded;
+    int hole;
+    int id;
+    expect_reg(PART_TIMEOUT, 32'd65536);
+    expect_error(OP_WRITE, PART_TIMEOUT, 32'd255, ERR_REFUSED);
+    expect_error(OP_WRITE, PART_TIMEOUT, 32'h0100_0000, ERR_REFUSED);
+    write_reg(PART_TIMEOUT, 32'd256);
+    expect_reg(PART_TIMEOUT, 32'd256);
+    traffic.sb.timeout_cycles = 256;
+    step(0, ack(k, 0), NO_FLOW, NONE, 0, id);
+    send(0, ack(k, 1), stranded);
+    open_flow(f, 2, 3, 1, 1);
+    send(3, data_update(f, 5, 1, 2, 2), hole);
+    wait_cycles(200);
+    traffic.expect_open(stranded);
+    traffic.expect_open(hole);
+    traffic.wait_done(stranded, 700);
+    traffic.wait_done(hole, 700);
+    traffic.expect_got(stranded, NO_FLOW, NONE, 1);
+    traffic.expect_got(hole, RETRY, ESTABLISHED, 1);
+    write_reg(PART_TIMEOUT, 32'd65536);
+    traffic.sb.timeout_cycles = 65536;
+  endtask
+
+  task automatic ring_flood(input int node, input logic [31:0] id_value);
+    logic [9:0] addresses[12] = '{10'h000, 10'h001, 10'h002, 10'h003, 10'h004, 10'h010, 10'h011, 10'h012, 10'h013,
+                                  10'h014, 10'h015, 10'h016};
+    ring.flood(node, addresses, id_value);
+  endtask
+
+  // TEST: RING NODE
+  task automatic test_ring();
+    frame_t requests[$];
+    frame_t replies[$];
+    bit ok;
+
+    expect_reg(PART_ID, PART_ID_BASE + 32'(part_id));
+    expect_error(OP_READ, 10'h3FF, '0, ERR_ADDRESS);
+    expect_error(OP_WRITE, PART_ID, 32'h1, ERR_ADDRESS);
+    expect_error(OP_WRITE, PART_STATUS, 32'h1, ERR_ADDRESS);
+    expect_error(OP_WRITE, PART_COUNTERS, 32'h1, ERR_ADDRESS);
+
+    // Frames for other nodes, and replies, pass unchanged
+    ring.loop_back({4'(node + 1), OP_READ, PART_ID, 32'h0}, ok);
+    if (!ok)
+      traffic.fail("a frame for another node did not pass");
+    ring.loop_back({4'(node), OP_RESPONSE, PART_ID, 32'h1234}, ok);
+    if (!ok)
+      traffic.fail("a response frame did not pass");
+    ring.loop_back({4'(node), OP_ERROR, PART_STATUS, 32'h2}, ok);
+    if (!ok)
+      traffic.fail("an error frame did not pass");
+
+    // Back-to-back requests to this node, in four and eight ring cycles
+    traffic.background(600, 4, 12);
+    for (int i = 0; i < 4; i++)
+      requests.push_back({4'(node), OP_WRITE, PART_CTRL, 32'h2});
+    ring.burst(requests, replies);
+    foreach (replies[i])
+      if (replies[i].op != OP_RESPONSE || replies[i].data != 32'h2)
+        traffic.fail($sformatf("back-to-back write %0d: reply %012h", i, replies[i]));
+    ring_flood(node, PART_ID_BASE + 32'(part_id));
+    wait (traffic.background_done);
+    wait_quiet();
+    check_counters();
+    expect_reg(PART_ID, PART_ID_BASE + 32'(part_id));
+    expect_reg(PART_STATUS, 32'h1, 32'h3_FFFF);
+
+    // A read of a write-only register returns 0
+    expect_reg(PART_CTRL, 32'h0);
+    expect_reg(PART_EVICT, 32'h0);
+    case_timeout();
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // TEST: EACH RESET ALONE, IN MID-TRAFFIC
+  task automatic test_resets();
+    key_t k = key_in(40);
+    int id;
+    int parked;
+    frame_t reply;
+
+    // Core reset with traffic and a parked update in flight; the ring
+    // answers code 1 meanwhile.
+    write_reg(PART_TIMEOUT, 32'd300);
+    open_flow(k, 0, 1, 1, 1);
+    send(0, data_update(k, 5, 0, 2, 2), parked);
+    traffic.background(400, 4, 12);
+    wait_cycles(300);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    traffic.stop_background();
+    traffic.sb.reset();
+    traffic.flush();
+    ring.access(node, OP_READ, PART_ID, '0, reply);
+    if (reply.op != OP_ERROR || reply.data != ERR_RESET)
+      traffic.fail($sformatf("ring read during core reset: %012h", reply));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    expect_reg(PART_TIMEOUT, 32'd65536);
+
+    // First access: an update in the cycle after the first credit
+    void'(post(3, make_update(k, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000)));
+    wait_sweep();
+    wait_quiet();
+    if (first_send_cycle != first_credit_cycle)
+      traffic.fail($sformatf("first update went out in cycle %0d, first credit came in cycle %0d", first_send_cycle,
+                     first_credit_cycle));
+    check_counters();
+
+    // The re-created flow in the same way sees no trace of the old bitmap
+    step(1, make_update(k, 1, 1, syn_flags(NO_SCALE, 1), 1, 2, 30000), APPLIED, SYN_RECV, 0, id);
+    for (int a = 2; a < 9; a++)
+      step(0, data_update(k, a, 0, 2, 2), APPLIED, ESTABLISHED, 0, id);
+
+    // Ring reset alone in mid-traffic and mid-burst
+    traffic.background(600, 4, 12);
+    wait_cycles(200);
+    for (int i = 0; i < 4; i++)
+      ring.to_send.push_back({4'(node), OP_READ, PART_STATUS, 32'h0});
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_reset(5);
+    ring.access(node, OP_READ, PART_ID, '0, reply);
+    if (reply.op != OP_RESPONSE || reply.data != PART_ID_BASE + 32'(part_id))
+      traffic.fail($sformatf("first ring frame after ring reset: %012h", reply));
+    repeat (20) @(posedge ring_clk);
+    if (ring.received.size() != 0)
+      traffic.fail($sformatf("%0d ring frames came back from before the ring reset", ring.received.size()));
+    wait (traffic.background_done);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // TEST: MEMORY BIST
+  task automatic test_bist();
+    key_t x = key_in(60);
+    int parked[$];
+    int id;
+    logic [31:0] status;
+    logic [13:0] expect_mask = bist_expected_mask();
+    longint start;
+
+    // Refused during the sweep, once the node has seen the core reset end
+    core_reset(6);
+    repeat (4) @(posedge ring_clk);
+    expect_error(OP_WRITE, PART_CTRL, 32'h1, ERR_REFUSED);
+    wait_sweep();
+
+    // Refused while the verdict queue holds an update
+    open_flow(x, 0, 1, 1, 1);
+    credit_hold[0] = 1;
+    for (int a = 3; a < 7; a++)
+      void'(post(0, data_update(x, a, 0, 2, 2)));
+    wait_cycles(60);
+    expect_error(OP_WRITE, PART_CTRL, 32'h1, ERR_REFUSED);
+    credit_hold[0] = 0;
+    wait_quiet();
+
+    case_bist_start_with_pending_drain();
+    wait_quiet();
+
+    // Parked updates are answered with retry, then the march runs
+    for (int a = 9; a < 12; a++) begin
+      send(1, data_update(x, a, 1, 2, 2), id);
+      parked.push_back(id);
+    end
+    wait_quiet(3);
+    start = traffic.cycle;
+    traffic.sb.bist(0);
+    write_reg(PART_CTRL, 32'h1);
+    foreach (parked[i]) begin
+      traffic.wait_done(parked[i]);
+      traffic.expect_got(parked[i], RETRY, ESTABLISHED);
+    end
+    do begin
+      ring.read_reg(node, PART_STATUS, status);
+    end while (!status[2] && traffic.cycle - start < 8000);
+    $display("partition BIST: status %08h after about %0d cycles", status, traffic.cycle - start);
+    if (status[2] != 1'b1 || status[3] != (expect_mask != 0) || status[17:4] != expect_mask)
+      traffic.fail($sformatf("BIST status %08h, expected failing macros %04h", status, expect_mask));
+    wait_sweep();
+    wait_quiet();
+
+    // The table is empty again, and traffic resumes
+    if (expect_mask == 0) begin
+      step(0, make_update(x, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000), CREATED, SYN_SENT, 0, id);
+      traffic.run_random(300, 3, 5, 4, 12);
+      wait_quiet();
+    end
+  endtask
+
+  // The macro named by the stuck-bit path, as a failing-macro mask.
+  function automatic logic [13:0] bist_expected_mask();
+    string path;
+    string names[4] = '{"u_key_ram", "u_state_ram", "u_bitmap_ram", "u_park_ram"};
+    int    bases[4] = '{MASK_KEY, MASK_STATE, MASK_BITMAP, MASK_PARK};
+    if (!$value$plusargs("stuck_path=%s", path))
+      return '0;
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i + names[n].len() < path.len(); i++)
+        if (path.substr(i, i + names[n].len() - 1) == names[n])
+          return 14'(1) << (bases[n] + path.getc(i + names[n].len()) - "0");
+    return '0;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    real limit_us = 400.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test);
+    $finish;
+  end
+
+  // SEQUENCE
+  initial begin
+    int seed = 1;
+    int id_strap = 5;
+    in_credits = 0;
+    rr = 0;
+    checking = 1'b0;
+    credit_delay_max = 3;
+    first_credit_cycle = -1;
+    first_send_cycle = -1;
+    for (int e = 0; e < 8; e++) begin
+      credit_hold[e] = 0;
+      vrd_credits[e] = VRD_CREDITS;
+    end
+    test = "basic";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part_id=%d", id_strap));
+    part_id = 3'(id_strap);
+    node = 1 + id_strap;
+    void'($urandom(seed));
+    traffic.sb = new(1, 40);
+    if (!hash_self_test())
+      traffic.fail("hash check values of the specification");
+
+    // Both resets together, long enough for each clock
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    checking = 1'b1;
+    wait_sweep();
+
+    case (test)
+      "basic": test_basic();
+      "random": test_random();
+      "credits": test_credits();
+      "table": test_table();
+      "ring": test_ring();
+      "resets": test_resets();
+      "bist": test_bist();
+      default: traffic.fail($sformatf("no test %s", test));
+    endcase
+
+    wait_cycles(20);
+    traffic.sb.summary();
+    if (traffic.errors + traffic.sb.errors + ring.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", traffic.errors + traffic.sb.errors + ring.failures);
+    $finish;
+  end
+
+endmodule
