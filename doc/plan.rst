@@ -33,16 +33,20 @@ parked update costs a second admission when it drains, so with a fraction
 ``f`` parked a partition takes ``0.5 / (1 + f)`` new updates a cycle, and the
 chip ``4 / (1 + f)``.
 
-=============================================================  ===========
-Segment                                                        Cycles
-=============================================================  ===========
-engine pin to ingress register, hash                           2
-spine to the partition arbiter                                 2
-partition port to port, queue register and even-cycle wait     8 or 9
-spine back to the merge queue                                  2
-merge queue and output register                                2
-total, unloaded                                                16 or 17
-=============================================================  ===========
+======================================================  ============
+Segment                                                 Cycles
+======================================================  ============
+partition port to port, queue register and phase wait   8 or 9
+engine pin to verdict, unloaded, worst of 64 pairs      19
+======================================================  ============
+
+Outside the partition, the top spends cycles on the input and launch
+registers with the hash, a register at each partition row that a lane
+crosses on the way out and back, the registers on both sides of each
+partition port, and the merge queue with its output register.
+The spine adds one register for each partition row that a lane crosses,
+which is why the figure depends on the distance between the engine's row
+and the partition's row. Every partition port is registered on both sides.
 
 The limits are 10 cycles through a partition and 20 from engine pin to
 verdict. The figures that the benches measure are in the README.

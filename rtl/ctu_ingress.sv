@@ -26,35 +26,14 @@ module ctu_ingress
   localparam int PAYLOAD_W = UPD_W + 16;
   localparam int COUNT_W = $clog2(POOL_DEPTH + 1);
   localparam int INDEX_W = $clog2(NUM_PARTITIONS);
-
-  // INPUT REGISTER
-  // The bits of the hash that choose the partition are started before the
-  // register, as parities of key slices, so that the choice of the next
-  // launch can follow the hash in the same cycle.
-  localparam int SLICES = 8;
-  localparam int SLICE_W = KEY_W / SLICES;
   localparam int INDEX_LSB = NUM_PARTITIONS == 1 << INDEX_W ? 32 - INDEX_W : 16;
 
-  logic                               input_valid;
-  logic [UPD_W-1:0]                   input_data;
-  logic [SLICES-1:0][31:INDEX_LSB]    slice_term;
-  logic [SLICES-1:0][31:INDEX_LSB]    slice_term_q;
-
-  for (genvar g = 0; g < SLICES; g++) begin : g_slice
-    ctu_hash #(
-      .KEY_FIRST(KEY_LSB + g * SLICE_W),
-      .KEY_COUNT(SLICE_W),
-      .HASH_LSB (INDEX_LSB)
-    ) u_hash (
-      .seed('0),
-      .key (upd_data[KEY_LSB + g * SLICE_W +: SLICE_W]),
-      .hash(slice_term[g])
-    );
-  end
+  // INPUT REGISTER
+  logic             input_valid;
+  logic [UPD_W-1:0] input_data;
 
   always_ff @(posedge clk) begin
     input_data <= upd_data;
-    slice_term_q <= slice_term;
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
@@ -67,7 +46,8 @@ module ctu_ingress
   // HASH
   logic [15:0]               seed_low;   // local copies of the seed's share
   logic [31:INDEX_LSB]       seed_high;
-  logic [15:0]               key_term;
+  logic [15:0]               key_low;
+  logic [31:INDEX_LSB]       key_high;
   logic [15:0]               hash;
   logic [31:INDEX_LSB]       index_hash;
   logic [INDEX_W-1:0]        index;
@@ -80,25 +60,30 @@ module ctu_ingress
 
   ctu_hash #(
     .HASH_MSB(15)
-  ) u_hash (
+  ) u_hash_low (
     .seed('0),
     .key (input_data[KEY_LSB +: KEY_W]),
-    .hash(key_term)
+    .hash(key_low)
   );
 
-  assign hash = key_term ^ seed_low;
+  ctu_hash #(
+    .HASH_LSB(INDEX_LSB)
+  ) u_hash_high (
+    .seed('0),
+    .key (input_data[KEY_LSB +: KEY_W]),
+    .hash(key_high)
+  );
 
-  always_comb begin
-    index_hash = seed_high;
-    for (int g = 0; g < SLICES; g++) begin
-      index_hash = index_hash ^ slice_term_q[g];
-    end
-  end
+  assign hash = key_low ^ seed_low;
+  assign index_hash = key_high ^ seed_high;
 
   if (INDEX_LSB == 16) begin : g_scaled
     assign index = INDEX_W'((20'(index_hash) * 20'(NUM_PARTITIONS)) >> 16);
   end else begin : g_power_of_two
+    logic unused_seed;
+
     assign index = index_hash;
+    assign unused_seed = ^seed_term[INDEX_LSB-1:16];
   end
 
   always_comb begin
@@ -110,36 +95,43 @@ module ctu_ingress
 
   // POOL
   // Entries keep their place, and an age matrix orders them. The oldest
-  // entry whose partition slot is free leaves, so updates of this engine to
-  // one partition keep their order. The choice is made from the state of the
-  // next cycle and registered, which keeps it off the path to the spine.
-  // Each entry loads through its own clock gate.
+  // entry whose partition slot is free leaves for the launch register. The
+  // new update is the youngest, so it leaves straight from the input
+  // register only when no entry can, which keeps updates of this engine to
+  // one partition in order and the hash out of the choice among the
+  // entries. Each entry loads through its own clock gate.
   logic [POOL_DEPTH-1:0]                     entry_valid;
   logic [POOL_DEPTH-1:0][NUM_PARTITIONS-1:0] entry_target;
   logic [POOL_DEPTH-1:0][PAYLOAD_W-1:0]      entry_payload;
   logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0]     older;   // [i][j]: entry i came before entry j
   logic [NUM_PARTITIONS-1:0]                 credit;  // slot free at each partition
-  logic [POOL_DEPTH-1:0]                     pick;    // entry that leaves in this cycle
 
+  logic [POOL_DEPTH-1:0]                     eligible;
+  logic [POOL_DEPTH-1:0]                     pick;    // entry that leaves in this cycle
+  logic                                      pick_new;
   logic [POOL_DEPTH-1:0]                     remaining;
   logic [POOL_DEPTH-1:0]                     insert;
   logic [POOL_DEPTH-1:0][POOL_DEPTH-1:0]     older_next;
-  logic [NUM_PARTITIONS-1:0]                 credit_next;
-  logic [POOL_DEPTH-1:0]                     pick_next;
 
-  // LAUNCH
   always_comb begin
-    lane_target = '0;
-    lane_payload = '0;
     for (int i = 0; i < POOL_DEPTH; i++) begin
-      lane_target = lane_target | (entry_target[i] & {NUM_PARTITIONS{pick[i]}});
-      lane_payload = lane_payload | (entry_payload[i] & {PAYLOAD_W{pick[i]}});
+      eligible[i] = entry_valid[i] && (entry_target[i] & credit) != '0;
+    end
+    for (int i = 0; i < POOL_DEPTH; i++) begin
+      pick[i] = eligible[i];
+      for (int j = 0; j < POOL_DEPTH; j++) begin
+        if (eligible[j] && older[j][i]) begin
+          pick[i] = 1'b0;
+        end
+      end
     end
   end
 
+  assign pick_new = input_valid && eligible == '0 && (target & credit) != '0;
   assign remaining = entry_valid & ~pick;
 
-  // The new entry takes the lowest place that is empty or being left.
+  // The new update is written to the lowest place that is empty or being
+  // left, and kept there unless it leaves at once. Ready leaves room for it.
   always_comb begin
     insert = '0;
     for (int i = POOL_DEPTH - 1; i >= 0; i--) begin
@@ -150,17 +142,7 @@ module ctu_ingress
     end
   end
 
-  // NEXT STATE
-  // A slot is freed only after it was filled, so a launch and a return never
-  // meet on one credit. The new entry is the youngest, so it leaves next
-  // only when no other entry can. That keeps the hash out of the choice
-  // among the older entries.
-  logic [POOL_DEPTH-1:0] eligible_next;
-  logic [POOL_DEPTH-1:0] oldest_next;
-  logic                  new_eligible;
-
   always_comb begin
-    credit_next = (credit & ~lane_target) | slot_freed;
     older_next = older;
     for (int i = 0; i < POOL_DEPTH; i++) begin
       if (insert[i]) begin
@@ -170,21 +152,7 @@ module ctu_ingress
         end
       end
     end
-    for (int i = 0; i < POOL_DEPTH; i++) begin
-      eligible_next[i] = remaining[i] && (entry_target[i] & credit_next) != '0;
-    end
-    for (int i = 0; i < POOL_DEPTH; i++) begin
-      oldest_next[i] = eligible_next[i];
-      for (int j = 0; j < POOL_DEPTH; j++) begin
-        if (eligible_next[j] && older[j][i]) begin
-          oldest_next[i] = 1'b0;
-        end
-      end
-    end
   end
-
-  assign new_eligible = credit_next[index];
-  assign pick_next = eligible_next != '0 ? oldest_next : insert & {POOL_DEPTH{new_eligible}};
 
   // ENTRIES
   for (genvar i = 0; i < POOL_DEPTH; i++) begin : g_entry
@@ -208,16 +176,45 @@ module ctu_ingress
     assign entry_payload[i] = entry_payload_q;
   end
 
+  // LAUNCH REGISTER
+  // The lane leaves from flops, so the first wire to the next row carries
+  // no logic in front of it.
+  logic [NUM_PARTITIONS-1:0] launch_target;
+  logic [PAYLOAD_W-1:0]      launch_payload;
+  logic                      launch_clk;
+
+  always_comb begin
+    launch_target = target & {NUM_PARTITIONS{pick_new}};
+    launch_payload = {hash[15:8], hash[7:0], input_data} & {PAYLOAD_W{pick_new}};
+    for (int i = 0; i < POOL_DEPTH; i++) begin
+      launch_target = launch_target | (entry_target[i] & {NUM_PARTITIONS{pick[i]}});
+      launch_payload = launch_payload | (entry_payload[i] & {PAYLOAD_W{pick[i]}});
+    end
+  end
+
+  ctu_clock_gate u_launch_clock_gate (
+    .clk        (clk),
+    .enable     (pick != '0 || pick_new),
+    .test_enable(test_enable),
+    .gated_clk  (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    lane_payload <= launch_payload;
+  end
+
+  // A slot is freed only after its update reached the partition's arbiter,
+  // so a launch and a return never meet on one credit.
   always_ff @(posedge clk) begin
     older <= older_next;
     if (!rst_n) begin
       entry_valid <= '0;
       credit <= '1;
-      pick <= '0;
+      lane_target <= '0;
     end else begin
-      entry_valid <= remaining | insert;
-      credit <= credit_next;
-      pick <= pick_next;
+      entry_valid <= remaining | (insert & {POOL_DEPTH{!pick_new}});
+      credit <= (credit & ~launch_target) | slot_freed;
+      lane_target <= launch_target;
     end
   end
 

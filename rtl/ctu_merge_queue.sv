@@ -20,22 +20,13 @@ module ctu_merge_queue
 
   // QUEUES
   // Each partition holds two credits for this engine, so two entries for it
-  // can never overflow. When every queue is empty, the lowest-numbered
-  // arriving verdict goes straight to the output register, and the others
-  // are stored. Entries load through their own clock gates.
-  logic [NUM_PARTITIONS-1:0]                  pop;      // stored entry leaves
-  logic [NUM_PARTITIONS-1:0]                  bypass;   // arriving verdict leaves
-  logic [NUM_PARTITIONS-1:0]                  store;
+  // can never overflow. Every arriving verdict is stored, and entries load
+  // through their own clock gates.
+  logic [NUM_PARTITIONS-1:0]                  pop;      // entry that leaves in this cycle
   logic [NUM_PARTITIONS-1:0][1:0]             count;
   logic [NUM_PARTITIONS-1:0]                  write_pointer;
   logic [NUM_PARTITIONS-1:0]                  read_pointer;
   logic [NUM_PARTITIONS-1:0][1:0][VRD_W-1:0] entry;
-
-  always_comb begin
-    for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      store[p] = lane_valid[p] && !bypass[p];
-    end
-  end
 
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_queue
     for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -44,7 +35,7 @@ module ctu_merge_queue
 
       ctu_clock_gate u_clock_gate (
         .clk        (clk),
-        .enable     (store[p] && write_pointer[p] == 1'(e)),
+        .enable     (lane_valid[p] && write_pointer[p] == 1'(e)),
         .test_enable(test_enable),
         .gated_clk  (entry_clk)
       );
@@ -57,29 +48,19 @@ module ctu_merge_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-    end else begin
-      for (int p = 0; p < NUM_PARTITIONS; p++) begin
-        count[p] <= count[p] + 2'(store[p]) - 2'(pop[p]);
-        write_pointer[p] <= write_pointer[p] ^ store[p];
-        read_pointer[p] <= read_pointer[p] ^ pop[p];
-      end
-    end
-  end
-
-  // OUTPUT
-  logic [NUM_PARTITIONS-1:0]            waiting;
-  logic [NUM_PARTITIONS-1:0][VRD_W-1:0] head;
-  logic [VRD_W-1:0]                     selected;
+  // NEXT SELECTION
+  // The queue that leaves in the next cycle is chosen from the counts after
+  // this cycle and registered, so the output register sees only a
+  // multiplexer behind the pop flops. A verdict therefore spends at least
+  // one cycle in its queue. The round robin moves on from the registered
+  // pop, a cycle late, which keeps the lanes off its pointer; a queue may
+  // then leave twice in a row, and no queue waits more than two rounds.
+  logic [NUM_PARTITIONS-1:0] waiting_next;
+  logic [NUM_PARTITIONS-1:0] pop_next;
 
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      waiting[p] = count[p] != 2'd0;
-      head[p] = entry[p][read_pointer[p]];
+      waiting_next[p] = lane_valid[p] || count[p] == 2'd2 || (count[p] == 2'd1 && !pop[p]);
     end
   end
 
@@ -88,24 +69,38 @@ module ctu_merge_queue
   ) u_round_robin (
     .clk    (clk),
     .rst_n  (rst_n),
-    .request(waiting),
-    .grant  (pop)
+    .request(waiting_next),
+    .served (pop),
+    .grant  (pop_next)
   );
 
-  always_comb begin
-    bypass = '0;
-    for (int p = NUM_PARTITIONS - 1; p >= 0; p--) begin
-      if (lane_valid[p] && waiting == '0) begin
-        bypass = '0;
-        bypass[p] = 1'b1;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      pop <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        count[p] <= count[p] + 2'(lane_valid[p]) - 2'(pop[p]);
+        write_pointer[p] <= write_pointer[p] ^ lane_valid[p];
+        read_pointer[p] <= read_pointer[p] ^ pop[p];
       end
+      pop <= pop_next;
     end
   end
+
+  // The pop flops also return the credit, one cycle before the verdict
+  // leaves the output register.
+  assign credit = pop;
+
+  // OUTPUT
+  logic [VRD_W-1:0] selected;
 
   always_comb begin
     selected = '0;
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      selected = selected | (head[p] & {VRD_W{pop[p]}}) | (lane_data[p] & {VRD_W{bypass[p]}});
+      selected = selected | (entry[p][read_pointer[p]] & {VRD_W{pop[p]}});
     end
   end
 
@@ -113,11 +108,9 @@ module ctu_merge_queue
     if (!rst_n) begin
       vrd_valid <= 1'b0;
       vrd_data <= '0;
-      credit <= '0;
     end else begin
-      vrd_valid <= (pop | bypass) != '0;
+      vrd_valid <= pop != '0;
       vrd_data <= selected;
-      credit <= pop | bypass;
     end
   end
 

@@ -5,10 +5,11 @@ module ctu_round_robin #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic [WIDTH-1:0] request,
-  output logic [WIDTH-1:0] grant  // one-hot, zero when nothing requests
+  input  logic [WIDTH-1:0] served,  // one-hot, the search starts after it from the next cycle
+  output logic [WIDTH-1:0] grant    // one-hot, zero when nothing requests
 );
 
-  logic [WIDTH-1:0] above;  // requesters after the last grant
+  logic [WIDTH-1:0] above;  // requesters after the last one served
   logic [WIDTH-1:0] request_above;
   logic [WIDTH-1:0] first_above;
   logic [WIDTH-1:0] first;
@@ -32,8 +33,8 @@ module ctu_round_robin #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above <= '0;
-    end else if (request != '0) begin
-      above <= ~(grant | (grant - 1'b1));
+    end else if (served != '0) begin
+      above <= ~(served | (served - 1'b1));
     end
   end
 

@@ -63,19 +63,21 @@ module ctu_spine_arbiter
 
   // PARTITION CREDITS
   // The partition hands out its queue entries only when its sweep ends, so
-  // the first time the count is full marks the end of the sweep.
+  // the first time the count is full marks the end of the sweep. The
+  // returned credit is registered before it reaches the round robin, so
+  // the partition's output only drives a flop, and a credit is spent when
+  // its grant is made.
   logic [CREDIT_W-1:0] credits;
   logic [CREDIT_W-1:0] credits_next;
+  logic                credit_return;
 
-  assign credits_next = credits + CREDIT_W'(upd_credit) - CREDIT_W'(upd_valid);
+  assign credits_next = credits + CREDIT_W'(credit_return) - CREDIT_W'(grant != '0);
 
   // ROUND ROBIN
   // The grant for the next cycle is chosen from the next state and
-  // registered, so the partition port is driven from flops through the
-  // slot multiplexer alone.
+  // registered, so the slot multiplexer is driven from flops.
   logic [ENGINES-1:0] request_next;
   logic [ENGINES-1:0] grant_next;
-  logic [2:0]         engine_next;
 
   assign request_next = credits_next != '0 ? slot_valid_next : '0;
 
@@ -85,48 +87,67 @@ module ctu_spine_arbiter
     .clk    (clk),
     .rst_n  (rst_n),
     .request(request_next),
+    .served (grant_next),
     .grant  (grant_next)
   );
-
-  always_comb begin
-    engine_next = '0;
-    for (int k = 0; k < ENGINES; k++) begin
-      engine_next = engine_next | (3'(k) & {3{grant_next[k]}});
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
       credits <= '0;
+      credit_return <= 1'b0;
       sweep_ended <= 1'b0;
       grant <= '0;
-      upd_valid <= 1'b0;
-      upd_engine <= '0;
       slot_freed <= '0;
     end else begin
       slot_valid <= slot_valid_next;
       credits <= credits_next;
+      credit_return <= upd_credit;
       sweep_ended <= sweep_ended | (credits == CREDIT_W'(IN_QUEUE_DEPTH));
       grant <= grant_next;
-      upd_valid <= grant_next != '0;
-      upd_engine <= engine_next;
       slot_freed <= grant_next;
     end
   end
 
   // PARTITION PORT
+  // The granted slot goes through the multiplexer into the port register,
+  // so each partition input comes straight from a flop beside its pin.
   logic [PAYLOAD_W-1:0] selected;
+  logic [2:0]           engine;
+  logic                 port_clk;
+  logic [PAYLOAD_W-1:0] port_payload;
 
   always_comb begin
     selected = '0;
+    engine = '0;
     for (int k = 0; k < ENGINES; k++) begin
       selected = selected | (slot_payload[k] & {PAYLOAD_W{grant[k]}});
+      engine = engine | (3'(k) & {3{grant[k]}});
     end
   end
 
-  assign upd_data = selected[UPD_W-1:0];
-  assign upd_set = selected[UPD_W +: 8];
-  assign upd_sig = selected[UPD_W + 8 +: 8];
+  ctu_clock_gate u_port_clock_gate (
+    .clk        (clk),
+    .enable     (grant != '0),
+    .test_enable(test_enable),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_payload <= selected;
+    upd_engine <= engine;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= grant != '0;
+    end
+  end
+
+  assign upd_data = port_payload[UPD_W-1:0];
+  assign upd_set = port_payload[UPD_W +: 8];
+  assign upd_sig = port_payload[UPD_W + 8 +: 8];
 
 endmodule

@@ -28,6 +28,10 @@ module ctu_spine_lane #(
           stage[RESET_WIDTH-1:0] <= '0;
         end
       end
+    end else begin : g_pass
+      logic unused_reset;
+
+      assign unused_reset = row_rst_n[row];
     end
 
     if (DISTANCE <= 1) begin : g_near

@@ -196,6 +196,7 @@ module ctu_top
   logic        taken_any_q;
   logic [3:0]  taken_count_q;
   logic [3:0]  verdict_count_q;
+  logic        unused_taken_since_reset;
 
   ctu_ring_node #(
     .TOP(1'b1)
@@ -239,7 +240,7 @@ module ctu_top
     .verdict_count    (verdict_count_q),
     .traffic_enable   (traffic_enable),
     .seed             (seed),
-    .taken_since_reset()
+    .taken_since_reset(unused_taken_since_reset)
   );
 
   assign ring_out_valid = ring_valid[NUM_PARTITIONS];
@@ -256,6 +257,8 @@ module ctu_top
   logic [ENGINES-1:0]        taken;
   logic [ENGINES-1:0]        taken_q;
   logic [ENGINES-1:0]        verdict_q;
+  logic [ENGINES-1:0]        taken_far_q;    // the strobes cross the die in a stage of their own
+  logic [ENGINES-1:0]        verdict_far_q;
 
   ctu_hash u_seed_hash (
     .seed(seed),
@@ -270,6 +273,8 @@ module ctu_top
       admit_enable_q <= 1'b0;
       taken_q <= '0;
       verdict_q <= '0;
+      taken_far_q <= '0;
+      verdict_far_q <= '0;
       taken_any_q <= 1'b0;
       taken_count_q <= '0;
       verdict_count_q <= '0;
@@ -278,9 +283,11 @@ module ctu_top
       admit_enable_q <= traffic_enable & sweeps_done_q;
       taken_q <= taken;
       verdict_q <= vrd_valid;
-      taken_any_q <= |taken_q;
-      taken_count_q <= 4'($countones(taken_q));
-      verdict_count_q <= 4'($countones(verdict_q));
+      taken_far_q <= taken_q;
+      verdict_far_q <= verdict_q;
+      taken_any_q <= |taken_far_q;
+      taken_count_q <= 4'($countones(taken_far_q));
+      verdict_count_q <= 4'($countones(verdict_far_q));
     end
   end
 
@@ -391,7 +398,10 @@ module ctu_top
   end
 
   // VERDICT LANES
-  // A verdict travels with its engine decoded, one flag an engine.
+  // A verdict travels with its engine decoded, one flag an engine. The
+  // partition's verdict is registered beside its pins before it enters the
+  // lane, because the partition's outputs leave the top too little of the
+  // cycle for a row-to-row wire.
   logic [NUM_PARTITIONS-1:0]              part_vrd_valid;
   logic [NUM_PARTITIONS-1:0][VRD_W-1:0]   part_vrd_data;
   logic [NUM_PARTITIONS-1:0][2:0]         part_vrd_engine;
@@ -399,10 +409,32 @@ module ctu_top
 
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_verdict_lane
     logic [ENGINES-1:0] target;
+    logic [ENGINES-1:0] target_q;
+    logic [VRD_W-1:0]   data_q;
+    logic               data_clk;
 
     always_comb begin
       for (int k = 0; k < ENGINES; k++) begin
         target[k] = part_vrd_valid[p] && part_vrd_engine[p] == 3'(k);
+      end
+    end
+
+    ctu_clock_gate u_clock_gate (
+      .clk        (core_tree_clk),
+      .enable     (part_vrd_valid[p]),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data_q <= part_vrd_data[p];
+    end
+
+    always_ff @(posedge core_tree_clk) begin
+      if (!row_rst_q[partition_row(p)]) begin
+        target_q <= '0;
+      end else begin
+        target_q <= target;
       end
     end
 
@@ -414,7 +446,7 @@ module ctu_top
     ) u_lane (
       .clk      (core_tree_clk),
       .row_rst_n(row_rst_q),
-      .source   ({part_vrd_data[p], target}),
+      .source   ({data_q, target_q}),
       .tap      (verdict_tap[p])
     );
   end
@@ -449,7 +481,11 @@ module ctu_top
   end
 
   // MERGE CREDIT LANES
+  // A lane's tap may come from the row before, so each partition's credit
+  // input is registered once more at its own row and reaches the pin from a
+  // flop beside it.
   logic [ENGINES-1:0][ROWS-1:0][NUM_PARTITIONS-1:0] credit_tap;
+  logic [NUM_PARTITIONS-1:0][ENGINES-1:0]           credit_arrived;
   logic [NUM_PARTITIONS-1:0][ENGINES-1:0]           part_vrd_credit;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_credit_lane
@@ -466,7 +502,17 @@ module ctu_top
     );
 
     for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_partition
-      assign part_vrd_credit[p][k] = credit_tap[k][partition_row(p)][p];
+      assign credit_arrived[p][k] = credit_tap[k][partition_row(p)][p];
+    end
+  end
+
+  for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_credit_input
+    always_ff @(posedge core_tree_clk) begin
+      if (!row_rst_q[partition_row(p)]) begin
+        part_vrd_credit[p] <= '0;
+      end else begin
+        part_vrd_credit[p] <= credit_arrived[p];
+      end
     end
   end
 
@@ -501,6 +547,9 @@ module ctu_top
 
   // TOP SCAN CHAINS
   // The top's own chains are stitched in layout.
+  logic unused_scan_in;
+
   assign scan_out[8*NUM_PARTITIONS +: SCAN_TOP_CHAINS] = '0;
+  assign unused_scan_in = ^scan_in[8*NUM_PARTITIONS +: SCAN_TOP_CHAINS];
 
 endmodule

@@ -37,8 +37,9 @@ wire, the merge queue's count fed its output through about fifteen levels,
 and the partition-select terms of the hash were computed from the engine
 pins before the input register.
 
-Fixes that follow: the scan ports are constrained in ``shift`` only, and the
-three paths are registered in the RTL. An earlier run of this placement had
+Fixes that follow: the scan data ports keep their hold check outside
+``shift`` but not setup (commit 14700f3), and the three paths are registered
+in the RTL. An earlier run of this placement had
 missed by 272 ps on the raw reset's path to the synchronizers of the far
 engine ports. The bound on that path was raised to one core period, and the
 repaired placement met it.
