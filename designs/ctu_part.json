@@ -50,6 +50,8 @@
     "files": [
       "tb/ctu_ref_pkg.sv",
       "tb/ctu_ring_master.sv",
+      "tb/ctu_tb_clocks.sv",
+      "tb/ctu_tb_traffic.sv",
       "tb/ctu_part_tb.sv"
     ],
     "inc": [],

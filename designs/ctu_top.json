@@ -66,6 +66,7 @@
       "tb/ctu_ref_pkg.sv",
       "tb/ctu_ring_master.sv",
       "tb/ctu_tb_traffic.sv",
+      "tb/ctu_tb_clocks.sv",
       "tb/ctu_top_tb.sv"
     ],
     "inc": [],

@@ -9,26 +9,13 @@ module ctu_part_tb;
   localparam int VRD_CREDITS = 2;
 
   // CLOCKS
-  real  core_period;
-  real  ring_period;
-  real  ring_phase;
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
+  logic core_clk;
+  logic ring_clk;
 
-  initial begin
-    core_period = 0.840;
-    ring_period = 5.0;
-    ring_phase = 0.0;
-    void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
-    fork
-      forever #(core_period / 2) core_clk = ~core_clk;
-      begin
-        #(ring_phase);
-        forever #(ring_period / 2) ring_clk = ~ring_clk;
-      end
-    join_none
-  end
+  ctu_tb_clocks clocks (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk)
+  );
 
   // DUT
   logic         core_rst_n = 1'b0;
@@ -948,7 +935,7 @@ module ctu_part_tb;
     int parked[$];
     int id;
     logic [31:0] status;
-    logic [13:0] expect_mask = bist_expected_mask();
+    logic [13:0] expect_mask = stuck_macro_mask();
     longint start;
 
     // Refused during the sweep, once the node has seen the core reset end
@@ -1000,33 +987,13 @@ module ctu_part_tb;
     end
   endtask
 
-  // The macro named by the stuck-bit path, as a failing-macro mask.
-  function automatic logic [13:0] bist_expected_mask();
-    string path;
-    string names[4] = '{"u_key_ram", "u_state_ram", "u_bitmap_ram", "u_park_ram"};
-    int    bases[4] = '{MASK_KEY, MASK_STATE, MASK_BITMAP, MASK_PARK};
-    if (!$value$plusargs("stuck_path=%s", path))
-      return '0;
-    for (int n = 0; n < 4; n++)
-      for (int i = 0; i + names[n].len() < path.len(); i++)
-        if (path.substr(i, i + names[n].len() - 1) == names[n])
-          return 14'(1) << (bases[n] + path.getc(i + names[n].len()) - "0");
-    return '0;
-  endfunction
-
-  // WATCHDOG
-  initial begin
-    real limit_us = 400.0;
-    void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test);
-    $finish;
-  end
 
   // SEQUENCE
   initial begin
-    int seed = 1;
-    int id_strap = 5;
+    int seed;
+    int id_strap;
+    seed = 1;
+    id_strap = 5;
     in_credits = 0;
     rr = 0;
     checking = 1'b0;
@@ -1050,6 +1017,7 @@ module ctu_part_tb;
 
     // Both resets together, long enough for each clock
     repeat (6) @(negedge ring_clk);
+    ring.forget();
     ring_rst_n = 1'b1;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -1067,13 +1035,7 @@ module ctu_part_tb;
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
-    wait_cycles(20);
-    traffic.sb.summary();
-    if (traffic.errors + traffic.sb.errors + ring.failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d mismatches", traffic.errors + traffic.sb.errors + ring.failures);
-    $finish;
+    traffic.finish(ring.failures);
   end
 
 endmodule

@@ -177,6 +177,34 @@ package ctu_ref_pkg;
            && ~crc == 32'hE306_9283;
   endfunction
 
+  // STUCK-BIT RUNS
+  // The macro that +stuck_path names, as a failing-macro mask.
+  function automatic logic [13:0] stuck_macro_mask();
+    string path;
+    string names[4] = '{"u_key_ram", "u_state_ram", "u_bitmap_ram", "u_park_ram"};
+    int    bases[4] = '{MASK_KEY, MASK_STATE, MASK_BITMAP, MASK_PARK};
+    if (!$value$plusargs("stuck_path=%s", path))
+      return '0;
+    for (int n = 0; n < 4; n++)
+      for (int i = 0; i + names[n].len() < path.len(); i++)
+        if (path.substr(i, i + names[n].len() - 1) == names[n])
+          return 14'(1) << (bases[n] + path.getc(i + names[n].len()) - "0");
+    return '0;
+  endfunction
+
+  // The first digit after "part" in +stuck_path names the partition.
+  function automatic int stuck_partition();
+    string path;
+    if (!$value$plusargs("stuck_path=%s", path))
+      return -1;
+    for (int i = 0; i + 4 < path.len(); i++)
+      if (path.substr(i, i + 3) == "part")
+        for (int j = i + 4; j < path.len(); j++)
+          if (path.getc(j) >= "0" && path.getc(j) <= "9")
+            return path.getc(j) - "0";
+    return -1;
+  endfunction
+
   // UPDATE CONSTRUCTION
   function automatic logic [7:0] syn_flags(input int scale, input bit with_ack);
     logic [3:0] shift = 4'(scale);

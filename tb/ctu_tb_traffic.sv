@@ -298,4 +298,15 @@ module ctu_tb_traffic (
     stop_random = 1'b0;
   endtask
 
+  // VERDICT OF THE RUN
+  task automatic finish(input int other_failures);
+    wait_cycles(20);
+    sb.summary();
+    if (errors + sb.errors + other_failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", errors + sb.errors + other_failures);
+    $finish;
+  endtask
+
 endmodule

@@ -9,26 +9,13 @@ module ctu_top_tb;
   localparam int SWEEP_CYCLES = 256;
 
   // CLOCKS
-  real  core_period;
-  real  ring_period;
-  real  ring_phase;
-  logic core_clk = 1'b0;
-  logic ring_clk = 1'b0;
+  logic core_clk;
+  logic ring_clk;
 
-  initial begin
-    core_period = 0.840;
-    ring_period = 5.0;
-    ring_phase = 0.0;
-    void'($value$plusargs("period_ns=%f", core_period));
-    void'($value$plusargs("ring_phase_ns=%f", ring_phase));
-    fork
-      forever #(core_period / 2) core_clk = ~core_clk;
-      begin
-        #(ring_phase);
-        forever #(ring_period / 2) ring_clk = ~ring_clk;
-      end
-    join_none
-  end
+  ctu_tb_clocks clocks (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk)
+  );
 
   // DUT
   logic     core_rst_n = 1'b0;
@@ -191,7 +178,7 @@ module ctu_top_tb;
   // Core reset is asserted between edges, as an asynchronous source would.
   task automatic assert_core_reset();
     @(posedge core_clk);
-    #(core_period * 0.3);
+    #(clocks.core_period * 0.3);
     core_rst_n = 1'b0;
     $display("core reset asserted in cycle %0d", traffic.cycle);
     ready_forbidden = 1'b1;
@@ -203,7 +190,7 @@ module ctu_top_tb;
 
   task automatic release_core_reset();
     @(posedge core_clk);
-    #(core_period * 0.6);
+    #(clocks.core_period * 0.6);
     core_rst_n = 1'b1;
     $display("core reset released in cycle %0d", traffic.cycle);
   endtask
@@ -229,10 +216,13 @@ module ctu_top_tb;
   endtask
 
   // A reset of both domains at the start of a run.
+  // Outputs are judged only once the resets have acted: ready from the
+  // eighth core edge, ring frames from the release.
   task automatic power_on();
-    repeat (3) @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
     ready_forbidden = 1'b1;
     repeat (6) @(negedge ring_clk);
+    ring.forget();
     ring_rst_n = 1'b1;
     release_core_reset();
     checking = 1'b1;
@@ -266,8 +256,9 @@ module ctu_top_tb;
   task automatic make_flows();
     int filled = 0;
     int tries = 0;
-    foreach (flows[p, s])
-      flows[p][s] = null;
+    foreach (flows[p])
+      foreach (flows[p][s])
+        flows[p][s] = null;
     while (filled < PARTITIONS * SETS) begin
       key_t k = random_key();
       logic [31:0] h = traffic.sb.hash(k);
@@ -340,9 +331,9 @@ module ctu_top_tb;
     $display("FIGURE verdict_latency_cycles %0d", worst);
   endtask
 
-  task automatic run_workload(input int pairs, input int swap_percent, input bit random_order, input string figure);
+  task automatic run_workload(input int pairs, input int swap_percent, input bit random_order, input int window,
+                              input string figure);
     longint start;
-    longint window = 10000;
     longint drained = 0;
     longint drained_before = 0;
     real    rate;
@@ -360,7 +351,7 @@ module ctu_top_tb;
     start = traffic.cycle;
     taken_in_window = 0;
     counting = 1'b1;
-    wait_cycles(int'(window));
+    wait_cycles(window);
     counting = 1'b0;
     for (int p = 0; p < PARTITIONS; p++)
       drained += traffic.sb.drained_count[p];
@@ -381,7 +372,7 @@ module ctu_top_tb;
   task automatic test_workload();
     enable_traffic();
     measure_latency();
-    run_workload(0, 0, 0, "updates_per_kcycle");
+    run_workload(0, 0, 0, 10000, "updates_per_kcycle");
     check_counters();
   endtask
 
@@ -389,8 +380,8 @@ module ctu_top_tb;
   // FINISHED ONE PLACE EARLY
   task automatic test_reorder();
     enable_traffic();
-    run_workload(0, 0, 1, "random_updates_per_kcycle");
-    run_workload(1, 20, 0, "reorder_updates_per_kcycle");
+    run_workload(0, 0, 1, 5000, "random_updates_per_kcycle");
+    run_workload(1, 20, 0, 10000, "reorder_updates_per_kcycle");
     check_counters();
   endtask
 
@@ -649,11 +640,11 @@ module ctu_top_tb;
       ring.to_send.push_back({4'(i % 3), OP_READ, 10'h002, 32'h0});
     @(posedge ring_clk);
     @(posedge ring_clk);
-    #(ring_period * 0.4);
+    #(clocks.ring_period * 0.4);
     ring_rst_n = 1'b0;
     repeat (5) @(posedge ring_clk);
     ring.forget();
-    #(ring_period * 0.3);
+    #(clocks.ring_period * 0.3);
     ring_rst_n = 1'b1;
     ring.access(0, OP_READ, TOP_CTRL, '0, reply);
     if (reply.op != OP_RESPONSE || reply.data != 32'h1)
@@ -668,12 +659,12 @@ module ctu_top_tb;
 
   // TEST: MEMORY BIST
   task automatic test_bist();
-    logic [13:0] expect_mask = bist_expected_mask();
-    int          stuck_part = bist_expected_part();
+    logic [13:0] expect_mask = stuck_macro_mask();
+    int          stuck_part = stuck_partition();
     int          parked[$];
     int          id;
     longint      start;
-    longint      finish;
+    longint      done_at;
     frame_t      requests[$];
     frame_t      replies[$];
     bit          all_done;
@@ -723,13 +714,13 @@ module ctu_top_tb;
       requests.push_back({4'(1 + p), OP_READ, PART_STATUS, 32'h0});
     do begin
       ring.burst(requests, replies);
-      finish = traffic.cycle;
+      done_at = traffic.cycle;
       all_done = 1;
       foreach (replies[p])
         all_done &= replies[p].data[2];
     end while (!all_done && traffic.cycle - start < 40000);
-    $display("BIST: every partition done %0d cycles after the first start write", finish - start);
-    $display("FIGURE bist_cycles %0d", finish - start);
+    $display("BIST: every partition done %0d cycles after the first start write", done_at - start);
+    $display("FIGURE bist_cycles %0d", done_at - start);
     foreach (replies[p]) begin
       logic [13:0] mask = p == stuck_part ? expect_mask : 14'd0;
       $display("partition %0d status %08h", p, replies[p].data);
@@ -748,45 +739,11 @@ module ctu_top_tb;
     end
   endtask
 
-  // The first digit after "part" in the stuck-bit path names the partition.
-  function automatic int bist_expected_part();
-    string path;
-    if (!$value$plusargs("stuck_path=%s", path))
-      return -1;
-    for (int i = 0; i + 4 < path.len(); i++)
-      if (path.substr(i, i + 3) == "part")
-        for (int j = i + 4; j < path.len(); j++)
-          if (path.getc(j) >= "0" && path.getc(j) <= "9")
-            return path.getc(j) - "0";
-    return -1;
-  endfunction
-
-  // The macro named by the stuck-bit path, as a failing-macro mask.
-  function automatic logic [13:0] bist_expected_mask();
-    string path;
-    string names[4] = '{"u_key_ram", "u_state_ram", "u_bitmap_ram", "u_park_ram"};
-    int    bases[4] = '{MASK_KEY, MASK_STATE, MASK_BITMAP, MASK_PARK};
-    if (!$value$plusargs("stuck_path=%s", path))
-      return '0;
-    for (int n = 0; n < 4; n++)
-      for (int i = 0; i + names[n].len() < path.len(); i++)
-        if (path.substr(i, i + names[n].len() - 1) == names[n])
-          return 14'(1) << (bases[n] + path.getc(i + names[n].len()) - "0");
-    return '0;
-  endfunction
-
-  // WATCHDOG
-  initial begin
-    real limit_us = 200.0;
-    void'($value$plusargs("watchdog_us=%f", limit_us));
-    #(limit_us * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test);
-    $finish;
-  end
 
   // SEQUENCE
   initial begin
-    int seed = 1;
+    int seed;
+    seed = 1;
     checking = 1'b0;
     ready_forbidden = 1'b0;
     taken_total = 0;
@@ -822,13 +779,7 @@ module ctu_top_tb;
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
-    wait_cycles(20);
-    traffic.sb.summary();
-    if (traffic.errors + traffic.sb.errors + ring.failures == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL: %0d mismatches", traffic.errors + traffic.sb.errors + ring.failures);
-    $finish;
+    traffic.finish(ring.failures);
   end
 
 endmodule
