@@ -253,6 +253,7 @@ module ctu_top
   logic [NUM_PARTITIONS-1:0] sweep_ended;
   logic [31:0]               seed_term;
   logic [31:0]               seed_term_q;
+  logic [ROWS-1:0][31:0]     seed_row_q;     // one copy a row, passed down the spine
   logic                      admit_enable_q;
   logic [ENGINES-1:0]        taken;
   logic [ENGINES-1:0]        taken_q;
@@ -266,8 +267,14 @@ module ctu_top
     .hash(seed_term)
   );
 
+  // The seed changes only while traffic is disabled and the partitions are
+  // empty, so its copies may trail it by a cycle a row.
   always_ff @(posedge core_tree_clk) begin
     seed_term_q <= seed_term;
+    seed_row_q[0] <= seed_term_q;
+    for (int row = 1; row < ROWS; row++) begin
+      seed_row_q[row] <= seed_row_q[row - 1];
+    end
     if (!core_rst_q) begin
       sweeps_done_q <= 1'b0;
       admit_enable_q <= 1'b0;
@@ -307,7 +314,7 @@ module ctu_top
       .rst_n       (row_rst_q[engine_row(k)]),
       .test_enable (scan_en),
       .enable      (admit_enable_q),
-      .seed_term   (seed_term_q),
+      .seed_term   (seed_row_q[engine_row(k)]),
       .upd_take    (upd_valid[k] & upd_ready[k]),
       .upd_data    (upd_data[k]),
       .ready       (ingress_ready[k]),
