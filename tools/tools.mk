@@ -23,12 +23,18 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_
 # PLACE AND ROUTE
 # The ORFS make flow runs every step in laypnr, from the netlist above.
 PNR_THREADS ?= 8
+# laypnr's tree builder trades skew for slack unless it is bounded. The
+# bound, 25 ps, keeps the registers on port paths well inside signoff's
+# 30 ps window.
+PNR_CTS_OPTIONS ?= -max_skew 25
+# The top's own repair settings, read at its floorplan.
+PNR_SETTINGS_ctu_top ?= $(ROOT)/tools/repair_top.tcl
 # $(call orfs,LEVEL,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = PNR_SETTINGS_TCL=$(PNR_SETTINGS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(FLOW_SDC_$(1)) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(2)
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' PNR_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(2)
 
 # $(call pnr_script,LEVEL,SCRIPT,LOG) runs one Tcl script in the flow's environment
 pnr_script = $(call orfs,$(1),RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run) > /dev/null
@@ -37,3 +43,33 @@ pnr_script = $(call orfs,$(1),RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(3) run) > /dev
 # $(call picture,DEF,PNG,LEFS,LOG)
 picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_PNG='$(2)' PICTURE_LEFS='$(3)' \
   $(OPENROAD_VIEWER) -no_init -exit $(ROOT)/flow/picture.tcl > $(4) 2>&1
+
+# EQUIVALENCE
+# eqcheck proves a level's last layout netlist against its RTL, with the
+# synthesis stages as hints. Registers are matched by the search (mode
+# replace), since the reference names some registers after their wires. It
+# refuses paths through a symbolic link and inputs in its working folder, so
+# it runs in the real folder with its inputs one folder below. Scan is held
+# off (scan_en at 0) and the scan outputs, which the RTL ties low, are taken
+# off both designs.
+EQCHECK ?= eqcheck
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL ?= 1200
+# $(call equivalence,LEVEL,NETLIST,FILE_LIST,LIBS,BLACKBOXES,STAGES,CLOCKS,DIR)
+equivalence = set -e; dir=$$(realpath -m $(8)); rm -rf $$dir; mkdir -p $$dir/in; \
+  sed -e '/^[[:space:]]*\(\#\|\/\/\)/d' -e '/^[[:space:]]*$$/d' $(3) | \
+    while read -r file; do case $$file in /*) echo $$file ;; *) echo $(ROOT)/$$file ;; esac; done > $$dir/in/sources.f; \
+  $(GATESYN) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+    --remove-port scan_out --findings $$dir/in/findings.txt -o $$dir/in/ref.v $$(cat $$dir/in/sources.f) > $$dir/ref.log 2>&1; \
+  sed -e '1,/;/s/\bscan_out, *//' -e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' $(2) > $$dir/in/net.v; \
+  cp -r $(6) $$dir/in/stages; \
+  { echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
+    echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(4),'$(realpath $(lib))'))]"; \
+    echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; \
+    echo "clock: [$(subst $(eval) ,$(comma) ,$(7))]"; echo "control_rule: off"; \
+    echo "constants: {scan_en: 0}"; echo "hints: ['in/stages']"; \
+    echo "threads: $(EQCHECK_THREADS)"; echo "budget_wall_s: $(EQCHECK_WALL)"; \
+    echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $$dir/job.yaml; \
+  cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1
+comma := ,
