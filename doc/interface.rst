@@ -490,7 +490,8 @@ together, for at least four cycles of their clock.
 Core reset alone
   Every update in flight is dropped without a verdict, and the tables,
   counters, configuration (traffic enable, seed) and BIST state return to
-  their reset values. ``eng<k>_upd_ready`` is low while the reset is low and
+  their reset values. ``eng<k>_upd_ready`` falls within two core cycles of
+  the reset asserting, before the logic behind the port is in reset, and
   stays low until the sweeps end and traffic is enabled again. A ring request
   to a node whose core side is in reset gets error code 1. Ring frames in
   flight are kept.

@@ -253,8 +253,10 @@ Resets are asserted asynchronously at the top's pins and released through
 the top's synchronizers. They reach the partitions and the top's own flops as
 registered, timed signals, and every datapath flop has a synchronous reset,
 so every flop can take a scan flop. Only the synchronizers have asynchronous
-resets, and they stay out of the chains. ``eng<k>_upd_ready`` falls as soon as
-``core_rst_n`` asserts.
+resets, and they stay out of the chains. ``eng<k>_upd_ready`` falls within two core
+cycles of ``core_rst_n`` asserting, through the synchronizer beside its
+port, and so before the logic behind the port takes its synchronous reset at
+the third core edge.
 
 Power
 -----
@@ -296,7 +298,8 @@ analysis, so ``scan_in`` reaches only the deselected scan leg of a chain's
 first flop and ``scan_out`` shows a flop that nothing reads until shift. Their
 hold stays checked. The reset pins clear only the reset synchronizers, in the
 north control and beside each engine port, and their assertion is bounded to
-reach every synchronizer within one core period, with no hold or removal
-check. Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one
+reach every synchronizer within two core periods, with no hold or removal
+check. One period was the first bound, but the bottom row's synchronizers
+stand 900 um from the pins and the path took about 1.4 ns at placement. Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one
 core period with hold not checked, since each goes through a synchronizer or
 a Gray-pointer FIFO.

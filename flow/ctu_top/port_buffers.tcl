@@ -50,3 +50,61 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 961 "Moved $moved engine port buffers to the spine's edges"
+
+# BUFFERS FROM TIMING-DRIVEN PLACEMENT
+# Timing-driven global placement buffered the nets between the port buffers
+# and their registers while the port buffers still stood at the pins, over
+# the partitions. Legalization then moved those buffers into the north strip
+# and the channels, and one output path ran 250 um out of its way. They are
+# removed here, so that repair buffers the nets again from the spine's edge.
+proc is_plain_buffer {inst} {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 ? [lindex $loads 0] : "NULL"}]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set chain {}
+foreach bterm [$block getBTerms] {
+  if {![string match eng* [$bterm getName]]} {
+    continue
+  }
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set net [[$port_buffer findITerm A] getNet]
+    while {[set driver [net_driver $net]] ne "NULL" && [single_load $net] ne "NULL"
+           && [is_plain_buffer [$driver getInst]]} {
+      lappend chain [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  } else {
+    set net [[$port_buffer findITerm Y] getNet]
+    while {[set load [single_load $net]] ne "NULL" && [is_plain_buffer [$load getInst]]} {
+      lappend chain [[$load getInst] getName]
+      set net [[[$load getInst] findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $chain] > 0} {
+  set cells [get_cells $chain]
+  if {[llength $cells] != [llength $chain]} {
+    utl::error FLW 962 "Found [llength $cells] of [llength $chain] port-path buffers by name"
+  }
+  remove_buffers {*}$cells
+}
+utl::info FLW 963 "Removed [llength $chain] buffers between the engine port buffers and their logic"
+

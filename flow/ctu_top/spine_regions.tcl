@@ -61,6 +61,55 @@ for {set engine 0} {$engine < 8} {incr engine} {
     [llength [dict get $members $engine]] $x0 $y0 $x1 $y1]
 }
 
+# PARTITION PORT REGIONS
+# The update pins of a partition lie in the lower third of its row and the
+# verdict pins in the upper third, on the spine edge. Each partition's
+# arbiter, which drives the update pins from its port register, stands on the
+# partition's half of the spine beside the update pins, and the verdict
+# register, its clock gate and the credit register beside the verdict pins.
+# Unbounded, the placer drew the arbiters toward the lanes' sources, up to
+# 500 um from the pins, and the partition inputs arrived 559 to 744 ps after
+# the clock against the 300 ps that the partition is promised.
+set port_members {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_arbiter\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    dict lappend port_members update$index $inst
+  } elseif {[regexp {^g_verdict_lane\\?\[([0-9]+)\\?\]\.(data_q|target_q|u_clock_gate)} [$inst getName] -> index]} {
+    dict lappend port_members verdict$index $inst
+  } elseif {[regexp {^part_vrd_credit\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    # One credit bit an engine, eight to a partition
+    dict lappend port_members verdict[expr {$bit / 8}] $inst
+  }
+}
+dict for {index inst} $partitions {
+  set box [$inst getBBox]
+  set row_bottom [ord::dbu_to_microns [$box yMin]]
+  set row_top [ord::dbu_to_microns [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [expr {$spine_left + $corridor}]
+    set x1 [expr {$spine_left + $half - $gap}]
+  } else {
+    set x0 [expr {$spine_right - $half + $gap}]
+    set x1 [expr {$spine_right - $corridor}]
+  }
+  foreach {kind y0 y1} [list update $row_bottom [expr {$row_bottom + $band_bottom - $gap}] \
+                          verdict [expr {$row_bottom + $band_top + $gap}] $row_top] {
+    if {![dict exists $port_members $kind$index]} {
+      utl::error FLW 953 "No cells found for the $kind port of partition $index"
+    }
+    set region [odb::dbRegion_create $block ${kind}_port$index]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set group [odb::dbGroup_create $region ${kind}_port$index]
+    foreach member [dict get $port_members $kind$index] {
+      $group addInst $member
+    }
+    utl::info FLW 952 [format "Partition %d %s port: %5d cells in %.1f %.1f %.1f %.1f" $index $kind \
+      [llength [dict get $port_members $kind$index]] $x0 $y0 $x1 $y1]
+  }
+}
+
 # CHANNELS
 # No cell stands in the channels between partitions: their rows are cut back
 # to the spine. Legalization would otherwise move a cell that global
