@@ -29,8 +29,10 @@ PNR_THREADS ?= 8
 PNR_CTS_OPTIONS ?= -max_skew 25
 # The top's own repair settings, read at its floorplan.
 PNR_SETTINGS_ctu_top ?= $(ROOT)/tools/repair_top.tcl
+# The ECO round's repair on the routed database, at both levels.
+PNR_ROUTED_REPAIR ?= $(ROOT)/tools/routed_repair.tcl
 # $(call orfs,LEVEL,TARGETS)
-orfs = PNR_SETTINGS_TCL=$(PNR_SETTINGS_$(1)) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = PNR_SETTINGS_TCL=$(PNR_SETTINGS_$(1)) PNR_ROUTED_REPAIR_TCL=$(PNR_ROUTED_REPAIR) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(BUILD)/$(1)/synth/$(1).v SDC_FILE=$(FLOW_SDC_$(1)) \
