@@ -8,8 +8,8 @@ include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/sim.mk
 include $(FLOW)/checks/checks.mk
 
-.PHONY: all synth-part floorplan-part place-part timing-part views-part \
-        synth-top floorplan-top place-top timing-top clean-part clean-top FORCE
+.PHONY: all synth-part floorplan-part place-part timing-part views-part cts-part route-part gds-part \
+        synth-top floorplan-top place-top timing-top cts-top route-top gds-top clean-part clean-top FORCE
 all: timing-part timing-top
 
 # CONSTRAINTS
@@ -19,6 +19,9 @@ FLOW_SDC_ctu_part = $(ROOT)/constraints/ctu_part/flow.sdc
 FLOW_SDC_ctu_top = $(ROOT)/constraints/ctu_top/flow.sdc
 MODES := func bist shift
 mode_sdc = $(ROOT)/constraints/$(1)/$(2).sdc
+# The flow SDC and every file that it sources
+level_sdc = $(FLOW_SDC_$(1)) $(ROOT)/constraints/margins.sdc $(ROOT)/constraints/crossings.sdc \
+  $(filter-out %/func.sdc %/bist.sdc %/shift.sdc %/flow.sdc,$(wildcard $(ROOT)/constraints/$(1)/*.sdc))
 
 # SOURCES
 FILE_LIST_ctu_part ?= $(ROOT)/rtl/ctu_part.f
@@ -39,20 +42,20 @@ endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 floorplan_inputs = $(FLOW)/kit.mk $(FLOW)/partition.mk $(FLOW)/$(1)/config.mk $(ROOT)/tools/tools.mk $(FLOW)/scan_swap.tcl $(FLOW)/dont_use.tcl \
-  $(filter-out %/pins.tcl %/port_buffers.tcl,$(wildcard $(FLOW)/$(1)/*.tcl))
+  $(filter-out %/pins.tcl %/port_buffers.tcl %/route_layers.tcl %/final_rc.tcl,$(wildcard $(FLOW)/$(1)/*.tcl))
 place_inputs = $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/$(1)/pins.tcl $(FLOW)/$(1)/port_buffers.tcl) $(FLOW)/write_def.tcl
 
 # SYNTHESIS
 # $(call synth_rules,LEVEL,LIBS,BLACKBOXES)
 define synth_rules
 $(BUILD)/$(1)/synth.hash: FORCE
-	$$(call stamp,$$(call sources,$(1)) $(FLOW_SDC_$(1)) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW)/kit.mk,$(2) $(3) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
+	$$(call stamp,$$(call sources,$(1)) $$(call level_sdc,$(1)) $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk $(FLOW)/kit.mk,$(2) $(3) $$(SYNTH_DONT_USE) $$(SYNTH_EFFORT))
 
 $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.hash
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
 	$$(call synthesize,$(1),$(FILE_LIST_$(1)),$(FLOW_SDC_$(1)),$(2),$(3),$(BUILD)/$(1)/synth) || \
 	  { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log
+	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log || true
 	tclsh $(FLOW)/unit_counts.tcl $(BUILD)/$(1)/synth/$(1).v > $(BUILD)/$(1)/synth/units.txt
 	cat $(BUILD)/$(1)/synth/units.txt
 	touch $$@
@@ -63,7 +66,7 @@ endef
 # $(call floorplan_rules,LEVEL,PREREQUISITES,INPUT_FILES)
 define floorplan_rules
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.done $(2) FORCE
-	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $(FLOW_SDC_$(1)) $$(call floorplan_inputs,$(1)) $(3),$$(FLOW_DONT_USE))
+	$$(call stamp,$(BUILD)/$(1)/synth/$(1).v $$(call level_sdc,$(1)) $$(call floorplan_inputs,$(1)) $(3),$$(FLOW_DONT_USE))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
 	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
@@ -102,6 +105,110 @@ $(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/place.done $(foreach m,$(MODES),$(call 
 	touch $$@
 endef
 
+# CLOCK TREE
+# Settings of the stages from the tree on stand in the level's route.mk, so
+# that a change there redoes neither the floorplan nor the placement.
+# $(call cts_rules,LEVEL,PREREQUISITES)
+cts_inputs = $(FLOW)/cts_pre.tcl $(FLOW)/cts_post.tcl $(FLOW)/route.mk $(FLOW)/$(1)/route.mk $(call level_sdc,$(1))
+define cts_rules
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.done $(2) FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.hash $$(call cts_inputs,$(1)) $(3),)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.hash
+	rm -f $(call results,$(1))/4_* $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$$(call orfs,$(1),do-cts) > $(BUILD)/$(1)/cts.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/cts.log; exit 1; }
+	touch $$@
+endef
+
+# GLOBAL AND DETAILED ROUTING
+# Global routing writes the congestion report and stops on overflow; the
+# router's DRC report is read by the flow gate.
+# $(call route_rules,LEVEL)
+define route_rules
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(wildcard $(FLOW)/$(1)/route_layers.tcl)
+	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$$(call orfs,$(1),do-route) > $(BUILD)/$(1)/route.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/route.log; exit 1; }
+	touch $$@
+
+$(RUNS)/$(1)_routed.png: $(BUILD)/$(1)/final.done $(FLOW)/picture.tcl
+	$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1)),$(BUILD)/$(1)/picture.log)
+endef
+
+# FINAL DATABASE AND GDS
+# Fill, the final database, DEF, netlist and parasitics, then the GDS with the
+# blocks' own GDS merged in.
+# $(call gds_rules,LEVEL,PREREQUISITES)
+define gds_rules
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/route.done $(2)
+	rm -f $(call results,$(1))/6_*
+	$$(call orfs,$(1),do-finish do-gds) > $(BUILD)/$(1)/gds.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/gds.log; exit 1; }
+	touch $$@
+endef
+
+# ECO
+# A scripted round on the routed database repairs what still fails and
+# reroutes only the changed nets. It writes the fill stage of the ECO
+# variant, whose final report, DEF, netlist and GDS the flow then makes as
+# for the first. With nothing to repair the routed database passes through.
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
+# $(call eco_rules,LEVEL)
+define eco_rules
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/gds.done $(FLOW)/eco.tcl $(PNR_ROUTED_REPAIR)
+	rm -rf $(call eco_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/eco $(BUILD)/$(1)/reports/asap7/$(1)/eco \
+	  $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_*
+	ECO_RESULTS_DIR=$(call eco_results,$(1)) $$(call orfs,$(1),RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run) \
+	  > $(BUILD)/$(1)/eco.log 2>&1 || { tail -30 $(BUILD)/$(1)/eco.log; exit 1; }
+	$$(call orfs,$(1),FLOW_VARIANT=eco do-6_report do-gds) >> $(BUILD)/$(1)/eco.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/eco.log; exit 1; }
+	touch $$@
+
+# The level's hand-off files come from its last database.
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
+	rm -rf $(BUILD)/$(1)/final && mkdir -p $(BUILD)/$(1)/final
+	$$(foreach type,odb def v spef gds,cp $(call eco_results,$(1))/6_final.$$(type) $(BUILD)/$(1)/final/$(1).$$(type) &&) true
+	cp $(call eco_results,$(1))/6_1_fill.sdc $(BUILD)/$(1)/final/$(1).sdc
+	touch $$@
+endef
+
+# TIMING OF THE LAST DATABASE
+# Each mode with its own SDC, on the extracted parasitics at both corners.
+# $(call final_timing_rules,LEVEL)
+define final_timing_rules
+$(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(FLOW)/report_modes.tcl
+	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
+	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing TIMING_SOURCE=6_final \
+	  $$(call orfs,$(1),FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
+	cat $(BUILD)/$(1)/final_timing/summary_*.txt
+	touch $$@
+endef
+
+# FLOW GATE
+# Fails on an illegal macro, an unconnected supply, an unrouted net, a router
+# DRC marker, negative slack, an unconstrained endpoint or a constraint that
+# matches nothing, unless signoff/pending lists it.
+GATE_PENDING ?= $(ROOT)/signoff/pending
+# $(call flow_gate,LEVEL,TIMING_DIR,DRC_REPORT,LOG[,TIMING_LOG_DIR])
+flow_gate = GATE_LEVEL=$(1) GATE_PENDING=$(GATE_PENDING) GATE_DB=$(BUILD)/$(1)/final/$(1).odb \
+  GATE_TECH_LEF=$(KIT_TECH_LEF) GATE_LEFS='$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1))' GATE_DRC=$(3) \
+  GATE_TIMING_DIR=$(2) GATE_MODES='$(MODES)' GATE_LOG_DIR=$(or $(5),$(BUILD)/$(1)/logs/asap7/$(1)/eco) GATE_LOG_STEM=7_9_timing \
+  $(call orfs,$(1),RUN_SCRIPT=$(FLOW)/checks/flow_gate.tcl RUN_LOG_NAME_STEM=7_9_gate run) > $(4) 2>&1 || \
+  { grep -E '^(FAIL|listed|GATE)' $(4); exit 1; }; grep -E '^(FAIL|listed|GATE)' $(4)
+route_drc = $(lastword $(wildcard $(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_route_drc.rpt))
+
+# EQUIVALENCE OF THE LAST NETLIST
+# Against the RTL, with the scan chains held off. The SLVT cells that layout
+# repair brings in need their Liberty too.
+kit_libs_all = $(foreach vt,$(KIT_VT_TAGS),\
+  $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+kit_libs_all_ss = $(call kit_libs_all,SS)
+
 # PARTITION
 PART_LIBS = $(KIT_SLOW_LIBS) $(MACRO_LIBS)
 BLOCK_LEFS_ctu_part = $(MACRO_LEFS)
@@ -114,17 +221,44 @@ floorplan-part: $(BUILD)/ctu_part/floorplan.done
 place-part: $(BUILD)/ctu_part/place.done $(RUNS)/ctu_part_placed.png
 timing-part: $(BUILD)/ctu_part/timing.done
 
+$(eval $(call cts_rules,ctu_part,,))
+$(eval $(call route_rules,ctu_part))
+$(eval $(call gds_rules,ctu_part,))
+cts-part: $(BUILD)/ctu_part/cts.done
+route-part: $(BUILD)/ctu_part/route.done
+gds-part: $(BUILD)/ctu_part/gds.done
+$(eval $(call eco_rules,ctu_part))
+$(eval $(call final_timing_rules,ctu_part))
+eco-part: $(BUILD)/ctu_part/final.done $(RUNS)/ctu_part_routed.png
+final-timing-part: $(BUILD)/ctu_part/final_timing.done
+
+gate-part: $(BUILD)/ctu_part/final_timing.done
+	$(call flow_gate,ctu_part,$(BUILD)/ctu_part/final_timing,$(call route_drc,ctu_part),$(BUILD)/ctu_part/gate.log)
+
+# The gate must fail on a case with negative slack, router markers, an
+# unconstrained endpoint and unmatched constraints, with nothing pending, and
+# on exactly the items that the case lists.
+gate-selftest: $(BUILD)/ctu_part/final.done
+	! $(MAKE) --no-print-directory GATE_PENDING=/dev/null \
+	  --eval 'gate-case: ; $$(call flow_gate,ctu_part,$(ROOT)/tests/cases/flow_gate_bad,$(ROOT)/tests/cases/flow_gate_bad/route_drc.rpt,$(BUILD)/ctu_part/gate_selftest.log,$(ROOT)/tests/cases/flow_gate_bad)' gate-case
+	grep '^FAIL' $(BUILD)/ctu_part/gate_selftest.log | awk '{print $$2}' | sort | diff - $(ROOT)/tests/cases/flow_gate_bad/failures
+
+eqcheck-part: $(BUILD)/ctu_part/final.done
+	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/eqcheck)
+
 # PARTITION VIEWS
 # Abstract LEF and one Liberty a corner (slow, typical, fast), each corner in a
-# session of its own.
+# session of its own, from the partition's last routed database with its
+# extracted parasitics.
 PART_VIEWS := $(BUILD)/ctu_part/views
-$(BUILD)/ctu_part/views.hash: $(BUILD)/ctu_part/place.done FORCE
-	$(call stamp,$(BUILD)/ctu_part/place.hash $(FLOW)/views.tcl $(call mode_sdc,ctu_part,func),)
+$(BUILD)/ctu_part/views.hash: $(BUILD)/ctu_part/final.done FORCE
+	$(call stamp,$(BUILD)/ctu_part/final/ctu_part.def $(FLOW)/views.tcl $(call mode_sdc,ctu_part,func),)
 
 $(BUILD)/ctu_part/views.done: $(BUILD)/ctu_part/views.hash
 	mkdir -p $(PART_VIEWS)
-	$(foreach c,slow typical fast,VIEW_CORNER=$(c) VIEW_DIR=$(PART_VIEWS) VIEW_SOURCE=3_place VIEW_SDC=$(call mode_sdc,ctu_part,func) \
-	  $(call pnr_script,ctu_part,$(FLOW)/views.tcl,3_9_views_$(c)) &&) true
+	$(foreach c,slow typical fast,VIEW_CORNER=$(c) VIEW_DIR=$(PART_VIEWS) VIEW_DB=$(BUILD)/ctu_part/final/ctu_part.odb \
+	  VIEW_SPEF=$(BUILD)/ctu_part/final/ctu_part.spef VIEW_SDC=$(call mode_sdc,ctu_part,func) \
+	  $(call pnr_script,ctu_part,$(FLOW)/views.tcl,7_9_views_$(c)) &&) true
 	touch $@
 
 views-part: $(BUILD)/ctu_part/views.done
@@ -135,13 +269,30 @@ TOP_LIBS = $(KIT_SLOW_LIBS)
 BLOCK_LEFS_ctu_top = $(PART_VIEWS)/ctu_part.lef
 $(eval $(call synth_rules,ctu_top,$(TOP_LIBS),ctu_part))
 PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib
-$(eval $(call floorplan_rules,ctu_top,$(BUILD)/ctu_part/views.done,$(PART_VIEW_FILES)))
+$(eval $(call floorplan_rules,ctu_top,$(BUILD)/ctu_part/views.done,$(PART_VIEW_FILES) $(PNR_SETTINGS_ctu_top)))
 $(eval $(call place_rules,ctu_top))
 
 synth-top: $(BUILD)/ctu_top/synth.done
 floorplan-top: $(BUILD)/ctu_top/floorplan.done
 place-top: $(BUILD)/ctu_top/place.done $(RUNS)/ctu_top_placed.png
 timing-top: $(BUILD)/ctu_top/timing.done
+
+$(eval $(call cts_rules,ctu_top,,$(PART_VIEW_FILES)))
+$(eval $(call route_rules,ctu_top))
+$(eval $(call gds_rules,ctu_top,$(BUILD)/ctu_part/final.done))
+cts-top: $(BUILD)/ctu_top/cts.done
+route-top: $(BUILD)/ctu_top/route.done
+gds-top: $(BUILD)/ctu_top/gds.done
+$(eval $(call eco_rules,ctu_top))
+$(eval $(call final_timing_rules,ctu_top))
+eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png
+final-timing-top: $(BUILD)/ctu_top/final_timing.done
+
+gate-top: $(BUILD)/ctu_top/final_timing.done
+	$(call flow_gate,ctu_top,$(BUILD)/ctu_top/final_timing,$(call route_drc,ctu_top),$(BUILD)/ctu_top/gate.log)
+
+eqcheck-top: $(BUILD)/ctu_top/final.done
+	$(call equivalence,ctu_top,$(BUILD)/ctu_top/final/ctu_top.v,$(FILE_LIST_ctu_top),$(kit_libs_all_ss),ctu_part,$(BUILD)/ctu_top/synth/stages,core_clk ring_clk scan_clk,$(BUILD)/ctu_top/eqcheck)
 
 clean-part:
 	rm -rf $(BUILD)/ctu_part
@@ -151,24 +302,64 @@ clean-top:
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, since a run empties its folder first.
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-bench ci-flow ci-early ci-checks model
+.PHONY: ci ci-bench ci-flow ci-early ci-checks check-floorplan check-floorplan-case model \
+        eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest eqcheck-part eqcheck-top
 
 ci: ci-bench ci-flow ci-early ci-checks
 
 ci-bench:
-	signoff run signoff/ctu_part.toml --only $(CI_SIGNOFF_ONLY) --out $(SIGNOFF_OUT)/ci_part_bench
-	signoff run signoff/ctu_top.toml --only $(CI_SIGNOFF_ONLY) --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/ctu_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_part_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
 
+# Both levels through detailed routing, the ECO round and GDS, then the flow
+# gate and the equivalence of each level's last netlist with its RTL.
 ci-flow: timing-part timing-top
+	$(MAKE) gate-selftest gate-part gate-top
+	$(MAKE) eqcheck-part eqcheck-top
 
 ci-early: ci-flow
-	signoff run signoff/ctu_part.toml --early $(BUILD)/ctu_part/ctu_part_placed.def --out $(SIGNOFF_OUT)/ci_part_early
-	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early
+	signoff run signoff/ctu_part.toml --early $(BUILD)/ctu_part/ctu_part_placed.def --out $(SIGNOFF_OUT)/ci_part_early -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
 
 ci-checks: ci-flow
-	$(MAKE) vt-share-part vt-share-top vt-share-selftest xcheck-part xcheck-top scan-part scan-top
+	$(MAKE) check-floorplan check-floorplan-case vt-share-part vt-share-top vt-share-selftest xcheck-part xcheck-top scan-part scan-top
+
+# HAND-OFF AND SIGN-OFF
+# views: each level's GDS, netlist, parasitics, DEF and SDC from its last
+# database, and the partition's LEF and Liberty. signoff: every level to GDS,
+# the sign-off command on each level (one whole run at a time), the second
+# configuration of each level for BIST-mode power and drop, and the own checks.
+.PHONY: views signoff
+views: $(BUILD)/ctu_part/final.done $(BUILD)/ctu_part/views.done $(BUILD)/ctu_top/final.done
+
+signoff: views
+	-signoff run signoff/ctu_part.toml --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS)
+	-signoff run signoff/ctu_part_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_part_bist -j $(SIGNOFF_JOBS)
+	-signoff run signoff/ctu_top.toml --out $(SIGNOFF_OUT)/ctu_top -j $(SIGNOFF_JOBS)
+	-signoff run signoff/ctu_top_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_top_bist -j $(SIGNOFF_JOBS)
+	$(MAKE) ci-checks flat-timing
+	for level in ctu_part ctu_top; do \
+	  $(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
+	    $$level $(SIGNOFF_OUT)/$$level/report.json; done
+
+# FLOORPLAN AND SCAN TARGETS
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit $(FLOW)/checks/check_floorplan.tcl
+
+check-floorplan: views-part
+	CHECK_LEVEL=ctu_part CHECK_DEF=$(BUILD)/ctu_part/ctu_part_placed.def CHECK_CONFIG=$(FLOW)/ctu_part/config.mk \
+	  CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MACRO_LEFS)" $(FLOORPLAN_CHECK)
+	CHECK_LEVEL=ctu_top CHECK_DEF=$(BUILD)/ctu_top/ctu_top_placed.def CHECK_CONFIG=$(FLOW)/ctu_top/config.mk \
+	  CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PART_VIEWS)/ctu_part.lef" $(FLOORPLAN_CHECK)
+
+# A hand-made partition that breaks the targets must fail on exactly the listed items.
+check-floorplan-case:
+	mkdir -p $(BUILD)/checks
+	CHECK_LEVEL=ctu_part CHECK_DEF=tests/cases/floorplan_bad/ctu_part.def CHECK_CONFIG=tests/cases/floorplan_bad/config.mk \
+	  CHECK_LEFS="$(KIT_TECH_LEF) $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(MACRO_LEFS)" \
+	  $(FLOORPLAN_CHECK) > $(BUILD)/checks/floorplan_bad.log 2>&1; test $$? -eq 1
+	grep '^FAIL' $(BUILD)/checks/floorplan_bad.log | cut -d: -f1 | diff - tests/cases/floorplan_bad/failures
 
 # PROTOCOL MODELS
 # Outside CI: they need the rumur package and several minutes.

@@ -11,10 +11,23 @@ set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL
 set ::env(CTU_TIMING_VIEW) 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
-read_sdc $::env(VIEW_SDC)
+read_db $::env(VIEW_DB)
+
+# A routed source has its tree and parasitics, so the model carries the
+# partition's clock latency and the port budgets count from the registers'
+# mean arrival. The parasitics come first, since the SDC measures that
+# arrival as it is read.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : ""}]
+if {$spef ne ""} {
+  set ::clock_tree_built 1
+  read_spef $spef
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name [current_design]

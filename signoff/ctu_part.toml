@@ -3,8 +3,8 @@ design = "designs/ctu_part.json"
 
 [files]
 synth = "build/ctu_part/synth/ctu_part.v"
-def = "build/ctu_part/ctu_part_final.def"
-gds = "build/ctu_part/results/asap7/ctu_part/base/6_final.gds"
+def = "build/ctu_part/final/ctu_part.def"
+gds = "build/ctu_part/final/ctu_part.gds"
 
 # MACROS
 [[macro]]

@@ -4,14 +4,14 @@ patience = 3
 
 [files]
 synth = "build/ctu_top/synth/ctu_top.v"
-def = "build/ctu_top/ctu_top_final.def"
-gds = "build/ctu_top/results/asap7/ctu_top/base/6_final.gds"
+def = "build/ctu_top/final/ctu_top.def"
+gds = "build/ctu_top/final/ctu_top.gds"
 
 # MACROS
 [[macro]]
 name = "ctu_part"
 lef = "build/ctu_part/views/ctu_part.lef"
-gds = "build/ctu_part/results/asap7/ctu_part/base/6_final.gds"
+gds = "build/ctu_part/final/ctu_part.gds"
 lib = { slow = "build/ctu_part/views/ctu_part_slow.lib", typical = "build/ctu_part/views/ctu_part_typical.lib", fast = "build/ctu_part/views/ctu_part_fast.lib" }
 
 [[macro]]

@@ -30,7 +30,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ctu_part/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ctu_part/macro_place.tcl
 export MACRO_PLACE_HALO = 1.5 1.5
 export MACRO_ROWS_HALO_X = 1.5
-export MACRO_ROWS_HALO_Y = 1.0
+# The corridor between stacked macros (see the macro placement script) is
+# 4.32 um high, and no row may stand in it.
+export MACRO_ROWS_HALO_Y = 2.2
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/ctu_part/pins.tcl
@@ -49,3 +51,6 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 # Chains are stitched by location after the first global placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_MAX_CHAIN_LENGTH ?= 1000
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(FLOW_DIR)/ctu_part/route.mk

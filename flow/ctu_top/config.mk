@@ -51,3 +51,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ctu_top/port_buffers.tcl
 # Chains are stitched by location after the first global placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_MAX_CHAIN_LENGTH ?= 1000
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(FLOW_DIR)/ctu_top/route.mk

@@ -19,8 +19,12 @@ foreach inst [$block getInsts] {
     set spine_right [expr {min($spine_right, [ord::dbu_to_microns [$box xMin]])}]
   }
 }
-# Clear of the rows' halo at the partitions' edges
+# Clear of the rows' halo at the partitions' edges. The buffers stand in four
+# columns 2 um apart, by pin, since in one column the vias of some 250 pins
+# an engine crowded the spine's edge to 161% of its tracks at global route.
 set margin 2.0
+set column_pitch 2.0
+set pin_index 0
 
 set moved 0
 foreach bterm [$block getBTerms] {
@@ -40,14 +44,15 @@ foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
   set y [ord::dbu_to_microns [$pin_box yMin]]
   if {[ord::dbu_to_microns [$pin_box xMin]] < $spine_left} {
-    set x [expr {$spine_left + $margin}]
+    set x [expr {$spine_left + $margin + ($pin_index % 4) * $column_pitch}]
   } else {
-    set x [expr {$spine_right - $margin - [ord::dbu_to_microns [[$buffer getMaster] getWidth]]}]
+    set x [expr {$spine_right - $margin - ($pin_index % 4) * $column_pitch - [ord::dbu_to_microns [[$buffer getMaster] getWidth]]}]
   }
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
   $net setDoNotTouch 1
   incr moved
+  incr pin_index
 }
 utl::info FLW 961 "Moved $moved engine port buffers to the spine's edges"
 

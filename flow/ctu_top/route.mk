@@ -1,0 +1,10 @@
+# The partitions' clock pins stay on the tree, whose builder takes each
+# partition's insertion delay from its timing view and delivers the clock
+# that much earlier.
+include $(FLOW_DIR)/route.mk
+
+# FINISHING
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# supply analysis; the hook sets the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/ctu_top/final_rc.tcl
+export ADDITIONAL_GDS = $(WORK_HOME)/../ctu_part/final/ctu_part.gds
