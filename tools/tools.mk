@@ -22,13 +22,15 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_
 
 # PLACE AND ROUTE
 # The ORFS make flow runs every step in laypnr, from the netlist above.
-PNR_THREADS ?= 8
+# Runs repeat exactly only at a fixed thread count.
+PNR_THREADS ?= 6
 # laypnr's tree builder trades skew for slack unless it is bounded. The
 # bound, 25 ps, keeps the registers on port paths well inside signoff's
 # 30 ps window.
 PNR_CTS_OPTIONS ?= -max_skew 25
-# The top's own repair settings, read at its floorplan.
-PNR_SETTINGS_ctu_top ?= $(ROOT)/tools/repair_top.tcl
+# Repair settings of both levels, read at the floorplan.
+PNR_SETTINGS_ctu_part ?= $(ROOT)/tools/repair_settings.tcl
+PNR_SETTINGS_ctu_top ?= $(ROOT)/tools/repair_settings.tcl
 # The ECO round's repair on the routed database, at both levels.
 PNR_ROUTED_REPAIR ?= $(ROOT)/tools/routed_repair.tcl
 # $(call orfs,LEVEL,TARGETS)

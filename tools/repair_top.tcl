@@ -1,7 +1,0 @@
-# TOP REPAIR SETTINGS
-# laypnr keeps these in the database from the floorplan on. Its repair at
-# the top's placement judged the worst spine paths out of reach (RSZ-9960),
-# left 70 ends that it could have closed (RSZ-9945), and had more than twice
-# the cells' area free (RSZ-9933), so it closes what it can, pays area for
-# speed, and gives the long late wires room.
-set_opt_config -close_reachable 1 -area_per_period 20 -wide_late_nets 1
