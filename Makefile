@@ -42,7 +42,7 @@ endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 floorplan_inputs = $(FLOW)/kit.mk $(FLOW)/partition.mk $(FLOW)/$(1)/config.mk $(ROOT)/tools/tools.mk $(FLOW)/scan_swap.tcl $(FLOW)/dont_use.tcl \
-  $(filter-out %/pins.tcl %/port_buffers.tcl %/route_layers.tcl %/final_rc.tcl,$(wildcard $(FLOW)/$(1)/*.tcl))
+  $(filter-out %/pins.tcl %/port_buffers.tcl %/final_rc.tcl,$(wildcard $(FLOW)/$(1)/*.tcl))
 place_inputs = $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/$(1)/pins.tcl $(FLOW)/$(1)/port_buffers.tcl) $(FLOW)/write_def.tcl
 
 # SYNTHESIS
@@ -213,7 +213,7 @@ kit_libs_all_ss = $(call kit_libs_all,SS)
 PART_LIBS = $(KIT_SLOW_LIBS) $(MACRO_LIBS)
 BLOCK_LEFS_ctu_part = $(MACRO_LEFS)
 $(eval $(call synth_rules,ctu_part,$(PART_LIBS),))
-$(eval $(call floorplan_rules,ctu_part,,))
+$(eval $(call floorplan_rules,ctu_part,,$(PNR_SETTINGS_ctu_part)))
 $(eval $(call place_rules,ctu_part))
 
 synth-part: $(BUILD)/ctu_part/synth.done

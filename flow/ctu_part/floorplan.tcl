@@ -9,3 +9,10 @@ odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
 
 # SCAN FLOPS
 source [file dirname [info script]]/../scan_swap.tcl
+
+# TOOL SETTINGS
+# Repair settings that only the place-and-route tool knows come from the tool
+# layer, which names the file.
+if {[info exists ::env(PNR_SETTINGS_TCL)] && $::env(PNR_SETTINGS_TCL) ne ""} {
+  source $::env(PNR_SETTINGS_TCL)
+}

@@ -3,6 +3,10 @@
 # that much earlier.
 include $(FLOW_DIR)/route.mk
 
+# ROUTING
+# Read at the floorplan, where the flow stores the layers' capacity.
+export FASTROUTE_TCL = $(FLOW_DIR)/ctu_top/route_layers.tcl
+
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's
 # supply analysis; the hook sets the extraction rules' values.
