@@ -60,11 +60,13 @@
     "plusargs": [
       "+test=basic",
       "+test=random +seed=1",
+      "+test=window",
       "+test=credits",
       "+test=table",
       "+test=ring",
       "+test=resets",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist +stuck_path=*u_state_ram2* +stuck_bit=77 +stuck_value=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -79,7 +79,8 @@
       "+test=random +seed=1",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist +stuck_path=*g_part[5]*u_park_ram1* +stuck_bit=9"
     ]
   },
   "spec": "doc/interface.rst",

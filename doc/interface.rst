@@ -523,7 +523,9 @@ Writing 1 to bit 0 of a partition's ``CTRL`` starts March C- on all fourteen
 macros of that partition together, at the core clock:
 up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0). Parked
 updates are first answered with retry verdicts, with drained set and the
-flow's current state, and the parking occupancy is cleared. When the march ends, ``STATUS`` shows done, and failed with the mask
+flow's current state, and the parking occupancy is cleared. These retries
+count in ``DRAINED``, as drains do. When the march ends, ``STATUS`` shows
+done, and failed with the mask
 of the macros that read a wrong value. The clearing sweep then runs again, and
 admission resumes after it. BIST in all partitions takes about 2,600 cycles
 from the start write, well under the 20,000-cycle limit.

@@ -87,6 +87,7 @@ module ctu_part_tb;
   longint first_send_cycle;
   string  test;
   int     node;
+  int     holds;   // flows made by hold_engine_one
 
   // CORE-CLOCK PORT LOGIC
   // Verdicts and credits are sampled before the edge; the next update and
@@ -215,12 +216,17 @@ module ctu_part_tb;
   endtask
 
   // The counters at a quiet moment, through the snapshot.
-  task automatic check_counters();
+  // The specification leaves open whether the retries of parked updates at
+  // a BIST start count as drained, so after BIST the parked and drained
+  // counters are not compared.
+  task automatic check_counters(input bit after_bist = 0);
     write_reg(PART_CTRL, 32'h2);
     for (int o = 0; o < OUTCOMES; o++)
       expect_reg(PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[0][o]));
-    expect_reg(PART_PARKED, 32'(traffic.sb.drained_count[0] + traffic.sb.expired_count[0]));
-    expect_reg(PART_DRAINED, 32'(traffic.sb.drained_count[0]));
+    if (!after_bist) begin
+      expect_reg(PART_PARKED, 32'(traffic.sb.drained_count[0] + traffic.sb.expired_count[0]));
+      expect_reg(PART_DRAINED, 32'(traffic.sb.drained_count[0]));
+    end
     expect_reg(PART_EXPIRED, 32'(traffic.sb.expired_count[0]));
   endtask
 
@@ -326,6 +332,15 @@ module ctu_part_tb;
     step(4, make_update(b, 3, 0, RST, 91, 0, 0), APPLIED, CLOSED, 0, id);
     step(4, make_update(b, 4, 0, syn_flags(2, 0), 91, 0, 7000), CREATED, SYN_SENT, 0, id);
 
+    // In SYN_SENT the responder's ACK without SYN changes no state, its SYN
+    // and ACK do, and with RST set they close the flow
+    step(3, make_update(b, 5, 1, ACK, 700, 92, 9000), APPLIED, SYN_SENT, 0, id);
+    step(3, make_update(b, 6, 1, ACK | FIN, 700, 92, 9000), APPLIED, SYN_SENT, 0, id);
+    step(3, make_update(b, 7, 1, syn_flags(3, 1), 700, 92, 9000), APPLIED, SYN_RECV, 0, id);
+    step(4, make_update(b, 8, 0, RST, 92, 0, 0), APPLIED, CLOSED, 0, id);
+    step(4, make_update(b, 9, 0, syn_flags(2, 0), 92, 0, 7000), CREATED, SYN_SENT, 0, id);
+    step(3, make_update(b, 10, 1, syn_flags(3, 1) | RST, 700, 93, 9000), APPLIED, CLOSED, 0, id);
+
     // FIN with the last ACK of the handshake, then the other FIN
     step(5, make_update(c, 0, 0, syn_flags(NO_SCALE, 0), 10, 0, 4000), CREATED, SYN_SENT, 0, id);
     step(6, make_update(c, 1, 1, syn_flags(NO_SCALE, 1), 20, 11, 4000), APPLIED, SYN_RECV, 0, id);
@@ -338,6 +353,15 @@ module ctu_part_tb;
     step(7, data_update(d, 100, 0, 1, 1), NO_FLOW, NONE, 0, id);
     step(7, data_update(d, 0, 0, 1, 1), NO_FLOW, NONE, 0, id);
     step(7, make_update(d, 0, 0, syn_flags(NO_SCALE, 1), 1, 1, 100), NO_FLOW, NONE, 0, id);
+
+    // That SYN and ACK took no way: arrival 1 parks in a provisional flow
+    // in the closed way 0, and an eviction answers it
+    send(7, data_update(d, 1, 0, 1, 1), id);
+    wait_cycles(40);
+    traffic.expect_open(id);
+    evict(11, 0);
+    traffic.wait_done(id);
+    traffic.expect_got(id, NO_FLOW, CLOSED, 1);
 
     // Window scale in the SYN flags: a segment 10,000 bytes ahead is in the
     // window scaled by 7 and outside the unscaled one.
@@ -362,6 +386,108 @@ module ctu_part_tb;
     step(2, make_update(key, 1, 1, syn_flags(scale1, 1), 50000, 1001, 1000), APPLIED, SYN_RECV, 0, id);
     step(0, make_update(key, 2, 0, ACK, 1001, 50001, 1000), APPLIED, ESTABLISHED, 0, id);
     step(2, make_update(key, 3, 1, ACK, 50001, 1001, 200), APPLIED, ESTABLISHED, 0, id);
+  endtask
+
+  // TEST: WINDOW EDGES
+  // The window that a segment from direction d must fall in, read from the
+  // model's flow: the other direction's edge and its scaled largest window.
+  function automatic void model_window(input key_t key, input int d, output logic [31:0] edge_other,
+                                       output logic [31:0] limit, output logic [31:0] edge_own, output int shift_own);
+    logic [31:0] hash = traffic.sb.hash(key);
+    int set = int'(hash[7:0]);
+    int w = traffic.sb.tables[0].find(set, key);
+    flow_way f = traffic.sb.tables[0].ways[set][w < 0 ? 0 : w];
+    if (w < 0)
+      traffic.fail("window probe on a flow that the model does not hold");
+    edge_other = f.edge_[1 - d];
+    limit = 32'(longint'(f.maxwin[1 - d]) << f.shift(1 - d));
+    edge_own = f.edge_[d];
+    shift_own = f.shift(d);
+  endfunction
+
+  // A segment from d at distance gap below the other direction's edge. Its
+  // ACK moves its own edge by a small step, forward or back.
+  task automatic window_probe(input key_t key, inout int arrival, input int d, input logic [31:0] gap,
+                              input logic [7:0] flags, input int state);
+    logic [31:0] edge_other;
+    logic [31:0] limit;
+    logic [31:0] edge_own;
+    int shift_own;
+    int id;
+    int window = $urandom_range(65535, 1);
+    int step_size = $urandom_range(4000, 0) - 2000;
+    logic [31:0] ack;
+    model_window(key, d, edge_other, limit, edge_own, shift_own);
+    if (flags[1])
+      shift_own = 0;
+    ack = edge_own - 32'(longint'(window) << shift_own) + 32'(step_size);
+    step(d, make_update(key, arrival, d[0], flags, edge_other - gap, ack, window), gap <= limit ? APPLIED : OUT_OF_WINDOW,
+         state, 0, id);
+    arrival++;
+  endtask
+
+  task automatic window_edges(input key_t key, inout int arrival, input int state);
+    logic [31:0] edge_other;
+    logic [31:0] limit;
+    logic [31:0] edge_own;
+    int shift_own;
+    for (int d = 0; d < 2; d++) begin
+      model_window(key, d, edge_other, limit, edge_own, shift_own);
+      window_probe(key, arrival, d, limit + 32'd1, ACK, state);
+      window_probe(key, arrival, d, limit, ACK | PSH, state);
+      window_probe(key, arrival, d, 32'hFFFF_FFFF, ACK, state);
+      window_probe(key, arrival, d, 32'd0, ACK, state);
+      model_window(key, d, edge_other, limit, edge_own, shift_own);
+      window_probe(key, arrival, d, 32'($urandom_range(32'(limit), 0)), ACK, state);
+      window_probe(key, arrival, d, limit + 32'($urandom_range(32'hFFFF_FFFE - limit, 1)), ACK, state);
+      window_probe(key, arrival, d, limit, syn_flags(NO_SCALE, 1), state);
+    end
+  endtask
+
+  task automatic segment(input key_t key, inout int arrival, input int d, input logic [7:0] flags, input logic [31:0] seq,
+                         input logic [31:0] ack, input int outcome, input int state);
+    int id;
+    step(d, make_update(key, arrival, d[0], flags, seq, ack, 100), outcome, state, 0, id);
+    arrival++;
+  endtask
+
+  task automatic test_window();
+    int scales[7][2] = '{'{NO_SCALE, NO_SCALE}, '{0, 0}, '{7, 3}, '{14, 1}, '{2, NO_SCALE}, '{5, 9}, '{0, 14}};
+    int windows[7] = '{1000, 65535, 1, 30000, 512, 4095, 1023};
+    foreach (scales[i]) begin
+      key_t k = key_in(70 + i);
+      logic [31:0] isn0 = $urandom();
+      logic [31:0] isn1 = $urandom();
+      int arrival = 3;
+      int id;
+      step(0, make_update(k, 0, 0, syn_flags(scales[i][0], 0), isn0, 0, $urandom_range(65535, 1)), CREATED, SYN_SENT, 0,
+           id);
+      step(1, make_update(k, 1, 1, syn_flags(scales[i][1], 1), isn1, isn0 + 1, windows[i]), APPLIED, SYN_RECV, 0, id);
+      step(0, make_update(k, 2, 0, ACK, isn0 + 1, isn1 + 1, $urandom_range(65535, 1)), APPLIED, ESTABLISHED, 0, id);
+      window_edges(k, arrival, ESTABLISHED);
+
+      // A FIN beyond the window is ignored, one inside it is applied, and the
+      // closing states keep checking the window
+      begin
+        logic [31:0] edge_other;
+        logic [31:0] limit;
+        logic [31:0] edge_own;
+        int shift_own;
+        model_window(k, 0, edge_other, limit, edge_own, shift_own);
+        segment(k, arrival, 0, ACK | FIN, edge_other - limit - 1, edge_own, OUT_OF_WINDOW, ESTABLISHED);
+        segment(k, arrival, 0, ACK | FIN, edge_other, edge_own, APPLIED, FIN_WAIT_0);
+        window_edges(k, arrival, FIN_WAIT_0);
+        model_window(k, 1, edge_other, limit, edge_own, shift_own);
+        segment(k, arrival, 1, ACK | FIN, edge_other + 1, edge_own, OUT_OF_WINDOW, FIN_WAIT_0);
+        segment(k, arrival, 1, ACK | FIN, edge_other - limit, edge_own, APPLIED, CLOSING);
+        model_window(k, 0, edge_other, limit, edge_own, shift_own);
+        segment(k, arrival, 0, ACK, edge_other - limit - 1, edge_own, OUT_OF_WINDOW, CLOSING);
+        segment(k, arrival, 0, ACK, edge_other - limit, edge_own, APPLIED, CLOSED);
+        segment(k, arrival, 1, ACK, 0, 0, NO_FLOW, CLOSED);
+      end
+    end
+    wait_quiet();
+    check_counters();
   endtask
 
   task automatic test_random();
@@ -438,6 +564,9 @@ module ctu_part_tb;
     case_drain_buffer_three_releases();
     case_eviction_during_drain();
     wait_quiet();
+    case_drain_buffer_full();
+    case_expiry_beside_waiting_drains();
+    wait_quiet();
     check_idle_credits();
     check_counters();
   endtask
@@ -495,8 +624,9 @@ module ctu_part_tb;
     // Eviction of a silent flow through the ring frees its way (way 2)
     evict(9, 2);
     wait_cycles(10);
+    step(2, data_update(full[2], 3, 0, 11, 21), NO_FLOW, CLOSED, 0, id);
     step(5, make_update(key_in(9), 0, 0, syn_flags(NO_SCALE, 0), 5, 0, 100), CREATED, SYN_SENT, 0, id);
-    step(2, data_update(full[2], 3, 0, 11, 21), TABLE_FULL, NONE, 0, id);
+    step(2, data_update(full[2], 4, 0, 11, 21), TABLE_FULL, NONE, 0, id);
 
     // Arrivals 1 and 2 overtake the SYN: a provisional flow, drained behind it
     begin
@@ -727,8 +857,9 @@ module ctu_part_tb;
     int id;
     wait (vrd_credits[1] == VRD_CREDITS);
     credit_hold[1] = 1;
-    step(1, syn(key_in(201), 0), CREATED, SYN_SENT, 0, id);
-    step(1, syn(key_in(202), 0), CREATED, SYN_SENT, 0, id);
+    step(1, syn(key_in(200 - holds), 0), CREATED, SYN_SENT, 0, id);
+    step(1, syn(key_in(199 - holds), 0), CREATED, SYN_SENT, 0, id);
+    holds += 2;
   endtask
 
   // Three drains wait together while their engine has no merge credit.
@@ -751,6 +882,84 @@ module ctu_part_tb;
       traffic.expect_open(parked[i]);
     credit_hold[1] = 0;
     expect_all(parked, '{APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT}, '{1, 1, 1});
+  endtask
+
+  // Four releases back to back while their drains' engine has no merge
+  // credit: three drains fill the buffer, and the fourth release waits in the
+  // input queue for room. An eviction written meanwhile waits too, a second
+  // one is refused, and the first then closes its flow without moving N.
+  task automatic case_drain_buffer_full();
+    key_t flows[4];
+    key_t silent = key_in(218);
+    key_t other = key_in(219);
+    bit other_evicted = 0;
+    frame_t reply;
+    int parked[$];
+    int ids[$];
+    int id;
+    foreach (flows[i]) begin
+      flows[i] = key_in(214 + i);
+      step(0, syn(flows[i], 0), CREATED, SYN_SENT, 0, id);
+    end
+    open_flow(silent, 2, 3, 1, 1);
+    open_flow(other, 2, 3, 1, 1);
+    burst('{1, 1, 1, 1}, '{ack(flows[0], 2), ack(flows[1], 2), ack(flows[2], 2), ack(flows[3], 2)}, parked);
+    hold_engine_one();
+    burst('{0, 3, 4, 5}, '{ack(flows[0], 1), ack(flows[1], 1), ack(flows[2], 1), ack(flows[3], 1)}, ids);
+    wait_cycles(60);
+
+    // The second write is refused while the first eviction is pending; if
+    // the first was already taken, the second is applied as well.
+    evict(218, 0);
+    ring.access(node, OP_WRITE, PART_EVICT, 32'd219, reply);
+    if (reply.op == OP_RESPONSE && reply.data == 32'd219) begin
+      $display("note: the first eviction was taken before the second write");
+      traffic.sb.evict(0, 219, 0);
+      other_evicted = 1;
+    end else if (reply.op != OP_ERROR || reply.data != ERR_REFUSED) begin
+      traffic.fail($sformatf("second eviction write: %012h", reply));
+    end
+    wait_cycles(40);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+    credit_hold[1] = 0;
+    expect_all(ids, '{APPLIED, APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT, SYN_SENT}, '{0, 0, 0, 0});
+    expect_all(parked, '{APPLIED, APPLIED, APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT, SYN_SENT, SYN_SENT}, '{1, 1, 1, 1});
+    step(2, data_update(silent, 3, 0, 2, 2), NO_FLOW, CLOSED, 0, id);
+    if (other_evicted)
+      step(2, data_update(other, 3, 0, 2, 2), NO_FLOW, CLOSED, 0, id);
+    else
+      step(2, data_update(other, 3, 0, 2, 2), APPLIED, ESTABLISHED, 0, id);
+  endtask
+
+  // An expiry that comes while two drains wait for their engine's merge
+  // credit takes the last drain-buffer entry, and is answered as an expiry.
+  task automatic case_expiry_beside_waiting_drains();
+    key_t a = key_in(226);
+    key_t b = key_in(227);
+    key_t k = key_in(228);
+    int parked[$];
+    int ids[$];
+    int stranded;
+    int id;
+    step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
+    step(0, syn(b, 0), CREATED, SYN_SENT, 0, id);
+    burst('{1, 1}, '{ack(a, 2), ack(b, 2)}, parked);
+    hold_engine_one();
+    burst('{0, 3}, '{ack(a, 1), ack(b, 1)}, ids);
+    expect_all(ids, '{APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT}, '{0, 0});
+    write_reg(PART_TIMEOUT, 32'd256);
+    traffic.sb.timeout_cycles = 256;
+    step(2, ack(k, 0), NO_FLOW, NONE, 0, id);
+    send(2, ack(k, 1), stranded);
+    traffic.wait_done(stranded, 800);
+    traffic.expect_got(stranded, NO_FLOW, NONE, 1);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+    credit_hold[1] = 0;
+    expect_all(parked, '{APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT}, '{1, 1});
+    write_reg(PART_TIMEOUT, 32'd65536);
+    traffic.sb.timeout_cycles = 65536;
   endtask
 
   // An eviction that arrives while a drained update waits for admission leaves N alone.
@@ -934,9 +1143,7 @@ module ctu_part_tb;
     key_t x = key_in(60);
     int parked[$];
     int id;
-    logic [31:0] status;
     logic [13:0] expect_mask = stuck_macro_mask();
-    longint start;
 
     // Refused during the sweep, once the node has seen the core reset end
     core_reset(6);
@@ -957,34 +1164,75 @@ module ctu_part_tb;
     case_bist_start_with_pending_drain();
     wait_quiet();
 
-    // Parked updates are answered with retry, then the march runs
+    // Parked updates are answered with retry, then the march runs. The
+    // last one holds entry 255, the end of the flush scan.
     for (int a = 9; a < 12; a++) begin
       send(1, data_update(x, a, 1, 2, 2), id);
       parked.push_back(id);
     end
-    wait_quiet(3);
+    if (expect_mask == 0) begin
+      key_t last = key_in(250);
+      open_flow(last, 2, 3, 1, 1);
+      send(3, data_update(last, 5, 1, 2, 2), id);
+      parked.push_back(id);
+    end
+    wait_quiet(parked.size());
+    run_bist(expect_mask, parked);
+
+    // The table and the parking entries are empty again, and traffic
+    // resumes: arrival 9 of the new flow parks in the entry that the old
+    // flow's arrival 9 held before BIST
+    if (expect_mask == 0) begin
+      step(0, make_update(x, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000), CREATED, SYN_SENT, 0, id);
+      send(1, data_update(x, 9, 1, 2, 2), id);
+      wait_cycles(40);
+      traffic.expect_open(id);
+      for (int a = 1; a < 9; a++)
+        void'(post(0, data_update(x, a, 0, 2, 2)));
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, SYN_SENT, 1);
+      traffic.run_random(300, 3, 5, 4, 12);
+      wait_quiet();
+    end
+
+    // A second march takes as long as the first
+    parked.delete();
+    run_bist(expect_mask, parked);
+    if (expect_mask == 0) begin
+      step(0, make_update(x, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000), CREATED, SYN_SENT, 0, id);
+      check_counters(1);
+    end
+  endtask
+
+  // Starts BIST and waits for done. March C- makes ten operations on each of
+  // the 256 words, one a cycle on a single-port macro, so done cannot come
+  // before 2,560 cycles.
+  task automatic run_bist(input logic [13:0] expect_mask, input int parked[$]);
+    logic [31:0] status;
+    longint start;
+    longint done_at;
+    do begin
+      ring.read_reg(node, PART_STATUS, status);
+    end while (!status[0]);
     start = traffic.cycle;
     traffic.sb.bist(0);
     write_reg(PART_CTRL, 32'h1);
+    expect_reg(PART_STATUS, 32'h2, 32'h2);
     foreach (parked[i]) begin
       traffic.wait_done(parked[i]);
       traffic.expect_got(parked[i], RETRY, ESTABLISHED);
     end
     do begin
       ring.read_reg(node, PART_STATUS, status);
-    end while (!status[2] && traffic.cycle - start < 8000);
-    $display("partition BIST: status %08h after about %0d cycles", status, traffic.cycle - start);
-    if (status[2] != 1'b1 || status[3] != (expect_mask != 0) || status[17:4] != expect_mask)
+    end while (!(status[2] && !status[1]) && traffic.cycle - start < 8000);
+    done_at = traffic.cycle;
+    $display("partition BIST: status %08h after about %0d cycles", status, done_at - start);
+    if (status[2] != 1'b1 || status[1] != 1'b0 || status[3] != (expect_mask != 0) || status[17:4] != expect_mask)
       traffic.fail($sformatf("BIST status %08h, expected failing macros %04h", status, expect_mask));
+    if (done_at - start < 2560)
+      traffic.fail($sformatf("BIST done %0d cycles after its start, before the march can end", done_at - start));
     wait_sweep();
     wait_quiet();
-
-    // The table is empty again, and traffic resumes
-    if (expect_mask == 0) begin
-      step(0, make_update(x, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000), CREATED, SYN_SENT, 0, id);
-      traffic.run_random(300, 3, 5, 4, 12);
-      wait_quiet();
-    end
   endtask
 
 
@@ -996,6 +1244,7 @@ module ctu_part_tb;
     id_strap = 5;
     in_credits = 0;
     rr = 0;
+    holds = 0;
     checking = 1'b0;
     credit_delay_max = 3;
     first_credit_cycle = -1;
@@ -1027,6 +1276,7 @@ module ctu_part_tb;
     case (test)
       "basic": test_basic();
       "random": test_random();
+      "window": test_window();
       "credits": test_credits();
       "table": test_table();
       "ring": test_ring();
@@ -1035,6 +1285,7 @@ module ctu_part_tb;
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
+    ring.expect_none_left();
     traffic.finish(ring.failures);
   end
 

@@ -157,6 +157,14 @@ module ctu_ring_master (
     $display("node %0d: %0d of twelve back-to-back reads refused as full", node, refused);
   endtask
 
+  // Every frame that came back answered a request of the test.
+  task automatic expect_none_left();
+    repeat (20) @(posedge clk);
+    foreach (received[i])
+      fail($sformatf("ring frame %012h answers no request", received[i]));
+    received.delete();
+  endtask
+
   task automatic loop_back(input frame_t request, output bit ok);
     frame_t reply;
     to_send.push_back(request);

@@ -493,11 +493,145 @@ module ctu_top_tb;
       traffic.sb.timeout_cycles = 65536;
     end
 
+    case_drained_window();
+    case_eviction_after_next();
+    case_creation_behind_update();
+    case_shared_entries(0);
+    case_shared_entries(2);
+    case_drain_burst();
+
     // A seed write while traffic is enabled is refused
     ring.expect_error(0, OP_WRITE, TOP_SEED, 32'h1234_5678, ERR_REFUSED);
     ring.expect_reg(0, TOP_SEED, RESET_SEED);
     wait_quiet();
     check_counters();
+  endtask
+
+  // A drained update moves its direction's edge and largest window: a
+  // segment at the new edge is in the window.
+  task automatic case_drained_window();
+    key_t k = traffic.key_at(2, 101);
+    logic [31:0] hash = traffic.sb.hash(k);
+    int parked;
+    int id;
+    flow_way f;
+    traffic.open_flow(k, 0, 1, 1000, 5000);
+    traffic.send(1, make_update(k, 4, 1, ACK, 5001, 1001, 40003), parked);
+    traffic.step(0, make_update(k, 3, 0, ACK, 1001, 5001, 30000), APPLIED, ESTABLISHED, 0, id);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, ESTABLISHED, 1);
+    f = traffic.sb.tables[2].ways[hash[7:0]][traffic.sb.tables[2].find(int'(hash[7:0]), k)];
+    if (f.edge_[1] != 32'd1001 + 32'd40003 || f.maxwin[1] != 16'd40003)
+      traffic.fail("model: the drained update did not move the window");
+    traffic.step(0, make_update(k, 5, 0, ACK, f.edge_[1], 5001, 30000), APPLIED, ESTABLISHED, 0, id);
+    traffic.step(0, make_update(k, 6, 0, ACK, f.edge_[1] - 40003, 5001, 30000), APPLIED, ESTABLISHED, 0, id);
+    traffic.step(0, make_update(k, 7, 0, ACK, f.edge_[1] - 40004, 5001, 30000), OUT_OF_WINDOW, ESTABLISHED, 0, id);
+  endtask
+
+  // An eviction moves N to the first parked arrival after it, here arrival
+  // 3 with N at 1, which drains.
+  task automatic case_eviction_after_next();
+    int set = 102;
+    key_t k = traffic.key_at(2, set);
+    int parked;
+    int id;
+    traffic.step(3, make_update(k, 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), CREATED, SYN_SENT, 0, id);
+    traffic.send(3, make_update(k, 3, 0, ACK, 2, 2, 1000), parked);
+    wait_cycles(40);
+    traffic.expect_open(parked);
+    traffic.sb.evict(2, set, 0);
+    ring.write_reg(3, PART_EVICT, 32'(set));
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, NO_FLOW, CLOSED, 1);
+  endtask
+
+  // A creation right behind an update of a busy way in a full set finds no
+  // free way. Two engines send them in one cycle, so they reach the
+  // partition back to back, in either order.
+  task automatic case_creation_behind_update();
+    int set = 103;
+    key_t ways[4];
+    int first;
+    int second;
+    int id;
+    foreach (ways[w]) begin
+      ways[w] = traffic.key_at(7, set);
+      traffic.step(4, make_update(ways[w], 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), CREATED, SYN_SENT, 0, id);
+    end
+    for (int i = 0; i < 8; i++) begin
+      wait_quiet();
+      first = traffic.post(4 + i % 2, make_update(ways[i % 4], 1 + i / 4, 0, ACK, 2, 2, 1000));
+      second = traffic.post(5 - i % 2, make_update(traffic.key_at(7, set), 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000));
+      traffic.wait_taken(first, first);
+      traffic.wait_taken(second, second);
+      traffic.wait_done(first);
+      traffic.wait_done(second);
+      traffic.expect_got(first, APPLIED, SYN_SENT, 0);
+      traffic.expect_got(second, TABLE_FULL, NONE, 0);
+    end
+  endtask
+
+  // Parking entries shared between sets: set 20 + 64w way 0 arrival 6
+  // holds entry 26 + 64w, which arrival 1 of a provisional flow in way w of
+  // set 25 needs. The flows of the earlier rounds fill ways 0 to w - 1 of
+  // set 25. A miss in set 24 at arrival 66 (entry 26 too) still gets no flow.
+  task automatic case_shared_entries(input int p);
+    for (int w = 0; w < 4; w++) begin
+      key_t g = traffic.key_at(p, 20 + 64 * w);
+      key_t q = traffic.key_at(p, 25);
+      int first;
+      int provisional;
+      int id;
+      traffic.open_flow(g, 0, 1, 1, 1);
+      traffic.send(0, traffic.data_update(g, 6, 0, 2, 2), first);
+      wait_cycles(40);
+      traffic.expect_open(first);
+      traffic.send(5, make_update(q, 1, 1, ACK, 900, 51, 5000), provisional);
+      traffic.wait_retry(provisional);
+      if (w == 0)
+        traffic.step(6, traffic.data_update(traffic.key_at(p, 24), 66, 0, 2, 2), NO_FLOW, NONE, 0, id);
+      for (int a = 3; a < 6; a++)
+        traffic.step(1, traffic.data_update(g, a, 1, 2, 2), APPLIED, ESTABLISHED, 0, id);
+      traffic.wait_done(first);
+      traffic.expect_got(first, APPLIED, ESTABLISHED, 1);
+      wait_cycles(100);
+      traffic.expect_open(provisional);
+      traffic.step(5, make_update(q, 0, 0, syn_flags(NO_SCALE, 0), 50, 0, 5000), CREATED, SYN_SENT, 0, id);
+      traffic.wait_done(provisional);
+      traffic.expect_got(provisional, APPLIED, SYN_SENT, 1);
+    end
+  endtask
+
+  // Engine 6 parks five updates on each of three flows in every partition
+  // (sets 16 apart, so that their parking entries do not meet),
+  // and the predecessors, sent from the other engines at once, release them
+  // all: the drained verdicts for engine 6 come faster than its port takes
+  // them.
+  task automatic case_drain_burst();
+    key_t keys[$];
+    int parked[$];
+    int id;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 3; i++) begin
+        key_t k = traffic.key_at(p, 112 + 16 * i + p);
+        traffic.open_flow(k, p % 6, (p + 1) % 6, 1, 1);
+        keys.push_back(k);
+      end
+    foreach (keys[i])
+      for (int a = 4; a < 9; a++) begin
+        traffic.send(6, traffic.data_update(keys[i], a, 1, 2, 2), id);
+        parked.push_back(id);
+      end
+    wait_cycles(60);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+    foreach (keys[i])
+      void'(traffic.post(i % 6, traffic.data_update(keys[i], 3, 0, 2, 2)));
+    foreach (parked[i]) begin
+      traffic.wait_done(parked[i]);
+      traffic.expect_got(parked[i], APPLIED, ESTABLISHED, 1);
+    end
+    wait_quiet();
   endtask
 
   // Frames that name no node, and replies, come back unchanged.
@@ -642,7 +776,11 @@ module ctu_top_tb;
     @(posedge ring_clk);
     #(clocks.ring_period * 0.4);
     ring_rst_n = 1'b0;
-    repeat (5) @(posedge ring_clk);
+
+    // A frame sampled at the last edge of the reset is dropped
+    repeat (3) @(posedge ring_clk);
+    ring.to_send.push_back({4'd0, OP_READ, TOP_SEED, 32'h0});
+    repeat (2) @(posedge ring_clk);
     ring.forget();
     #(clocks.ring_period * 0.3);
     ring_rst_n = 1'b1;
@@ -679,7 +817,7 @@ module ctu_top_tb;
 
     // Parked updates outstanding in several partitions
     if (expect_mask == 0) begin
-      for (int p = 0; p < PARTITIONS; p += 3) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
         key_t k = traffic.key_at(p, 50 + p);
         traffic.open_flow(k, p, (p + 1) % 8, 1, 1);
         for (int a = 5; a < 8; a++) begin
@@ -690,8 +828,8 @@ module ctu_top_tb;
       traffic.background(1500, 8, 24);
       wait (traffic.background_done);
     end
-    disable_traffic();
     wait_quiet(parked.size());
+    disable_traffic();
 
     // Start every partition in consecutive ring cycles
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -779,6 +917,7 @@ module ctu_top_tb;
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
+    ring.expect_none_left();
     traffic.finish(ring.failures);
   end
 
