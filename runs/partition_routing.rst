@@ -75,3 +75,56 @@ Hold is +25.1 ps at the slow corner and +10.1 ps at the fast one, and
 the ECO round either. The partition's setup miss of 39 ps is open; the
 failing endpoints are 174 ``u_seq_check.seen`` bits, 33 ``u_lookup.seq_state``
 bits and a few others, all behind the same compare.
+
+Repair settings
+---------------
+
+Fix (commits ff8f1b1 and b5f761b): the partition takes the repair settings
+that the top uses (close the ends within reach, pay area for speed, give long
+late wires room), and the flow runs six threads. The same run in a scratch
+folder and in the build gave the same figures.
+
+=====================================  ==========  ==========
+Figure, func, slow corner              Before      After
+=====================================  ==========  ==========
+placed setup WNS                       +17 ps      +35.5 ps
+after the tree                         n/a         +12.8 ps
+first extraction after routing         -175.4 ps   -129.8 ps
+after the ECO round, the tool's own    -38.8 ps    +6.5 ps
+estimate
+after the ECO round, final report's    -39.0 ps    -73.3 ps
+extraction                             (TNS -1,547)  (TNS -197)
+=====================================  ==========  ==========
+
+The tool's repair works on a quick extraction in which only the nets that
+can decide timing are priced exactly, and it ended at +6.5 ps. The final
+report's extraction of the same database gives -73.3 ps on five endpoints of
+``u_lookup.seq_state``. The worst is a single net of 45 fF, from the state
+select in the first channel to a buffer beside the register. A second ECO
+round in a scratch folder, with every net extracted exactly, saw the same
+-73.1 ps and could not improve it: each round that shortened the net cost
+the worst end more than it gained. The five endpoints stay open and are
+listed in signoff/pending. Hold is +21.4 ps at the slow corner and +10.1 ps
+at the fast one, and the router reports no violation.
+
+Wider corridor
+--------------
+
+The net behind the worst of those endpoints runs from the state select in
+the second channel (x 119 um) to a buffer beside the register in the first
+channel (x 76 um), across the W1 and W2 columns at the corridor's height.
+At 4.32 um the corridor held too few M2 and M4 tracks, so such nets went
+round the band. Fix: the corridor is 8.64 um, nearly all the height that
+the way columns leave in the partition, and the rows' halo grows to match.
+A run in a scratch folder, with the flow and settings of the build, gave:
+
+=======================================  ==========  ==========
+Figure, func, slow corner                4.32 um     8.64 um
+=======================================  ==========  ==========
+first extraction after routing           -129.8 ps   -55.0 ps
+after the ECO round, final report's      -73.3 ps    +15.2 ps
+extraction
+hold, slow and fast corner               +21.4 / +10.1 ps  +17.4 / +10.1 ps
+detailed route time                      5 min       4 min
+router violations                        0           0
+=======================================  ==========  ==========

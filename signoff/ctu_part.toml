@@ -74,15 +74,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_reset_n"]
+from = ["ring_reset_n"]
 modes = ["func"]
-reason = "each side's registered reset enters the other side's synchronizer in the ring node, which also clears that side's FIFO pointers"
+reason = "the ring side's registered reset enters the core side through the ring node's synchronizer, which has no reset, and clears the core side of the node's FIFOs"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_reset_n"]
-modes = ["bist", "shift"]
-reason = "the reset synchronizers have no test bypass, so the test modes see the same structure"
+from = ["ring_reset_n"]
+modes = ["bist"]
+reason = "the reset synchronizer has no test bypass, so BIST sees the same structure"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -37,8 +37,10 @@ $(SIM_CELLS): $(SIM_KIT_FILES)
 	done > $@
 
 # NETLISTS FROM THE LAYOUT
-# Each level's newest database is written out as Verilog.
-newest_db = $(lastword $(wildcard $(addprefix $(call check_results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+# Each level's newest database is written out as Verilog: the hand-off copy
+# once the ECO round has run, the newest stage before.
+newest_db = $(lastword $(wildcard $(addprefix $(call check_results,$(1))/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb) \
+  $(BUILD)/$(1)/final/$(1).odb))
 CHECK_DB_ctu_part ?= $(call newest_db,ctu_part)
 CHECK_DB_ctu_top ?= $(call newest_db,ctu_top)
 CHECK_NETLIST_ctu_part = $(CHECKS)/netlist/ctu_part.v

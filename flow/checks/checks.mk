@@ -1,9 +1,9 @@
 # SLVT SHARE
-# Each level is counted in its newest layout, the final DEF once it is
+# Each level is counted in its newest layout, the hand-off DEF once it is
 # routed and the placed DEF before. Both levels within the limit keep the
 # whole chip within it.
 PYTHON ?= python3
-newest_def = $(lastword $(wildcard $(BUILD)/$(1)/$(1)_placed.def $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.def))
+newest_def = $(lastword $(wildcard $(BUILD)/$(1)/$(1)_placed.def $(BUILD)/$(1)/final/$(1).def))
 VT_LAYOUT_ctu_part ?= $(call newest_def,ctu_part)
 VT_LAYOUT_ctu_top ?= $(call newest_def,ctu_top)
 

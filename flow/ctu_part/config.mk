@@ -31,8 +31,8 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ctu_part/macro_place.tcl
 export MACRO_PLACE_HALO = 1.5 1.5
 export MACRO_ROWS_HALO_X = 1.5
 # The corridor between stacked macros (see the macro placement script) is
-# 4.32 um high, and no row may stand in it.
-export MACRO_ROWS_HALO_Y = 2.2
+# 8.64 um high, and no row may stand in it.
+export MACRO_ROWS_HALO_Y = 4.4
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/ctu_part/pins.tcl

@@ -104,8 +104,11 @@ proc flip_offset {inst} {
 # wires turned down into the channel beside W0. A gap between the key and
 # state macros of every column, and between the two parked-store macros at
 # the same height, opens a corridor on M2 and M4 across the partition inside
-# the band. The rows' halo keeps cells out of it.
-set corridor 4.32
+# the band. The rows' halo keeps cells out of it. At 4.32 um the corridor
+# routed clean, but the state select still crossed the wall round the band
+# and missed by 73 ps; at 8.64 um, nearly all the height that the columns
+# leave, it met with 15 ps to spare.
+set corridor 8.64
 set way_height [expr {[height_of [macro_of $macros key 0]] + [height_of [macro_of $macros state 0]] \
   + [height_of [macro_of $macros bitmap 0]] + $corridor + $macro_gap}]
 set way_bottom [on_m4_pitch [expr {$core_bottom + ($core_top - $core_bottom - $way_height) / 2.0}]]
