@@ -150,9 +150,24 @@ W3 (pins west)                               16.72
 The columns stand back to back, so every macro's pin edge faces logic. The
 layout snaps these sizes to the site (0.054 um), the row (0.27 um) and the
 M4 and M5 pitch (0.048 um), so that mirrored copies stay on the top's tracks:
-the partition is 147.744 by 220.32 um, with the way columns from y = 5.18 to
-215.18 um and the M6 band from y = 73.44 to 146.88 um. The
-partition routes on M1 to M6 and has its supply pins on M6. One contiguous
+the partition is 147.744 by 220.32 um, with the M6 band from y = 73.44 to
+146.88 um. The partition routes on M1 to M6 and has its supply pins on M6.
+
+Routing changed the columns in two ways. Columns that stand back to back,
+and the state and bitmap macros of a column, keep 0.48 um apart, because
+macros snapped to the pitch a few nanometres apart broke the M4 spacing
+rule. Between the key and state macros of every way column, and between the
+two parked-store macros, a corridor of 8.64 um (y = 84.62 to 93.26 um)
+crosses the partition inside the band. Only M6 crosses a macro column, and
+the band keeps M6 for the top, so without the corridor the nets between the
+port band and the channels at band height crowded the M6 tracks at the
+band's edges and went round the band. The columns now run from y = 0.60 to
+219.74 um, with 0.6 um at the ends. The run records under runs/ give the
+figures (partition routing).
+
+The partition's pins stand at fixed heights, spread evenly over their
+group's stretch of the west edge on the M4 tracks, so that a change inside
+the partition does not move them under the top's wires. One contiguous
 band of a third of the partition's height (74 um) carries no partition signal
 wire on M6, and the partition's LEF leaves it open, so that the top can route
 the engine buses across it. The LEF is made with the pins on the west edge.
@@ -272,6 +287,14 @@ cycles.
 
 Of the 3% static drop allowed on each rail, the partition takes 1% and the top
 2%, since their drops add.
+
+The partition's grid has rails on M1 and M2 and straps on M5 and M6 at a
+5.4 um pitch, and its supply pins are the M6 straps. The M6 straps cross the
+reserved band too. A first grid left M6 out of the band, so the middle of
+the band was fed over 37 um of M5 alone, and sign-off read a drop of 46 mV
+(6.5%) there against 2 mV elsewhere. The straps take 12% of the band's M6
+tracks, and the top's engine buses, about 250 wires a band, use fewer than
+a quarter of the rest. No partition signal wire uses M6 in the band.
 
 Test
 ----

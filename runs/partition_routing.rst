@@ -128,3 +128,32 @@ hold, slow and fast corner               +21.4 / +10.1 ps  +17.4 / +10.1 ps
 detailed route time                      5 min       4 min
 router violations                        0           0
 =======================================  ==========  ==========
+
+Supply straps across the band, fixed pins
+-----------------------------------------
+
+The first whole sign-off of the partition (4.32 um corridor) failed static
+drop: 6.5% on VDD and 6.6% on VSS against 1%, 46 mV at (116.9, 101.3) um.
+Outside the band the drop was about 2 mV; inside it rose to 46 mV at the
+middle, which the grid fed over 37 um of M5 alone, because the band's
+routing blockage also kept the grid's M6 straps out. Wider and denser M5
+straps (0.408 um at a 2.7 um pitch) overflowed global routing. Fix: the
+blockage is now made after the grid, so the M6 straps cross the band (12% of
+its tracks), and the ECO round takes the blockage out once the last route
+is in, since the checker counted the straps under it as shorts (28 markers).
+
+The pins were left to the pin placer, which moved the clock, reset and test
+pins by up to 13 um when only the macros moved, so the top no longer met
+them. Each pin now stands at a fixed height on the M4 tracks, clear of the
+rows' rails. The abstract of the clock-tree database, from which the top was
+laid out, and that of the final partition are identical from the first pin
+to the end.
+
+===========================================  ===========
+Figure, this run                             Value
+===========================================  ===========
+setup WNS, func and bist, slow corner        +10.6 ps
+hold WNS, slow and fast corner               +23.9 / +10.1 ps
+setup WNS, shift, slow corner                +3,210 ps
+router violations, after the ECO round       0
+===========================================  ===========

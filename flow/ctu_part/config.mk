@@ -41,6 +41,7 @@ export IO_PLACER_V = M5
 
 # POWER GRID
 export PDN_TCL = $(FLOW_DIR)/ctu_part/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/ctu_part/band.tcl
 export MACRO_MASTERS = $(MACRO_NAMES)
 
 # PLACEMENT

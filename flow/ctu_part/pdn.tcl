@@ -5,9 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD-CELL GRID
-# Rails on M1 and M2, straps on M5 across the whole partition and on M6
-# outside the reserved band, whose routing obstruction keeps pdngen off it.
-# The M6 straps are the supply pins that the top's M7 straps land on.
+# Rails on M1 and M2, straps on M5 and M6 across the whole partition, the
+# reserved band too. The M6 straps take 12% of the band's tracks and leave the
+# rest to the top's engine buses, and they are the supply pins that the top's
+# M7 straps land on.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
