@@ -162,7 +162,10 @@ crosses the partition inside the band. Only M6 crosses a macro column, and
 the band keeps M6 for the top, so without the corridor the nets between the
 port band and the channels at band height crowded the M6 tracks at the
 band's edges and went round the band. The columns now run from y = 0.60 to
-219.74 um, with 0.6 um at the ends. The run records under runs/ give the
+219.74 um, with 0.6 um at the ends. The key macro at the foot of each way
+column stands upside down (R180 in an MY column, MX in an R0 one), so that
+its address, control and write-data pins lie below the band and only its
+read data inside it. The run records under runs/ give the
 figures (partition routing).
 
 The partition's pins stand at fixed heights, spread evenly over their

@@ -29,8 +29,20 @@ set top_layer(ctu_part) M6
 set top_layer(ctu_top) M7
 set supply_layers(ctu_part) {M6}
 set supply_layers(ctu_top) {M8 M9}
-# Macro columns from the spine edge east, in the partition's R0 frame
+# Macro columns from the spine edge east, in the partition's R0 frame. The
+# key macro at the foot of each way column stands upside down (R180 in an MY
+# column, MX in an R0 one). A corridor of 8.64 um parts the lowest macro of
+# each column from the one above, and the state and bitmap macros keep
+# 0.48 um apart.
 set column_orient {R0 MY R0 MY R0}
+set column_gaps {
+  {8.64}
+  {8.64 0.48}
+  {8.64 0.48}
+  {8.64 0.48}
+  {8.64 0.48}
+}
+set gap_tolerance_um 0.05
 set column_rams {
   {fakeram_256x128 fakeram_256x128}
   {fakeram_256x128 fakeram_256x128 fakeram_256x64}
@@ -98,6 +110,13 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+# A DEF carries no core area, and the rows that stand for it end short of
+# macros at the edge, so the configuration's core is taken where it is given.
+set config_text [read [open $::env(CHECK_CONFIG)]]
+if {[regexp -line {^export CORE_AREA\s*=\s*([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $config_text -> x0 y0 x1 y1]} {
+  set core [odb::Rect]
+  $core init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 
 proc um {value} { format %.2f [expr {$value / $::dbu}] }
 
@@ -197,17 +216,28 @@ if {$level eq "ctu_part"} {
     judge [expr {$masters eq $planned}] macro_column_$index "[join $masters {, }] at x [um $x] um"
 
     set orient [lindex $column_orient $index]
-    set wrong [lmap inst $column {expr {[$inst getOrient] eq $orient ? [continue] : "[$inst getName] [$inst getOrient]"}}]
+    set wrong {}
+    foreach inst $column {
+      set planned $orient
+      if {$inst eq [lindex $column 0] && [llength $column] == 3} {
+        set planned [expr {$orient eq "MY" ? "R180" : "MX"}]
+      }
+      if {[$inst getOrient] ne $planned} { lappend wrong "[$inst getName] [$inst getOrient]" }
+    }
     judge [expr {![llength $wrong]}] macro_orient_$index \
       "planned $orient, others: [listed $wrong]"
 
-    # Stacked macros abut; the way columns end within a few um of the core
+    # Stacked macros keep the planned gaps; the way columns end within a few
+    # um of the core
     set gaps {}
-    foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
-      lappend gaps [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    set off 0
+    foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] planned [lindex $column_gaps $index] {
+      set gap [expr {([[$upper getBBox] yMin] - [[$lower getBBox] yMax]) / $dbu}]
+      lappend gaps [format %.2f $gap]
+      if {$planned eq "" || abs($gap - $planned) > $gap_tolerance_um} { incr off }
     }
-    judge [expr {[llength [lsearch -all -not -exact $gaps 0.00]] == 0}] macro_stack_$index \
-      "gaps between stacked macros [listed $gaps] um"
+    judge [expr {$off == 0}] macro_stack_$index \
+      "gaps between stacked macros [listed $gaps] um, planned [listed [lindex $column_gaps $index]]"
     if {[llength [lindex $column_rams $index]] == 3} {
       set bottom [expr {[[[lindex $column 0] getBBox] yMin] - [$core yMin]}]
       set top [expr {[$core yMax] - [[[lindex $column end] getBBox] yMax]}]
