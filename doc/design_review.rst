@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later from the plan and the
-requirements alone. Each row gives the failing case that was shown, its
-severity, the fix or the reason for none, and the test or run that covers it.
-A test named as planned has not run yet.
+We track two sets of findings against the plan here: D1 to D13 from the
+plan's own review, and R1 to R6, a second set of cases found later by
+reading the plan and the requirements. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers
+it.
 
 First review
 ------------
@@ -26,27 +26,28 @@ First review
      - serious
      - Admission reserves a verdict-queue slot, a park returns it at once,
        and a drained update reserves a slot for its own engine.
-     - pipeline model (one credit, two engines); partition bench run with
-       more parked updates than credits
+     - pipeline model (one credit, two engines); partition bench
+       ``+test=credits``, more parked updates than credits
    * - D2
      - A drained verdict went to the releasing engine without signature
        bits 15..8.
      - serious
      - The parked word stores the engine number and signature bits 15..8.
-     - top bench run with two directions from engines 0 and 2
+     - top bench ``+test=directed``, two directions from engines 0 and 2
    * - D3
      - A drain takes an admission slot, so reordering costs throughput.
      - serious
      - None: a drain is an applied update and the two-cycle loop forbids a
        second application in the idle phase. The cost 0.5/(1+f) is stated.
-     - top bench reordering workload figure
+     - top bench ``+test=reorder`` (3,611 per 1,000 cycles)
    * - D4
      - BIST could start during traffic or the clearing sweep and leave parked
        entries behind.
      - serious
      - Start refused unless traffic is disabled and the partition is empty;
        parked updates get retry first; the sweep runs again after BIST.
-     - top bench BIST-refusal run
+     - top bench ``+test=bist`` (refused while traffic is enabled and
+       during the sweep); partition bench ``+test=bist``
    * - D5
      - Ready flops showed ready at the edge after reset assertion, and ports
        reopened before configuration was restored.
@@ -54,53 +55,56 @@ First review
      - Ready falls with the reset and rises only after the sweep and a ring
        write of the traffic enable; the seed is writable only while disabled
        and empty.
-     - top bench core-reset run
+     - top bench ``+test=core_reset``; partition bench ``+test=resets``
    * - D6
      - A single handshake per ring node lost back-to-back frames.
      - serious
      - Four-entry asynchronous request FIFO with Gray pointers.
-     - bench ring run; signoff crossings check
+     - partition bench ``+test=ring``; sign-off crossings at the partition
    * - D7
      - The collar select was timed in no mode, and ``bist`` held an exception
        on the functional SRAM inputs.
      - serious
      - Case analysis only in ``func``; ``bist`` times both legs and the
        select tree.
-     - ``bist`` timing reports from the select register; signoff exception
-       record
+     - sign-off exceptions and slack in ``bist`` at the partition
    * - D8
      - The spine's slots put the top above its estimate and the sizing rule
        would have picked seven partitions.
      - serious
      - Size judged on cells and macros together; eight kept.
-     - first synthesis record; top bench run with all lanes to one partition
+     - first synthesis record; top bench ``+test=directed``, all eight
+       lanes to one partition in one cycle
    * - D9
      - The kit's macro power is about 3.3 mW each, not 2.0 or 1.2.
      - serious
      - Grid and shares sized for the Liberty figure, no estimate added on
        top, IR figures marked as estimates, macro clocks gated.
-     - signoff power and ir at both levels
+     - sign-off power and ir at the partition; the top's not run
    * - D10
      - A 40 um spine had too few vertical tracks for about 2,350 wires.
      - serious
      - Spine 70 um wide, die about 366 by 938 um.
-     - top global route congestion report
+     - top global route (overflow at 25% reserve, closed at 10%; see
+       the top routing record)
    * - D11
      - The parked-store index let two flows of one set collide.
      - minor
      - Index with ``a mod 64``.
-     - partition bench run with set 5, arrivals 1,010 and 946; pipeline model
+     - partition bench ``+test=table``, set 5, arrivals 1,010 and 946;
+       pipeline model
    * - D12
      - The latency table assumed an even-cycle arrival and no queue
        register.
      - minor
      - Table gives 8 or 9 and 16 or 17 cycles.
-     - partition bench latency on both phases; top bench latency figure
+     - partition bench ``+test=basic`` on both phases (9 cycles); top
+       bench ``+test=directed`` (19 cycles)
    * - D13
      - The parked-store column faced the back of a way column.
      - minor
      - Parked store beside the port band, way columns in face-to-face pairs.
-     - partition floorplan run and the floorplan check
+     - floorplan check (``make check-floorplan``)
 
 Second review
 -------------
@@ -121,36 +125,91 @@ Second review
      - A way whose flow is CLOSED or NONE with nothing parked is free for the
        next creation, and a ring command evicts a silent flow. Ageing policy
        is left to the controller.
-     - partition bench flow-reuse run
+     - partition bench ``+test=table`` (free ways, eviction)
    * - R2
      - An update that overtook its flow's first update was answered no flow
        and blocked the flow for good.
      - serious
      - A miss with arrival 1 to 63 makes a provisional flow that expects
        arrival 0 and parks the update.
-     - partition bench provisional-flow run
+     - partition bench ``+test=table`` and ``+test=basic``
+       (provisional flows)
    * - R3
      - No update field carried the window scale.
      - serious
      - In a SYN, CWR, ECE, URG and PSH carry the offered shift, 15 for none;
        scaling applies only when both ends offered it.
-     - partition bench window run
+     - partition bench ``+test=window`` and ``+test=basic``
    * - R4
      - Two outstanding updates of one engine could carry the same arrival
        number and signature.
      - minor
      - The engine holds back such an update until the first verdict returns.
-     - top bench colliding-signature run
+     - top bench ``+test=directed``, equal signatures in two partitions
    * - R5
      - A quarter of the updates arriving early costs a fifth of the
        throughput.
      - serious
      - Not changed, for the reason given at D3; still open.
-     - top bench reordering workload figure
+     - top bench ``+test=reorder`` (3,611 per 1,000 cycles)
    * - R6
      - One spine slot per ingress and partition could not cover the credit
        round trip, capping the chip near 2.7 updates a cycle.
      - serious
      - A pool at each ingress lets any update whose partition has a free slot
        leave first.
-     - top bench throughput run with random keys
+     - top bench ``+test=random`` (3,632 per 1,000 cycles with random
+       partitions, under 3,980; open)
+
+Changes found in layout
+-----------------------
+
+Layout changed the plan in places that the reviews did not cover. Each
+change is recorded here with the case that forced it, so that the next
+review of the plan starts from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - With the stacked macros abutting, nets between the port band and
+       the channels at band height could cross the way columns only on M6
+       outside the band; the router left 58 to 62 violations and the routed
+       partition missed setup by up to 175 ps.
+     - serious
+     - A corridor of 8.64 um between the key and state macros of every
+       column, 0.48 um between other macros.
+     - partition routing record; floorplan check
+   * - L2
+     - With no M6 strap in the band, its middle was fed over 37 um of M5
+       and dropped 46 mV (6.5%) against the partition's 1%.
+     - serious
+     - M6 supply straps cross the band (12% of its tracks); no partition
+       signal uses M6 there.
+     - sign-off ir at the partition; floorplan check (M6 band)
+   * - L3
+     - The raw core reset reached the bottom row's engine synchronizers in
+       1.41 ns, over the one-period bound.
+     - minor
+     - Bound of two core periods, which still drops ready before the logic
+       behind the port takes its reset.
+     - top placed timing; sign-off constrained and exceptions at the top
+   * - L4
+     - The seed's hash term crossed 900 um to the bottom rows in one cycle.
+     - minor
+     - One register a row down the spine; the seed changes only while
+       traffic is disabled and the partitions are empty.
+     - top bench, every run
+   * - L5
+     - Left to the pin placer, the partition's clock, reset and test pins
+       moved when only its macros moved, under the top's wires.
+     - serious
+     - Fixed pin heights on the M4 tracks, and the top's engine pins kept
+       off the partition's M6 straps.
+     - abstract comparison in the top routing record

@@ -29,10 +29,36 @@ proc bus_bits {names bus} {
 # Each engine's pins are spread evenly over its band, on M6 tracks, in the
 # order valid, ready, update bits, verdict strobe, verdict bits. They are
 # placed explicitly because the pin placer keeps off the partitions' outline
-# on every layer, although M6 is open there.
+# on every layer, although M6 is open there. The partitions' M6 supply
+# straps cross the band, and a pin on a track beside one had to step up to
+# M7 at the die's edge, where the router left 34 cut-spacing and off-die
+# markers, so those tracks are skipped.
 set die [$block getDieArea]
 set m6_pitch 0.064
 set m6_offset 0.016
+
+# Heights, in um, that the partition's M6 supply shapes cover, one pitch of
+# margin included
+set strap_spans {}
+set partition_master [[ord::get_db] findMaster ctu_part]
+foreach mterm [$partition_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[[$shape getTechLayer] getName] ne "M6"} continue
+      lappend strap_spans [list [expr {[ord::dbu_to_microns [$shape yMin]] - $m6_pitch}] \
+        [expr {[ord::dbu_to_microns [$shape yMax]] + $m6_pitch}]]
+    }
+  }
+}
+proc free_track {y spans} {
+  foreach span $spans {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      return 0
+    }
+  }
+  return 1
+}
 for {set engine 0} {$engine < 8} {incr engine} {
   set row [expr {($engine % 4) * $rows / 4}]
   set x [expr {$engine < 4 ? [ord::dbu_to_microns [$die xMin]] : [ord::dbu_to_microns [$die xMax]]}]
@@ -42,12 +68,21 @@ for {set engine 0} {$engine < 8} {incr engine} {
     eng${engine}_vrd_valid [bus_bits $names eng${engine}_vrd_data]]
   set first_track [expr {int(ceil(($bottom - $m6_offset) / $m6_pitch)) + 1}]
   set last_track [expr {int(floor(($top - $m6_offset) / $m6_pitch)) - 1}]
-  set step [expr {($last_track - $first_track) / ([llength $engine_pins] - 1)}]
-  set track $first_track
-  foreach pin $engine_pins {
-    place_pin -pin_name $pin -layer M6 -location [list $x [expr {$m6_offset + $track * $m6_pitch}]] \
-      -force_to_die_boundary
-    incr track $step
+  set row_bottom [dict get $band_bottom_of $row]
+  set usable {}
+  for {set track $first_track} {$track <= $last_track} {incr track} {
+    set y [expr {$m6_offset + $track * $m6_pitch}]
+    if {[free_track [expr {$y - $row_bottom}] $strap_spans]} {
+      lappend usable $y
+    }
+  }
+  set count [llength $engine_pins]
+  if {[llength $usable] < $count} {
+    utl::error FLW 945 "Engine $engine has [llength $usable] free M6 tracks for $count pins"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set y [lindex $usable [expr {round(double($index) * ([llength $usable] - 1) / ($count - 1))}]]
+    place_pin -pin_name [lindex $engine_pins $index] -layer M6 -location [list $x $y] -force_to_die_boundary
   }
 }
 

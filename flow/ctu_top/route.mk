@@ -6,6 +6,10 @@ include $(FLOW_DIR)/route.mk
 # ROUTING
 # Read at the floorplan, where the flow stores the layers' capacity.
 export FASTROUTE_TCL = $(FLOW_DIR)/ctu_top/route_layers.tcl
+# The repair after global routing added buffers in the spine's middle rows,
+# where 6,100 nets cross 7,150 tracks, and the incremental route then
+# overflowed (GRT-0232). Timing is repaired on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's

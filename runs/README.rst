@@ -1,0 +1,171 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow
+corner in ``func`` (SS 0.63 V 100 C, 5% derates, 25 ps uncertainty) and hold
+at the fast corner, both in ps. Placement runs use ideal clocks and
+estimated wires; routed runs are timed on the final report's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - first synthesis
+     - both
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,569 and 65,868 cells
+     - first_synthesis.rst
+   * - partition place 1 (RTL 3749ed4)
+     - ctu_part
+     - placement
+     - +34.5
+     - 0
+     - +5.6
+     - not run
+     - not run
+     - 32,551 um2 die
+     - partition_placement.rst
+   * - partition place 2 (RTL 3a923cf)
+     - ctu_part
+     - placement
+     - +52.1
+     - 0
+     - +1.0
+     - not run
+     - not run
+     - 32,551 um2 die
+     - partition_placement.rst
+   * - top place 1 (RTL 2c5e7fb)
+     - ctu_top
+     - placement
+     - -636.7
+     - -31,523
+     - +5.5
+     - not run
+     - not run
+     - 340,342 um2 die
+     - top_placement.rst
+   * - top place 2 (RTL a4b8da9)
+     - ctu_top
+     - placement
+     - -156.3
+     - -691
+     - +5.3
+     - not run
+     - not run
+     - 340,342 um2 die
+     - top_placement.rst
+   * - top place 3a to 3d (RTL b0d4257)
+     - ctu_top
+     - placement
+     - -578.7 to +24.9
+     - -17,915 to 0
+     - +3.3
+     - not run
+     - not run
+     - 340,342 um2 die
+     - top_placement.rst
+   * - partition route 1
+     - ctu_part
+     - detailed route
+     - not extracted
+     - n/a
+     - n/a
+     - none
+     - 58
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - partition route 2 (macro gaps)
+     - ctu_part
+     - detailed route
+     - not extracted
+     - n/a
+     - n/a
+     - none
+     - 62
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - partition route 3 (4.32 um corridor)
+     - ctu_part
+     - ECO round
+     - -39.0
+     - -1,547
+     - +10.1
+     - none
+     - 0
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - partition route 4 (repair settings)
+     - ctu_part
+     - ECO round, sign-off
+     - -73.3
+     - -197
+     - +10.1
+     - none
+     - 0
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - partition route 5 (8.64 um corridor)
+     - ctu_part
+     - ECO round
+     - +15.2
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - partition route 6 (M6 straps in the band, fixed pins)
+     - ctu_part
+     - ECO round, sign-off
+     - +10.6
+     - 0
+     - +10.1
+     - none
+     - 0
+     - 32,551 um2 die
+     - partition_routing.rst
+   * - top route 1 (earlier partition views)
+     - ctu_top
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 33,441 after 3 passes
+     - 340,342 um2 die
+     - top_routing.rst
+   * - top route 2
+     - ctu_top
+     - global route
+     - +22.9 after the tree
+     - 0
+     - n/a
+     - GRT-0232 after repair
+     - n/a
+     - 340,342 um2 die
+     - top_routing.rst
+   * - top route 3 (no repair after global route)
+     - ctu_top
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 34 at the west pins
+     - 340,342 um2 die
+     - top_routing.rst

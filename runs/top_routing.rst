@@ -1,0 +1,56 @@
+Top clock tree and routing
+==========================
+
+Runs: ``make eco-top`` from the top's floorplan on, on the RTL of commit
+b0d4257, six threads, in three attempts.
+
+Early views
+-----------
+
+A top run needs the partition's abstract and timing views, and the
+partition went through several routing runs. Views written from a placed
+partition have no clock tree, and the top's tree builder then balanced the
+top's registers against a partition insertion of about 2 ns: core_clk
+latency came out at 2.1 to 2.6 ns, with a 4 ns slew at one register. The
+last top run was therefore laid out against views written from the final
+partition's clock-tree database (with propagated clocks and placement
+parasitics). That abstract equals the final partition's from the first pin
+to the end, and sign-off reads the final views.
+
+Global routing
+--------------
+
+========================================  ==================  ===========
+Global route of the top                   Overflow            Tightest
+========================================  ==================  ===========
+platform reserve, 25% on M2 to M7         5,807 tracks, fail  159%
+10% on M3 to M7, 25% on M2                none short          130 to 143%
+the same, after the flow's repair         fail (GRT-0232)     n/a
+========================================  ==================  ===========
+
+At the platform's reserve the spine's middle rows overflowed, mostly on M3
+to M5, while M7 was 18% used: M6 over the partitions is open only in the
+bands, so M7 over them is hard to reach. With 10% on M3 to M7 the route
+closed, the tightest places being the engine ports' band edges at the east
+partitions (x 217.7 um). The flow's repair after global routing then added
+buffers in the spine's middle, where 6,100 nets cross 7,150 tracks between
+y 461 and 515 um, and the incremental route failed. That repair is now
+skipped, and timing is repaired on the routed database by the ECO round.
+
+Detailed routing
+----------------
+
+A first detailed route (against views of an earlier partition, whose pins
+later moved) started from 322,163 violations and went to 142,881, 60,675
+and 33,441 in its first three passes, about 50 minutes in, and was
+stopped when the partition's pins moved.
+
+The second detailed route (with the flow's repair after global routing
+skipped) went from 32,687 violations to 22 in 3.4 minutes and ended with 34:
+V6 cut-spacing and off-die markers where engine pins on the west edge met
+the partitions' M6 supply straps, which now cross the band. The top's
+engine pins now skip the tracks that the straps cover, one pitch of margin
+included. The third route ended with 20 markers: 8 V6 cut-spacing markers at
+engine pins on both edges, and 12 off-die markers where the grid's M5 to M7
+vias at x 185 to 187 um stand 9 to 23 nm past the die's north and south
+edges. Neither is mended in this run.
