@@ -104,3 +104,9 @@ reason = "Gray-coded pointers of the top ring node's FIFOs, one bit changing a s
 scheme = "qualified"
 from = ["u_ring_node.u_req_fifo.words", "u_ring_node.u_rsp_fifo.words"]
 reason = "FIFO words, written before the write pointer moves and held until the reader has taken them"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan_en is held at 0 outside shift, so each scan_in reaches only the deselected scan leg of its chain's first flop and is never captured; the SDC therefore leaves its setup untimed there"

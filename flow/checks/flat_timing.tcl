@@ -37,6 +37,11 @@ foreach partition $partition_cells {
 # top's derate on the partition's timing view finds no such cell here, and
 # does nothing. The constraints run in this scope, so the settings of this
 # script are taken after them.
+# With the trees built, the port budgets count from the registers' mean
+# clock arrival, which the SDC measures as it is read.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 read_sdc $::env(FLAT_CONSTRAINTS)/ctu_part/memories.sdc
 set mode $::env(FLAT_MODE)
