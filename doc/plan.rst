@@ -329,3 +329,11 @@ check. One period was the first bound, but the bottom row's synchronizers
 stand 900 um from the pins and the path took about 1.4 ns at placement. Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one
 core period with hold not checked, since each goes through a synchronizer or
 a Gray-pointer FIFO.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b0d4257, the last change that the layout runs
+called for (the seed passed down the spine a row a cycle). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded in runs/ with that reason.
