@@ -41,7 +41,8 @@ define stamp
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
-floorplan_inputs = $(FLOW)/kit.mk $(FLOW)/partition.mk $(FLOW)/$(1)/config.mk $(ROOT)/tools/tools.mk $(FLOW)/scan_swap.tcl $(FLOW)/dont_use.tcl \
+floorplan_inputs = $(FLOW)/kit.mk $(FLOW)/partition.mk $(FLOW)/$(1)/config.mk $(FLOW)/route.mk $(FLOW)/$(1)/route.mk \
+  $(ROOT)/tools/tools.mk $(FLOW)/scan_swap.tcl $(FLOW)/dont_use.tcl \
   $(filter-out %/pins.tcl %/port_buffers.tcl %/final_rc.tcl,$(wildcard $(FLOW)/$(1)/*.tcl))
 place_inputs = $(FLOW)/scan_stitch.tcl $(wildcard $(FLOW)/$(1)/pins.tcl $(FLOW)/$(1)/port_buffers.tcl) $(FLOW)/write_def.tcl
 
