@@ -54,3 +54,19 @@ included. The third route ended with 20 markers: 8 V6 cut-spacing markers at
 engine pins on both edges, and 12 off-die markers where the grid's M5 to M7
 vias at x 185 to 187 um stand 9 to 23 nm past the die's north and south
 edges. Neither is mended in this run.
+
+ECO round and hand-off
+----------------------
+
+The ECO round started on the routed top at -72.6 ps setup, 223 slew
+violations and a hold figure of -5,266 ps that comes from the flow SDC's
+free scan_mode at the clock muxes (the mode SDCs hold it by case analysis).
+Its first round kept -71.5 ps, and at about 4 minutes a round it could not
+finish in the session's time, so it was stopped. The hand-off copies of the
+top (build/ctu_top/final) are the routed database before the ECO round, and
+the top's sign-off and flat timing ran on them. A clean ``make eco-top``
+runs the ECO round.
+
+Own checks on that layout: SLVT 8.12% of 126,955 cells; 104 scan chains
+(64 through the partitions, 40 of the top's own), the longest 973 flops,
+all flushed; the floorplan check passes every item.
