@@ -4,7 +4,12 @@
 # partition 47 ps worse than it found it, because the rerouted nets detoured
 # round the reserved band. This one extracts and routes again after each
 # round and takes back a round that loses.
+# A level may ask the ECO round for a wider hold margin than the flow's.
+set eco_hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::env(ECO_HOLD_SLACK_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
+}
 repair_routed_timing -more_rounds -all_gains \
-  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $eco_hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt]

@@ -65,7 +65,7 @@ equivalence = set -e; dir=$$(realpath -m $(8)); rm -rf $$dir; mkdir -p $$dir/in;
     while read -r file; do case $$file in /*) echo $$file ;; *) echo $(ROOT)/$$file ;; esac; done > $$dir/in/sources.f; \
   $(GATESYN) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
     --remove-port scan_out --findings $$dir/in/findings.txt -o $$dir/in/ref.v $$(cat $$dir/in/sources.f) > $$dir/ref.log 2>&1; \
-  sed -e '1,/;/s/\bscan_out, *//' -e 's/^\( *\)output \(\[[0-9:]*\] \)\?scan_out;/\1wire \2scan_out;/' $(2) > $$dir/in/net.v; \
+  perl -0pe 's/\A([^;]*?)(?:\bscan_out,\s*|,\s*scan_out(?=\s*\)))/$$1/; s/^( *)output (\[[0-9:]*\] )?scan_out;/$$1wire $$2scan_out;/m' $(2) > $$dir/in/net.v; \
   cp -r $(6) $$dir/in/stages; \
   { echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
     echo "verilog_design1_top: '$(1)'"; echo "verilog_design2_top: '$(1)'"; \
