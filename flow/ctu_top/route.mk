@@ -10,6 +10,10 @@ export FASTROUTE_TCL = $(FLOW_DIR)/ctu_top/route_layers.tcl
 # where 6,100 nets cross 7,150 tracks, and the incremental route then
 # overflowed (GRT-0232). Timing is repaired on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The ECO round repairs hold to 20 ps: timed flat, with each partition's own
+# netlist and parasitics, a verdict bit from a partition into the verdict
+# lane held 3.8 ps less than against the partition's timing view (shift, FF).
+export ECO_HOLD_SLACK_MARGIN = 20
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's
