@@ -14,6 +14,10 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ctu_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/ctu_part_fast.lib
+# The top's repair sized its clock gates up to ICGx8DC, whose layout breaks
+# the deck's ACTIVE.AUX.1 (11 markers in the first routed top's sign-off
+# windows, each on one of these gates). The partition's gates stay at ICGx5.
+override DONT_USE_CELLS += ICGx*DC_ASAP7_75t_*
 
 # FLOORPLAN
 # Two columns of four partitions (147.744 um wide) beside a 69.984 um spine,
