@@ -6,3 +6,6 @@ include = ["signoff/ctu_top.toml"]
 [power]
 mode = "bist"
 workload = "test=bist"
+# Each partition draws its own BIST-mode power, from the partition's run of
+# signoff/ctu_part_bist.toml (power and ir groups): 47.81 mW.
+macro_mw.ctu_part = 47.81
