@@ -70,3 +70,53 @@ runs the ECO round.
 Own checks on that layout: SLVT 8.12% of 126,955 cells; 104 scan chains
 (64 through the partitions, 40 of the top's own), the longest 973 flops,
 all flushed; the floorplan check passes every item.
+
+Fourth run: supply grid and clock gates
+---------------------------------------
+
+Runs: ``make eco-top`` from the floorplan on, on commit c8b37c9 (RTL of
+commit b0d4257), six threads, against the views of the final partition
+(the partition's layout of commit 8b769fd).
+
+Two causes were read from the third run's sign-off before this run:
+
+- Static drop. The third run's grid had M5 and M7 straps, which both run
+  north to south, and no M6 straps in the spine. The spine's cells reached
+  M7 only where one M5 strap of each net lay under an M7 strap at x 185 to
+  187 um, where pdngen joined the two by a via stack the height of the die.
+  The drop was worst at the spine's west edge (4.34% at x 154.6 um, 32 um
+  from that column), and the stack's ends stood 9 and 23 nm past the die
+  (the 12 off-die router markers). Its cuts, 34 nm apart, also gave 11,092
+  V6.S.1-2-3 and 22 M6.W.2 markers in the sign-off windows that the drc
+  check had finished. The grid now has M6 straps at the partition's pitch
+  (0.288 um every 5.4 um) between the M5 and M7 straps, M5 to M6 and M6 to
+  M7 vias (the latter at a cut pitch of 0.078 um), and no M5 to M7 rule.
+- Clock gates. The same windows held 11 ACTIVE.AUX.1 markers, each on an
+  ICGx8DC clock gate, to which the top's repair had sized its gates; the
+  partition's gates stay at ICGx5 and its drc passed. The top now bars the
+  DC gates.
+
+The ECO round's hold margin is 20 ps at the top (10 ps in the flow), for the
+3.8 ps by which flat timing found a partition's verdict bit shorter than its
+view did.
+
+Results:
+
+- Floorplan: 2,579 M5 to M6 and 6,610 M6 to M7 via arrays for VDD (2,579
+  and 6,582 for VSS).
+- Placement to GDS in 18 minutes; the detailed route went from 59
+  violations to none in its fourth pass, 5.1 minutes.
+- ECO round: it started at -53.0 ps setup and 145 slew violations, met setup
+  in its second round and spent 54 rounds (73 minutes) on slew and
+  capacitance, whose count at the flow's margins fell from 7,473 to 4,876
+  pins. The hold figure of -5,236 ps that it reports throughout comes from
+  the flow SDC's free scan_mode at the clock muxes, which the mode SDCs hold
+  by case analysis. The router left no marker.
+- The flow's final timing with the mode SDCs (``make gate-top``): setup
+  +7.4 ps at SS and hold +9.4 ps at FF in func and bist; shift +305.6 ps
+  setup. The flow gate passes with nothing pending.
+- Equivalence of the final netlist with the RTL (``make eqcheck-top``):
+  equivalent.
+- Own checks on the final layout: SLVT 10.04% of 130,191 cells; 104 scan
+  chains, the longest 973 flops, all flushed in 1,037 shifts; the
+  four-state reset check passes; the floorplan check passes every item.
