@@ -120,3 +120,17 @@ Results:
 - Own checks on the final layout: SLVT 10.04% of 130,191 cells; 104 scan
   chains, the longest 973 flops, all flushed in 1,037 shifts; the
   four-state reset check passes; the floorplan check passes every item.
+- Flat timing on the sign-off parasitics of both levels
+  (``runs/flat_timing.txt``): every path across a partition boundary meets
+  setup by 120.7 ps or more and hold by 17.7 ps or more in every mode; the
+  verdict bit that missed shift hold by 3.8 ps at FF now has 17.7 ps. The
+  check still fails on two kinds of paths that do not cross a boundary.
+  The engine inputs miss hold by up to 21.1 ps at SS: flat, the mean clock
+  arrival that their budgets count from falls on a register inside a
+  partition (777 ps at SS), against the top's own registers in the sign-off
+  analysis, and the ingress registers are clocked at 926 ps. In shift, data
+  paths inside a partition from its core tree to its ring tree miss hold by
+  up to 92.2 ps, since the top's ring tree reaches each partition about 180
+  ps later than its core tree; in shift, scan_en selects the scan input of
+  every flop, so these paths carry nothing, but the check does not leave
+  them out. Both stand as open items of the check.
