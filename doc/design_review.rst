@@ -213,3 +213,18 @@ review of the plan starts from it.
      - Fixed pin heights on the M4 tracks, and the top's engine pins kept
        off the partition's M6 straps.
      - abstract comparison in the top routing record
+   * - L6
+     - The top's grid had M5 and M7 straps, both north to south, and no M6
+       in the spine: the spine was fed through the one M5 strap of each net
+       that lay under an M7 strap, dropped 4.34% at its west edge, and the
+       via stack along that strap broke V6 spacing and stood off the die.
+     - serious
+     - M6 straps at the partition's pitch between M5 and M7 in the top's
+       grid, with no M5 to M7 rule.
+     - sign-off ir and routing at the top; top routing record
+   * - L7
+     - The top's repair sized clock gates up to ICGx8DC, whose layout breaks
+       the deck's ACTIVE.AUX.1 rule.
+     - minor
+     - The top bars the DC clock gates.
+     - final netlist (no DC gate); the top's sign-off drc had not reported

@@ -169,3 +169,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 34 at the west pins
      - 340,342 um2 die
      - top_routing.rst
+   * - top route 4 (M6 straps in the spine, no DC clock gates)
+     - ctu_top
+     - ECO round, sign-off
+     - +4.5 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - none
+     - 0
+     - 340,342 um2 die
+     - top_routing.rst
