@@ -10,6 +10,7 @@ module ctu_tb_clocks (
   real ring_period;
   real ring_phase;
   real limit_us;
+  real ring_slip;   // added once to the next low phase of the ring clock
 
   // The core period comes from +period_ns; +ring_phase_ns moves the ring
   // clock against the core clock from run to run.
@@ -19,13 +20,20 @@ module ctu_tb_clocks (
     core_period = 0.840;
     ring_period = 5.0;
     ring_phase = 0.0;
+    ring_slip = 0.0;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("ring_phase_ns=%f", ring_phase));
     fork
       forever #(core_period / 2) core_clk = ~core_clk;
       begin
         #(ring_phase);
-        forever #(ring_period / 2) ring_clk = ~ring_clk;
+        forever begin
+          #(ring_period / 2) ring_clk = ~ring_clk;
+          if (!ring_clk && ring_slip != 0.0) begin
+            #(ring_slip);
+            ring_slip = 0.0;
+          end
+        end
       end
     join_none
   end

@@ -235,12 +235,16 @@ module ctu_top_tb;
     ring.expect_reg(0, TOP_VERDICTS, 32'(traffic.sb.verdict_count));
     for (int p = 0; p < PARTITIONS; p++) begin
       ring.write_reg(1 + p, PART_CTRL, 32'h2);
-      for (int o = 0; o < OUTCOMES; o++)
-        ring.expect_reg(1 + p, PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[p][o]));
-      ring.expect_reg(1 + p, PART_PARKED, 32'(traffic.sb.drained_count[p] + traffic.sb.expired_count[p]));
-      ring.expect_reg(1 + p, PART_DRAINED, 32'(traffic.sb.drained_count[p]));
-      ring.expect_reg(1 + p, PART_EXPIRED, 32'(traffic.sb.expired_count[p]));
+      expect_snapshot(p);
     end
+  endtask
+
+  task automatic expect_snapshot(input int p);
+    for (int o = 0; o < OUTCOMES; o++)
+      ring.expect_reg(1 + p, PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[p][o]));
+    ring.expect_reg(1 + p, PART_PARKED, 32'(traffic.sb.drained_count[p] + traffic.sb.expired_count[p]));
+    ring.expect_reg(1 + p, PART_DRAINED, 32'(traffic.sb.drained_count[p]));
+    ring.expect_reg(1 + p, PART_EXPIRED, 32'(traffic.sb.expired_count[p]));
   endtask
 
   // WORKLOAD
@@ -499,6 +503,8 @@ module ctu_top_tb;
     case_shared_entries(0);
     case_shared_entries(2);
     case_drain_burst();
+    case_expiries_together(1);
+    case_expiries_together(4);
 
     // A seed write while traffic is enabled is refused
     ring.expect_error(0, OP_WRITE, TOP_SEED, 32'h1234_5678, ERR_REFUSED);
@@ -632,6 +638,34 @@ module ctu_top_tb;
       traffic.expect_got(parked[i], APPLIED, ESTABLISHED, 1);
     end
     wait_quiet();
+  endtask
+
+  // A provisional flow in set 180 parks arrivals 1, 3 and 4 in entries 181,
+  // 183 and 184, and none of them ever drains. The timeout is shortened only
+  // once all three are parked, so they fall due at one check, and two of the
+  // expiries wait in the drain buffer together. Each is answered with no flow,
+  // drained set, whichever buffer entry holds it.
+  task automatic case_expiries_together(input int p);
+    key_t k = traffic.key_at(p, 180);
+    int parked[$];
+    int id;
+    for (int a = 1; a < 5; a++) begin
+      if (a == 2)
+        continue;
+      traffic.send((p + a) % 8, traffic.data_update(k, a, 0, 2, 2), id);
+      parked.push_back(id);
+    end
+    wait_cycles(40);
+    foreach (parked[i])
+      traffic.expect_open(parked[i]);
+    ring.write_reg(1 + p, PART_TIMEOUT, 32'd256);
+    traffic.sb.timeout_cycles = 256;
+    foreach (parked[i]) begin
+      traffic.wait_done(parked[i], 1500);
+      traffic.expect_got(parked[i], NO_FLOW, NONE, 1);
+    end
+    ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
+    traffic.sb.timeout_cycles = 65536;
   endtask
 
   // Frames that name no node, and replies, come back unchanged.
@@ -795,6 +829,105 @@ module ctu_top_tb;
     check_counters();
   endtask
 
+  // March C- makes ten accesses to each of the 256 words, one a cycle, and
+  // takes a few cycles more to start and to compare the last read. The waiting
+  // update is admitted after the march and the 256-cycle sweep, and its verdict
+  // follows within the engine-to-verdict limit of 20 cycles.
+  localparam int MARCH_CYCLES = 2560;
+  localparam int MARCH_OVERHEAD = 32;
+  localparam int VERDICT_LIMIT = 20;
+
+  task automatic check_march(input int last_parked[PARTITIONS], input int waiting[PARTITIONS]);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      longint flushed = traffic.sb.records[last_parked[p]].answered_at;
+      longint created = traffic.sb.records[waiting[p]].answered_at;
+      longint march = created - flushed - SWEEP_CYCLES;
+      traffic.expect_got(last_parked[p], RETRY, ESTABLISHED, 1);
+      traffic.expect_got(waiting[p], CREATED, SYN_SENT, 0);
+      $display("partition %0d: %0d cycles from the last flush verdict to the first verdict after the sweep", p,
+               created - flushed);
+      if (march > MARCH_CYCLES + MARCH_OVERHEAD + VERDICT_LIMIT || march < MARCH_CYCLES)
+        traffic.fail($sformatf("partition %0d: march and verdict took %0d cycles, March C- needs %0d", p, march,
+                               MARCH_CYCLES));
+    end
+  endtask
+
+  // BIST START BEHIND AN UPDATE
+  // A partition refuses the BIST start while an update is anywhere in it, so
+  // a start that is taken must find every earlier verdict counted. Writes of
+  // the start with a snapshot go to partition p every second ring cycle while
+  // the last update of the partition leaves its pipeline, until one is taken.
+  // That start begins the next round. The writes begin 400 ring cycles
+  // (about 2,400 core cycles) after the start of the round, well before the
+  // march ends, and the ring clock slips by r core cycles in round r, so that
+  // the writes meet the update at every stage over twelve rounds.
+  localparam int ROUND_RING_CYCLES = 400;
+  longint ring_cycle;
+
+  always @(posedge ring_clk)
+    ring_cycle++;
+
+  task automatic stream_bist_start(input int p, input longint first_cycle, output longint sent_at);
+    frame_t request = {4'(1 + p), OP_WRITE, PART_CTRL, 32'h3};
+    longint sent[$];
+    int     refused = 0;
+    bit     taken = 0;
+    int     waited = 0;
+    sent_at = -1;
+    while (ring_cycle < first_cycle)
+      @(posedge ring_clk);
+    while (sent.size() != 0 || !taken) begin
+      if (!taken && ring_cycle % 2 == 0) begin
+        ring.to_send.push_back(request);
+        sent.push_back(ring_cycle);
+      end
+      @(posedge ring_clk);
+      for (int i = 0; i < ring.received.size(); i++) begin
+        frame_t reply = ring.received[i];
+        if (reply.node != request.node || reply.addr != request.addr || !(reply.op inside {OP_RESPONSE, OP_ERROR}))
+          continue;
+        ring.received.delete(i);
+        i--;
+        if (reply.op == OP_RESPONSE && !taken) begin
+          taken = 1;
+          sent_at = sent[0];
+        end else if (reply.op != OP_ERROR || reply.data != ERR_REFUSED) begin
+          traffic.fail($sformatf("BIST start behind an update: reply %012h", reply));
+        end else if (!taken) begin
+          refused++;
+        end
+        void'(sent.pop_front());
+      end
+      if (++waited > 2000) begin
+        traffic.fail("BIST start behind an update: no start was taken");
+        return;
+      end
+    end
+    $display("partition %0d: BIST start taken after %0d refused", p, refused);
+    traffic.sb.bist(p);
+  endtask
+
+  task automatic case_start_behind_update(input int p, input int rounds);
+    longint started;
+    logic [31:0] status = '0;
+    disable_traffic();
+    stream_bist_start(p, ring_cycle, started);
+    for (int r = 0; r < rounds; r++) begin
+      int id;
+      enable_traffic();
+      traffic.send(r % 8, make_update(traffic.key_at(p, 30 + r), 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), id);
+      disable_traffic();
+      clocks.ring_slip = r * clocks.core_period;
+      stream_bist_start(p, started + ROUND_RING_CYCLES, started);
+      traffic.expect_got(id, CREATED, SYN_SENT, 0);
+      ring.expect_reg(1 + p, PART_COUNTERS + 10'(CREATED), 32'(traffic.sb.outcome_count[p][CREATED]));
+    end
+    for (int i = 0; i < 100 && status[2:0] != 3'b101; i++)
+      ring.read_reg(1 + p, PART_STATUS, status);
+    if (status[2:0] != 3'b101)
+      traffic.fail($sformatf("partition %0d status %08h after the last round", p, status));
+  endtask
+
   // TEST: MEMORY BIST
   task automatic test_bist();
     logic [13:0] expect_mask = stuck_macro_mask();
@@ -806,6 +939,8 @@ module ctu_top_tb;
     frame_t      requests[$];
     frame_t      replies[$];
     bit          all_done;
+    int          last_parked[PARTITIONS];
+    int          waiting[PARTITIONS];
 
     // Refused during the sweep, and by the top while traffic is enabled
     assert_core_reset();
@@ -825,10 +960,18 @@ module ctu_top_tb;
           parked.push_back(id);
         end
       end
+
+      // Arrival 5 of a flow in set 250 parks in entry 255, the last that the
+      // flush visits, so its retry marks the start of the march
+      for (int p = 0; p < PARTITIONS; p++) begin
+        key_t k = traffic.key_at(p, 250);
+        traffic.open_flow(k, p, (p + 3) % 8, 1, 1);
+        traffic.send((p + 5) % 8, traffic.data_update(k, 5, 1, 2, 2), last_parked[p]);
+      end
       traffic.background(1500, 8, 24);
       wait (traffic.background_done);
     end
-    wait_quiet(parked.size());
+    wait_quiet(parked.size() + (expect_mask == 0 ? PARTITIONS : 0));
     disable_traffic();
 
     // Start every partition in consecutive ring cycles
@@ -844,6 +987,15 @@ module ctu_top_tb;
     foreach (parked[i]) begin
       traffic.wait_done(parked[i]);
       traffic.expect_got(parked[i], RETRY, ESTABLISHED);
+    end
+
+    // One new flow for each partition waits in its input queue through the
+    // march and the sweep that follows
+    if (expect_mask == 0) begin
+      enable_traffic();
+      for (int p = 0; p < PARTITIONS; p++)
+        traffic.send(p, make_update(traffic.key_at(p, 10 + p), 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), waiting[p]);
+      disable_traffic();
     end
 
     // Status of all partitions until the last is done
@@ -871,8 +1023,11 @@ module ctu_top_tb;
     // Every accepted update has had exactly one verdict; the tables are empty
     wait_quiet();
     if (expect_mask == 0) begin
+      check_march(last_parked, waiting);
       enable_traffic();
       traffic.run_random(600, 8, 5, 6, 24);
+      wait_quiet();
+      case_start_behind_update(0, 12);
       wait_quiet();
     end
   endtask
