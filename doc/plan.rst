@@ -299,6 +299,16 @@ the band was fed over 37 um of M5 alone, and sign-off read a drop of 46 mV
 tracks, and the top's engine buses, about 250 wires a band, use fewer than
 a quarter of the rest. No partition signal wire uses M6 in the band.
 
+The top's grid has rails on M1 and M2, straps on M5 and M6 with the
+partition's pitch where no partition stands, M7 straps every 10.8 um over
+the whole die, and M8 and M9 straps every 25 um under the bumps. The M7
+straps land on the partitions' M6 pins. M5 and M7 both run north to south,
+so the M6 straps carry the spine's current between them. A first top grid
+without them fed the spine through the one M5 strap of each net that lay
+under an M7 strap, and its west edge dropped 4.3%. With them the top drops
+0.80% on VDD and 0.91% on VSS in ``func`` and 1.42% in ``bist``, where the
+eight partitions draw 382 mW of the top's 405 mW.
+
 Test
 ----
 
