@@ -527,5 +527,9 @@ flow's current state, and the parking occupancy is cleared. These retries
 count in ``DRAINED``, as drains do. When the march ends, ``STATUS`` shows
 done, and failed with the mask
 of the macros that read a wrong value. The clearing sweep then runs again, and
-admission resumes after it. BIST in all partitions takes about 2,600 cycles
-from the start write, well under the 20,000-cycle limit.
+admission resumes after it. The parked entries are answered in a scan of all
+256 entries, one a cycle, before the march begins, and the march itself takes
+2,560 cycles plus a few of start and compare latency. In the top bench's
+``bist`` run every partition showed done 3,025 cycles after the first start
+write, the ring's status polling included, well under the 20,000-cycle
+limit.
