@@ -17,28 +17,28 @@ Top ports
 ``SCAN_TOP_CHAINS`` is the number of the top's own scan chains, fixed at the
 first synthesis.
 
-==================================  ====  =============================  ========  ==================================================
-Port                                Dir   Width                          Clock     Meaning
-==================================  ====  =============================  ========  ==================================================
-``core_clk``                        in    1                                        core clock, 840 ps
-``ring_clk``                        in    1                                        register ring clock, 5.0 ns
-``scan_clk``                        in    1                                        scan shift clock, 10.0 ns
-``core_rst_n``                      in    1                                        core reset, active low, asynchronous assertion
-``ring_rst_n``                      in    1                                        ring reset, active low, asynchronous assertion
-``eng<k>_upd_valid``                in    1                              core      update offered, k = 0..7
-``eng<k>_upd_ready``                out   1                              core      update taken when valid and ready are both high
-``eng<k>_upd_data``                 in    208                            core      update
-``eng<k>_vrd_valid``                out   1                              core      verdict strobe, never back-pressured
-``eng<k>_vrd_data``                 out   40                             core      verdict
-``ring_in_valid``                   in    1                              ring      frame present on ``ring_in_data``
-``ring_in_data``                    in    48                             ring      frame from the controller
-``ring_out_valid``                  out   1                              ring      frame present on ``ring_out_data``
-``ring_out_data``                   out   48                             ring      frame to the controller
-``scan_en``                         in    1                              scan      shift enable
-``scan_mode``                       in    1                              scan      test mode, selects ``scan_clk`` for both trees
-``scan_in``                         in    8*NUM_PARTITIONS+SCAN_TOP_CHAINS scan      chain inputs, partition chains first
-``scan_out``                        out   8*NUM_PARTITIONS+SCAN_TOP_CHAINS scan      chain outputs
-==================================  ====  =============================  ========  ==================================================
+==================================  ====  ================================  ========  ==================================================
+Port                                Dir   Width                             Clock     Meaning
+==================================  ====  ================================  ========  ==================================================
+``core_clk``                        in    1                                           core clock, 840 ps
+``ring_clk``                        in    1                                           register ring clock, 5.0 ns
+``scan_clk``                        in    1                                           scan shift clock, 10.0 ns
+``core_rst_n``                      in    1                                           core reset, active low, asynchronous assertion
+``ring_rst_n``                      in    1                                           ring reset, active low, asynchronous assertion
+``eng<k>_upd_valid``                in    1                                 core      update offered, k = 0..7
+``eng<k>_upd_ready``                out   1                                 core      update taken when valid and ready are both high
+``eng<k>_upd_data``                 in    208                               core      update
+``eng<k>_vrd_valid``                out   1                                 core      verdict strobe, never back-pressured
+``eng<k>_vrd_data``                 out   40                                core      verdict
+``ring_in_valid``                   in    1                                 ring      frame present on ``ring_in_data``
+``ring_in_data``                    in    48                                ring      frame from the controller
+``ring_out_valid``                  out   1                                 ring      frame present on ``ring_out_data``
+``ring_out_data``                   out   48                                ring      frame to the controller
+``scan_en``                         in    1                                 scan      shift enable
+``scan_mode``                       in    1                                 scan      test mode, selects ``scan_clk`` for both trees
+``scan_in``                         in    8*NUM_PARTITIONS+SCAN_TOP_CHAINS  scan      chain inputs, partition chains first
+``scan_out``                        out   8*NUM_PARTITIONS+SCAN_TOP_CHAINS  scan      chain outputs
+==================================  ====  ================================  ========  ==================================================
 
 ``scan_en`` and ``scan_mode`` are held low in functional use and in memory
 BIST. Chain ``8*p + c`` is chain ``c`` of partition ``p``.
