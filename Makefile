@@ -166,11 +166,42 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/gds.done $(FLOW)/eco.tcl $(PNR_ROUTED_REPA
 	  { tail -30 $(BUILD)/$(1)/eco.log; exit 1; }
 	touch $$@
 
-# The level's hand-off files come from its last database.
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done
+endef
+
+# SLEW ECO
+# The top's last stage. The ECO round leaves long spine nets over the slew
+# limit; this scripted stage cuts each one with repeaters, or sizes up the
+# driver of a short one, legalizes only those cells and routes only the
+# changed nets. It reads the ECO variant's final database and parasitics
+# and writes the fill stage of the slew variant. The target keeps 40 ps of
+# the 320 ps limit in hand for the sign-off extraction; the segment and the
+# buffer give about 200 ps at the slow corner on the spine's M5.
+SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L
+slew_results = $(BUILD)/$(1)/results/asap7/$(1)/slew
+# $(call slew_rules,LEVEL)
+define slew_rules
+$(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/eco.done $(FLOW)/slew_eco.tcl
+	rm -rf $(call slew_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/slew $(BUILD)/$(1)/reports/asap7/$(1)/slew \
+	  $(BUILD)/$(1)/reports/asap7/$(1)/eco/slew_eco_*
+	$(SLEW_ECO_SETTINGS) SLEW_ECO_RESULTS_DIR=$(call slew_results,$(1)) \
+	  $$(call orfs,$(1),FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW)/slew_eco.tcl RUN_LOG_NAME_STEM=7_2_slew_eco run) \
+	  > $(BUILD)/$(1)/slew.log 2>&1 || { tail -30 $(BUILD)/$(1)/slew.log; exit 1; }
+	$$(call orfs,$(1),FLOW_VARIANT=slew do-6_report do-gds) >> $(BUILD)/$(1)/slew.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/slew.log; exit 1; }
+	touch $$@
+endef
+
+# The level's hand-off files come from its last database: the ECO round's at
+# the partition, the slew stage's at the top.
+last_stage_ctu_part = eco
+last_stage_ctu_top = slew
+last_results = $(BUILD)/$(1)/results/asap7/$(1)/$(last_stage_$(1))
+# $(call final_rules,LEVEL)
+define final_rules
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/$(last_stage_$(1)).done
 	rm -rf $(BUILD)/$(1)/final && mkdir -p $(BUILD)/$(1)/final
-	$$(foreach type,odb def v spef gds,cp $(call eco_results,$(1))/6_final.$$(type) $(BUILD)/$(1)/final/$(1).$$(type) &&) true
-	cp $(call eco_results,$(1))/6_1_fill.sdc $(BUILD)/$(1)/final/$(1).sdc
+	$$(foreach type,odb def v spef gds,cp $(call last_results,$(1))/6_final.$$(type) $(BUILD)/$(1)/final/$(1).$$(type) &&) true
+	cp $(call last_results,$(1))/6_1_fill.sdc $(BUILD)/$(1)/final/$(1).sdc
 	touch $$@
 endef
 
@@ -181,7 +212,7 @@ define final_timing_rules
 $(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(FLOW)/report_modes.tcl
 	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
 	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing TIMING_SOURCE=6_final \
-	  $$(call orfs,$(1),FLOW_VARIANT=eco RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
+	  $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
 	cat $(BUILD)/$(1)/final_timing/summary_*.txt
 	touch $$@
 endef
@@ -194,10 +225,11 @@ GATE_PENDING ?= $(ROOT)/signoff/pending
 # $(call flow_gate,LEVEL,TIMING_DIR,DRC_REPORT,LOG[,TIMING_LOG_DIR])
 flow_gate = GATE_LEVEL=$(1) GATE_PENDING=$(GATE_PENDING) GATE_DB=$(BUILD)/$(1)/final/$(1).odb \
   GATE_TECH_LEF=$(KIT_TECH_LEF) GATE_LEFS='$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1))' GATE_DRC=$(3) \
-  GATE_TIMING_DIR=$(2) GATE_MODES='$(MODES)' GATE_LOG_DIR=$(or $(5),$(BUILD)/$(1)/logs/asap7/$(1)/eco) GATE_LOG_STEM=7_9_timing \
+  GATE_TIMING_DIR=$(2) GATE_MODES='$(MODES)' GATE_LOG_DIR=$(or $(5),$(BUILD)/$(1)/logs/asap7/$(1)/$(last_stage_$(1))) GATE_LOG_STEM=7_9_timing \
   $(call orfs,$(1),RUN_SCRIPT=$(FLOW)/checks/flow_gate.tcl RUN_LOG_NAME_STEM=7_9_gate run) > $(4) 2>&1 || \
   { grep -E '^(FAIL|listed|GATE)' $(4); exit 1; }; grep -E '^(FAIL|listed|GATE)' $(4)
-route_drc = $(lastword $(wildcard $(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_route_drc.rpt))
+route_drc = $(lastword $(wildcard $(BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_route_drc.rpt \
+  $(BUILD)/$(1)/reports/asap7/$(1)/eco/slew_eco_route_drc.rpt))
 
 # EQUIVALENCE OF THE LAST NETLIST
 # Against the RTL, with the scan chains held off. The SLVT cells that layout
@@ -229,6 +261,7 @@ cts-part: $(BUILD)/ctu_part/cts.done
 route-part: $(BUILD)/ctu_part/route.done
 gds-part: $(BUILD)/ctu_part/gds.done
 $(eval $(call eco_rules,ctu_part))
+$(eval $(call final_rules,ctu_part))
 $(eval $(call final_timing_rules,ctu_part))
 eco-part: $(BUILD)/ctu_part/final.done $(RUNS)/ctu_part_routed.png
 final-timing-part: $(BUILD)/ctu_part/final_timing.done
@@ -285,6 +318,8 @@ cts-top: $(BUILD)/ctu_top/cts.done
 route-top: $(BUILD)/ctu_top/route.done
 gds-top: $(BUILD)/ctu_top/gds.done
 $(eval $(call eco_rules,ctu_top))
+$(eval $(call slew_rules,ctu_top))
+$(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
 eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png
 final-timing-top: $(BUILD)/ctu_top/final_timing.done
