@@ -228,3 +228,12 @@ review of the plan starts from it.
      - minor
      - The top bars the DC clock gates.
      - final netlist (no DC gate); the top's sign-off drc had not reported
+   * - L8
+     - Spine nets that one buffer drove north to south over 100 to 300 um
+       broke the 0.32 ns slew limit at 80 pins (0.65 ns at worst), and the
+       ECO round's own reroutes in the crowded spine were taken back.
+     - serious
+     - A scripted slew stage after the ECO round cuts each net over 280 ps
+       with repeaters every 70 um, or sizes up a short net's driver, and
+       reroutes only the changed nets.
+     - sign-off electrical at the top; top routing record

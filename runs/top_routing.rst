@@ -134,3 +134,51 @@ Results:
   ps later than its core tree; in shift, scan_en selects the scan input of
   every flop, so these paths carry nothing, but the check does not leave
   them out. Both stand as open items of the check.
+
+Fifth step: slew ECO stage
+--------------------------
+
+Runs: the last two steps of ``make eco-top`` (the slew stage and the
+hand-off files), six threads, with the flow of commit 6d57c55, on the
+fourth run's ECO round, whose database and parasitics the stage reads; no
+earlier stage was run again.
+
+Cause, read from the fourth run's sign-off timing reports and the routed
+DEF: the 80 pins over the 0.32 ns slew limit at SS lay on nets in the
+spine that one buffer drives north to south over 100 to 300 um to one to
+four loads. The worst, net6856, ran 305 um on M5 from a BUFx12 at y 377 um
+to one AND2 at y 677 um, with a slew of 0.65 ns at its load. The ECO
+round's repair counted its slew and capacitance targets at the flow's
+margins (4,876 pins) and undid its last rounds for the router violations
+that they brought in the spine; it ended with 105 pins past the libraries'
+limits.
+
+The new stage (``flow/slew_eco.tcl``) takes only the nets with a pin over
+280 ps at either flow corner on the extracted parasitics. It cuts each one
+with BUFx6f repeaters every 70 um along the line from the driver to the
+farthest load, each repeater taking the loads of its stretch, or sizes up
+the driver of a net too short to cut. Only the new and resized cells move in
+legalization, and only the changed nets are routed again.
+
+Results:
+
+- 144 nets over 280 ps before the stage; it added 168 repeaters and sized
+  10 drivers, on 323 nets. Legalization moved 61 of the new cells over 12
+  rows, the farthest 15.6 um. The incremental global route left an
+  overflow of 537, rerouted with the nets round it; the detailed route went
+  from 6,743 violations to none in its fifth pass.
+- Two nets driven by hold buffers (HB1xp67, 32 and 39 um), for which the
+  library has no larger cell, were left as they are (under the limit).
+- On the stage's own extraction: 3 nets still over 280 ps; setup +7.7 ps.
+- The flow's final timing with the mode SDCs (``make gate-top``): setup
+  +7.7 ps at SS and hold +6.6 ps at FF in func and bist; shift +305.7 ps
+  setup. The flow gate passes with nothing pending.
+- Equivalence of the final netlist with the RTL (``make eqcheck-top``):
+  equivalent.
+- Own checks on the final layout: SLVT 10.03% of 130,359 cells; 104 scan
+  chains, the longest 973 flops, all flushed in 1,037 shifts; the
+  four-state reset check passes.
+- Sign-off slack and electrical on the stage's result (``--only
+  slack,electrical``, func and bist modes read before it was stopped):
+  worst slew 0.300 ns at SS and 0.26 ns at TT and FF, setup +2.3 ps at SS,
+  hold +6.6 ps at FF.
