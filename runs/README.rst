@@ -179,3 +179,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0
      - 340,342 um2 die
      - top_routing.rst
+   * - top route 4 with the slew stage (commit 17eb3d3)
+     - ctu_top
+     - slew stage; whole sign-off not ended
+     - +7.7 (flow final report)
+     - 0
+     - +6.6 (flow final report, FF)
+     - none
+     - 0
+     - 340,342 um2 die
+     - top_routing.rst
