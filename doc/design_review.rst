@@ -227,7 +227,8 @@ review of the plan starts from it.
        the deck's ACTIVE.AUX.1 rule.
      - minor
      - The top bars the DC clock gates.
-     - final netlist (no DC gate); the top's sign-off drc had not reported
+     - final netlist (no DC gate); the top's sign-off drc passes (commit
+       4b7c545, on the 696 windows that it drew)
    * - L8
      - Spine nets that one buffer drove north to south over 100 to 300 um
        broke the 0.32 ns slew limit at 80 pins (0.65 ns at worst), and the
@@ -236,4 +237,5 @@ review of the plan starts from it.
      - A scripted slew stage after the ECO round cuts each net over 280 ps
        with repeaters every 70 um, or sizes up a short net's driver, and
        reroutes only the changed nets.
-     - sign-off electrical at the top; top routing record
+     - sign-off electrical at the top passes with no pin over the limit
+       (commit 4b7c545); top routing record

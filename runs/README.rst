@@ -57,7 +57,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - +5.5
      - not run
      - not run
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_placement.rst
    * - top place 2 (RTL a4b8da9)
      - ctu_top
@@ -67,7 +67,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - +5.3
      - not run
      - not run
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_placement.rst
    * - top place 3a to 3d (RTL b0d4257)
      - ctu_top
@@ -77,7 +77,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - +3.3
      - not run
      - not run
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_placement.rst
    * - partition route 1
      - ctu_part
@@ -147,7 +147,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - n/a
      - none
      - 33,441 after 3 passes
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_routing.rst
    * - top route 2
      - ctu_top
@@ -157,7 +157,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - n/a
      - GRT-0232 after repair
      - n/a
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_routing.rst
    * - top route 3 (no repair after global route)
      - ctu_top
@@ -167,7 +167,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - n/a
      - none
      - 34 at the west pins
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_routing.rst
    * - top route 4 (M6 straps in the spine, no DC clock gates)
      - ctu_top
@@ -177,15 +177,25 @@ estimated wires; routed runs are timed on the final report's extraction.
      - +7.5 (sign-off)
      - none
      - 0
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_routing.rst
-   * - top route 4 with the slew stage (commit 17eb3d3)
+   * - top route 4 with the slew stage (flow of commit 17eb3d3)
      - ctu_top
-     - slew stage; whole sign-off not ended
-     - +7.7 (flow final report)
+     - slew stage; flow final report
+     - +7.7
      - 0
-     - +6.6 (flow final report, FF)
+     - +6.6
      - none
      - 0
-     - 340,342 um2 die
+     - 340,338 um2 die
      - top_routing.rst
+   * - sign-off of both levels, rebuilt from empty (commit 4b7c545)
+     - both
+     - SIGNOFF PASS at both levels
+     - +20.9 partition, +2.3 top
+     - 0
+     - +10.0 partition, +6.6 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - signoff_ctu_part.txt, signoff_ctu_top.txt

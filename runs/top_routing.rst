@@ -182,3 +182,11 @@ Results:
   slack,electrical``, func and bist modes read before it was stopped):
   worst slew 0.300 ns at SS and 0.26 ns at TT and FF, setup +2.3 ps at SS,
   hold +6.6 ps at FF.
+- Whole sign-off on this layout, rebuilt from an empty build folder on
+  commit 4b7c545 (``signoff run signoff/ctu_top.toml --record``, 14 jobs,
+  8285 s, after the partition's own run on the same commit): SIGNOFF PASS,
+  29 groups in func, bist and shift. No pin over the slew limit (worst
+  0.300 ns at SS), setup +2.3 ps at SS, hold +20.4 ps at SS and +6.6 ps at
+  FF, drop 0.80% VDD and 0.91% VSS, 217.4 mW, drc deck clean on the 696
+  windows drawn. The rebuild's flow figures equal the ones above. Excerpt:
+  ``signoff_ctu_top.txt``.
