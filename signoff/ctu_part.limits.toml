@@ -34,3 +34,7 @@ max = 10
 [[goal]]
 figure = "macro_area_um2"
 min = 16850
+
+[[goal]]
+figure = "die_area_um2"
+max = 32552

@@ -56,3 +56,7 @@ max = 20
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 340339
