@@ -6,7 +6,7 @@ CHECKS = $(BUILD)/checks
 check_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: xcheck-part xcheck-top xcheck-part-netlist xcheck-top-netlist xcheck-part-bad xcheck-part-netlist-bad \
-        scan-part scan-top scan-selftest flat-timing flat-timing-placed
+        scan-part scan-top scan-selftest flat-timing flat-timing-placed clock-arrivals
 
 # $(call simulate,TOP,ARGUMENTS,LOG) compiles and runs at once, in four states.
 # It exits 1 on $error or a failed assertion.
@@ -151,12 +151,12 @@ FLAT_CLOCKS ?= propagated
 flat_libs = $(call kit_libs,$(1)) $(MACRO_LIBS) \
   $(foreach library,$(call kit_libs,$(1)),$(if $(findstring _LVT_,$(library)),$(subst _LVT_,_SLVT_,$(library))))
 
-# $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,OUT)
+# $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,OUT[,SCRIPT])
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
   FLAT_TOP_NETLIST=$(FLAT_NETLIST_ctu_top) FLAT_PART_NETLIST=$(FLAT_NETLIST_ctu_part) \
   FLAT_TOP_SPEF=$(3) FLAT_PART_SPEF=$(4) FLAT_SDC=$(ROOT)/constraints/ctu_top/$(1).sdc \
   FLAT_CONSTRAINTS=$(ROOT)/constraints FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(5) \
-  $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
+  $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/$(or $(6),flat_timing).tcl > $(5)/$(1)_$(2).log 2>&1
 
 # $(call flat_all,OUT,TOP SPEF,PARTITION SPEF) runs every mode and corner. The
 # SPEF arguments name functions of the corner.
@@ -174,6 +174,15 @@ flat_top_spef = $(call flat_spef,ctu_top,$(1))
 flat_part_spef = $(call flat_spef,ctu_part,$(1))
 flat-timing:
 	$(call flat_all,$(FLAT_DIR)/final,flat_top_spef,flat_part_spef)
+
+# Insertion delay and skew of every tree, at both corners, without the
+# timing reports
+CLOCK_DIR = $(CHECKS)/clocks
+clock-arrivals:
+	rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	$(foreach m,func shift,$(foreach c,$(FLAT_CORNERS),\
+	  $(call flat_session,$(m),$(c),$(call flat_top_spef,$(c)),$(call flat_part_spef,$(c)),$(CLOCK_DIR),clock_arrivals) &&)) true
+	cat $(CLOCK_DIR)/*_clocks.txt
 
 # Placed stand-in: the newest databases with wires estimated from placement
 # and ideal clocks, until both levels are routed.
