@@ -31,6 +31,31 @@ if {$spef ne ""} {
 set_clock_latency -source 0 [all_clocks]
 
 set name [current_design]
+
+# REGISTER CLOCK ARRIVALS
+# The mean arrival at the partition's registers is the insertion delay by
+# which the top delivers each clock early. The timing model's
+# max_clock_tree_path arc is the latest sink instead, an SRAM clock pin that
+# the partition clocks well after its registers, so the figure is written
+# here for each corner. An arrival is the rising edge midway between early
+# and late.
+set figures [open $::env(VIEW_DIR)/${name}_${view_corner}_clocks.txt w]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  if {[llength $arrivals] == 0} {
+    continue
+  }
+  puts $figures [format "%s %d %.1f %.1f %.1f" [get_full_name $clock] [llength $arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals]]
+}
+close $figures
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(VIEW_DIR)/${name}_$view_corner.lib
 
 # ABSTRACT
