@@ -302,7 +302,8 @@ views-part: $(BUILD)/ctu_part/views.done
 TOP_LIBS = $(KIT_SLOW_LIBS)
 BLOCK_LEFS_ctu_top = $(PART_VIEWS)/ctu_part.lef
 $(eval $(call synth_rules,ctu_top,$(TOP_LIBS),ctu_part))
-PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib
+PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib \
+  $(PART_VIEWS)/ctu_part_slow_clocks.txt
 $(eval $(call floorplan_rules,ctu_top,$(BUILD)/ctu_part/views.done,$(PART_VIEW_FILES) $(PNR_SETTINGS_ctu_top)))
 $(eval $(call place_rules,ctu_top))
 

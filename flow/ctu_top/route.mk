@@ -1,6 +1,11 @@
-# The partitions' clock pins stay on the tree, whose builder takes each
-# partition's insertion delay from its timing view and delivers the clock
-# that much earlier.
+# The partitions' clock pins stay on the tree. Its builder delivers each
+# partition's clock early by the timing view's latest sink; the hook after
+# the tree delays each pin to the partition's mean register insertion
+# instead, in steps of one buffer of about 30 ps at the slow corner.
+export PARTITION_CLOCKS = $(WORK_HOME)/../ctu_part/views/ctu_part_slow_clocks.txt
+export PARTITION_MASTER = ctu_part
+export PARTITION_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export PARTITION_CLOCK_STEP = 30
 include $(FLOW_DIR)/route.mk
 
 # ROUTING
