@@ -48,7 +48,8 @@ export PDN_TCL = $(FLOW_DIR)/ctu_top/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/ctu_top/place_repair.tcl
+export SPINE_MAX_WIRE_LENGTH = 115
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ctu_top/port_buffers.tcl
 
 # SCAN
