@@ -75,12 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reorder",
+      "+test=even",
       "+test=directed",
       "+test=random +seed=1",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=bist",
-      "+test=bist +stuck_path=*g_part[5]*u_park_ram1* +stuck_bit=9"
+      "+test=bist_window",
+      "+test=bist_flush",
+      "+test=bist +stuck_path=*g_part[5]*u_park_ram1* +stuck_bit=9",
+      "+test=bist +stuck_path=*g_part[2]*u_bitmap_ram3* +stuck_bit=40 +stuck_value=1 +stuck_addr=77"
     ]
   },
   "spec": "doc/interface.rst",

@@ -389,6 +389,16 @@ module ctu_top_tb;
     check_counters();
   endtask
 
+  // TEST: EVEN LOAD IN PAIRS
+  // Every engine sends two arrivals of one flow, then two of a flow in the
+  // next partition, engine e starting at partition e, so every partition
+  // gets exactly one eighth of the updates.
+  task automatic test_even();
+    enable_traffic();
+    run_workload(1, 0, 0, 10000, "even_updates_per_1000_cycles");
+    check_counters();
+  endtask
+
   // TEST: DIRECTED CASES AT THE TOP
   task automatic test_directed();
     int id;
@@ -928,6 +938,208 @@ module ctu_top_tb;
       traffic.fail($sformatf("partition %0d status %08h after the last round", p, status));
   endtask
 
+  // BIST START AIMED AT EACH STAGE OF AN UPDATE
+  // A start write leaves the ring master half a core period after a chosen
+  // core edge, the ring clock slipped to put an edge there, so that every
+  // write meets the partition after the same number of core cycles. The
+  // update that waits in the input queue through a march is admitted a fixed
+  // number of cycles after the start that began it, plus one when that start
+  // fell on the odd admission phase. All updates come from one engine, so
+  // the lead from the start to the verdict depends only on the parity of the
+  // start's core edge, and the first two rounds measure both leads. The later
+  // starts are aimed at offsets from the predicted verdict: a search finds
+  // the first offset taken, and the offsets below it meet the update in
+  // every stage.
+  localparam int START_SEARCH_SPAN = 64;
+  localparam int START_SEARCH_ROUNDS = 6;
+  localparam int START_SWEEP = 9;
+  localparam longint START_RETRY_CYCLES = 40;
+  realtime core_edge_time;
+
+  always @(posedge core_clk)
+    core_edge_time = $realtime;
+
+  task automatic send_at_core_edge(input frame_t request, input longint target);
+    forever begin
+      realtime slip;
+      // past the ring master's own edge, so that the frame waits for the next
+      @(posedge ring_clk);
+      #(0.1);
+      slip = core_edge_time + (real'(target - traffic.cycle) + 0.5) * clocks.core_period - ($realtime - 0.1)
+             - clocks.ring_period;
+      if (slip < 0.0) begin
+        traffic.fail($sformatf("start write for core edge %0d sent late", target));
+        ring.to_send.push_back(request);
+        return;
+      end
+      if (slip < clocks.ring_period) begin
+        clocks.ring_slip = slip;
+        ring.to_send.push_back(request);
+        return;
+      end
+    end
+  endtask
+
+  // Start writes from the given core edge on, one at a time, until one is
+  // taken. Returns the edge of the write taken and whether it was the first.
+  task automatic aimed_start(input int p, input longint target, output longint taken_at, output bit first_taken);
+    frame_t request = {4'(1 + p), OP_WRITE, PART_CTRL, 32'h3};
+    frame_t reply;
+    bit     ok;
+    taken_at = -1;
+    first_taken = 0;
+    for (int i = 0; i < 20; i++) begin
+      send_at_core_edge(request, target);
+      ring.wait_frame(request, 0, reply, ok);
+      if (reply.op == OP_RESPONSE) begin
+        taken_at = target;
+        first_taken = i == 0;
+        traffic.sb.bist(p);
+        return;
+      end
+      if (reply.op != OP_ERROR || reply.data != ERR_REFUSED)
+        traffic.fail($sformatf("aimed BIST start: reply %012h", reply));
+      target = traffic.cycle + START_RETRY_CYCLES;
+    end
+    traffic.fail($sformatf("partition %0d took no aimed BIST start", p));
+  endtask
+
+  // TEST: BIST START AGAINST EACH PIPELINE STAGE
+  task automatic test_bist_window();
+    int          p = 0;
+    int          rounds = 2 + START_SEARCH_ROUNDS + START_SWEEP;
+    int          low = -START_SEARCH_SPAN;
+    int          high = 0;
+    int          first_sweep = 0;
+    longint      base;
+    longint      next_base;
+    longint      lead[2] = '{-1, -1};
+    bit          taken;
+    logic [31:0] status = '0;
+    wait_sweeps();
+    aimed_start(p, 2 * (traffic.cycle / 2) + START_RETRY_CYCLES, base, taken);
+    for (int r = 0; r < rounds && base >= 0; r++) begin
+      int id;
+      int offset = 0;
+      int phase = int'(base % 2);
+      longint update_lead;
+      enable_traffic();
+      traffic.send(p, make_update(traffic.key_at(p, 30 + r), 0, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), id);
+      disable_traffic();
+
+      // Two rounds measure the leads, then search, then sweep
+      if (r < 2) begin
+        traffic.wait_done(id);
+        aimed_start(p, 2 * (traffic.cycle / 2) + START_RETRY_CYCLES + 1 - longint'(r), next_base, taken);
+      end else begin
+        if (r < 2 + START_SEARCH_ROUNDS)
+          offset = (low + high) / 2;
+        else
+          offset = first_sweep + r - 2 - START_SEARCH_ROUNDS;
+        aimed_start(p, base + lead[phase] + longint'(offset), next_base, taken);
+        traffic.wait_done(id);
+      end
+      update_lead = traffic.sb.records[id].answered_at - base;
+      if (r < 2)
+        lead[phase] = update_lead;
+      else if (update_lead != lead[phase])
+        traffic.fail($sformatf("update verdict %0d cycles after the start, %0d expected", update_lead,
+                               lead[phase]));
+      if (r >= 2)
+        $display("BIST start %0d cycles from the verdict: %s", offset, taken ? "taken" : "refused");
+      if (r >= 2 + START_SEARCH_ROUNDS && offset < high && taken)
+        traffic.fail($sformatf("BIST start taken %0d cycles before the first offset taken in the search",
+                               high - offset));
+      if (r >= 2 && r < 2 + START_SEARCH_ROUNDS) begin
+        if (taken)
+          high = offset;
+        else
+          low = offset;
+      end
+      if (r == 1 + START_SEARCH_ROUNDS)
+        first_sweep = high - START_SWEEP + 1;
+
+      // Every verdict before the taken start is in its snapshot
+      traffic.expect_got(id, CREATED, SYN_SENT, 0);
+      ring.expect_reg(1 + p, PART_COUNTERS + 10'(CREATED), 32'(traffic.sb.outcome_count[p][CREATED]));
+      base = next_base;
+    end
+    $display("BIST start taken from %0d cycles before the update's verdict on", -high);
+    for (int i = 0; i < 100 && status[2:0] != 3'b101; i++)
+      ring.read_reg(1 + p, PART_STATUS, status);
+    if (status[2:0] != 3'b101)
+      traffic.fail($sformatf("partition %0d status %08h after the last round", p, status));
+    wait_quiet();
+  endtask
+
+  // BIST START AND STATUS OF EVERY PARTITION
+  // The starts go out in consecutive ring cycles, and the status registers
+  // are read in one burst until every partition is done.
+  task automatic start_bist_all();
+    frame_t requests[$];
+    frame_t replies[$];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      requests.push_back({4'(1 + p), OP_WRITE, PART_CTRL, 32'h1});
+      traffic.sb.bist(p);
+    end
+    ring.burst(requests, replies);
+    foreach (replies[i])
+      if (replies[i].op != OP_RESPONSE)
+        traffic.fail($sformatf("BIST start of partition %0d: %012h", i, replies[i]));
+  endtask
+
+  task automatic wait_bist_done(input longint start, output frame_t replies[$], output longint done_at);
+    frame_t requests[$];
+    bit     all_done;
+    for (int p = 0; p < PARTITIONS; p++)
+      requests.push_back({4'(1 + p), OP_READ, PART_STATUS, 32'h0});
+    do begin
+      ring.burst(requests, replies);
+      done_at = traffic.cycle;
+      all_done = 1;
+      foreach (replies[p])
+        all_done &= replies[p].data[2];
+    end while (!all_done && traffic.cycle - start < 40000);
+  endtask
+
+  // TEST: BIST FLUSH OF TWO PARKED UPDATES
+  // Each partition holds two parked updates of one flow, in parking entries
+  // one apart (even partitions) or two apart (odd), and nothing else. The
+  // flush scan reads the first into drain-buffer entry 0 and, in the next
+  // odd cycle, the second into entry 1 while entry 0 is still held. No flush
+  // follows, so entry 1 is answered with the flush flag of its allocation
+  // cycle alone. Both updates must come back as retry.
+  task automatic test_bist_flush();
+    int     parked[$];
+    int     id;
+    frame_t replies[$];
+    longint done_at;
+    enable_traffic();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      key_t k = traffic.key_at(p, 60 + 16 * p);
+      traffic.open_flow(k, p, (p + 1) % 8, 1, 1);
+      for (int i = 0; i < 2; i++) begin
+        traffic.send((p + 2 + i) % 8, traffic.data_update(k, 5 + i * (1 + p % 2), 1, 2, 2), id);
+        parked.push_back(id);
+      end
+    end
+    wait_quiet(parked.size());
+    disable_traffic();
+
+    start_bist_all();
+    foreach (parked[i]) begin
+      traffic.wait_done(parked[i]);
+      traffic.expect_got(parked[i], RETRY, ESTABLISHED, 1);
+    end
+
+    // Every partition passes its march
+    wait_bist_done(traffic.cycle, replies, done_at);
+    foreach (replies[p])
+      if (replies[p].op != OP_RESPONSE || replies[p].data[17:2] != 16'h1)
+        traffic.fail($sformatf("partition %0d BIST status %08h after the flush", p, replies[p].data));
+    wait_quiet();
+  endtask
+
   // TEST: MEMORY BIST
   task automatic test_bist();
     logic [13:0] expect_mask = stuck_macro_mask();
@@ -936,9 +1148,7 @@ module ctu_top_tb;
     int          id;
     longint      start;
     longint      done_at;
-    frame_t      requests[$];
     frame_t      replies[$];
-    bit          all_done;
     int          last_parked[PARTITIONS];
     int          waiting[PARTITIONS];
 
@@ -974,16 +1184,8 @@ module ctu_top_tb;
     wait_quiet(parked.size() + (expect_mask == 0 ? PARTITIONS : 0));
     disable_traffic();
 
-    // Start every partition in consecutive ring cycles
-    for (int p = 0; p < PARTITIONS; p++) begin
-      requests.push_back({4'(1 + p), OP_WRITE, PART_CTRL, 32'h1});
-      traffic.sb.bist(p);
-    end
     start = traffic.cycle;
-    ring.burst(requests, replies);
-    foreach (replies[i])
-      if (replies[i].op != OP_RESPONSE)
-        traffic.fail($sformatf("BIST start of partition %0d: %012h", i, replies[i]));
+    start_bist_all();
     foreach (parked[i]) begin
       traffic.wait_done(parked[i]);
       traffic.expect_got(parked[i], RETRY, ESTABLISHED);
@@ -999,21 +1201,12 @@ module ctu_top_tb;
     end
 
     // Status of all partitions until the last is done
-    requests.delete();
-    for (int p = 0; p < PARTITIONS; p++)
-      requests.push_back({4'(1 + p), OP_READ, PART_STATUS, 32'h0});
-    do begin
-      ring.burst(requests, replies);
-      done_at = traffic.cycle;
-      all_done = 1;
-      foreach (replies[p])
-        all_done &= replies[p].data[2];
-    end while (!all_done && traffic.cycle - start < 40000);
+    wait_bist_done(start, replies, done_at);
     $display("BIST: every partition done %0d cycles after the first start write", done_at - start);
     $display("FIGURE bist_cycles %0d", done_at - start);
     foreach (replies[p]) begin
       logic [13:0] mask = p == stuck_part ? expect_mask : 14'd0;
-      $display("partition %0d status %08h", p, replies[p].data);
+      $display("partition %0d status frame %012h", p, replies[p]);
       if (replies[p].op != OP_RESPONSE || replies[p].data[2] != 1'b1 || replies[p].data[3] != (mask != 0)
           || replies[p].data[17:4] != mask)
         traffic.fail($sformatf("partition %0d BIST status %08h, expected failing macros %04h", p, replies[p].data,
@@ -1064,11 +1257,14 @@ module ctu_top_tb;
     case (test)
       "workload": test_workload();
       "reorder": test_reorder();
+      "even": test_even();
       "directed": test_directed();
       "random": test_random();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "bist": test_bist();
+      "bist_window": test_bist_window();
+      "bist_flush": test_bist_flush();
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
