@@ -51,6 +51,46 @@ and the partition's row. Every partition port is registered on both sides.
 The limits are 10 cycles through a partition and 20 from engine pin to
 verdict. The figures that the benches measure are in the README.
 
+Random partitions
+~~~~~~~~~~~~~~~~~
+
+The top bench's random-partition load (``+test=reorder``, its first window
+of 5,000 cycles, figure ``random_updates_per_kcycle``) keeps at least two
+updates queued at every engine, so every engine offers an update each cycle,
+eight a cycle in all against the four that the partitions admit. Each
+update's partition is drawn at random, evenly and independently, and every
+flow's updates arrive in order, so nothing parks. The bench's
+``+test=random`` is a different run, 4,000 updates of flows that share ten
+sets with at most 24 queued over all engines, which checks outcomes and
+measures no throughput.
+
+At full rate a partition admits one update every two-cycle period and the
+chip takes eight a period, so a partition receives on average exactly one
+update a period, binomially distributed with variance
+``8 x 1/8 x 7/8 = 0.875``. Its backlog is a random walk with no drift between
+an empty and a full buffer of ``K`` places. Such a walk is empty in about
+``0.875 / (2K)`` of the periods (the diffusion approximation, within 0.2
+points of the exact chain for ``K`` from 8 to 16), and each of those periods
+loses an admission. The chip then takes at most ``4 x (1 - 0.875 / (2K))``
+updates a cycle.
+
+=============================================================  ==========================
+Buffer in front of one partition                               Updates per 1,000 cycles
+=============================================================  ==========================
+input queue and all eight arbiter slots, ``K`` = 12            3,854 (bound)
+measured, top bench                                            3,632
+what the locked 3,980 would need, ``K`` = 88                   3,980
+=============================================================  ==========================
+
+The measured figure lies below the bound for twelve places and matches about
+five. We read this as the arbiter slots adding little, because each
+ingress fills only one slot at a partition and its pool of four stalls when
+its entries wait on full partitions. No finite buffer of this size reaches
+line rate on this load, since the load itself is uneven over short windows.
+The locked goal is therefore measured with flows spread evenly
+(``+test=workload``, 4,000), and the random-partition figure stands as a
+further figure (design review R6).
+
 Partition
 ---------
 
@@ -193,6 +233,16 @@ Engine ports 0 to 3 have their pins on the west edge and 4 to 7 on the east
 edge, each at the height of its row's reserved M6 band, so each bus crosses
 one partition on M6. The top routes to M7, and M8 and M9 carry power.
 
+Spine repeaters. The spine registers each lane once per row, so its stage
+pitch is one partition row and channel, 220.32 + 9.984 = 230.3 um. The slow
+corner's slew limit is 320 ps. In the first routed tops, every net over the
+limit was a spine net of 150 to 360 um driven by one buffer, and no shorter
+net broke it. A cut every 70 um with a BUFx6f gave about 200 ps at the slow
+corner. Placement's repair therefore buffers every net longer than half the
+stage pitch, 115 um, which puts at most one repeater between two row stages
+and keeps each segment 35 um under the shortest net that failed. The slew
+stage after the ECO round stays for what routing still leaves over the limit.
+
 Budgets
 -------
 
@@ -202,7 +252,10 @@ merge queue), and on the partition side it is the port register in the port
 band. A port path is therefore one register-to-register path, which the two
 levels share at the partition pin. Budgets count from the mean clock arrival
 at the registers, because the top delivers each partition's clock early by
-the partition's insertion delay.
+the partition's mean insertion delay at its registers. That is not the
+timing view's ``max_clock_tree_path`` arc, which is the partition's SRAM
+clock pins, about 70 ps later at the slow corner. The integration notes
+(section Clocks) give both figures for each clock and corner.
 
 Core ports. A core path has 840 - 25 = 815 ps after the setup uncertainty.
 The top's part is the spine register's clock-to-output and at most the spine
@@ -230,18 +283,62 @@ clock (chain 7 holds the ring flops).
 Minimum delays are 0 everywhere: the other level may change a port at the
 clock edge, and each level meets its own hold.
 
-=============================  ======  =========  ===========  ===========
-Ports                          Mode    Period     Input max    Output max
-=============================  ======  =========  ===========  ===========
-core_rst_n, upd_*, vrd_*,      func,   840 ps     0.30 ns      0.30 ns
-part_id, scan chains 0 to 6    bist
-ring_*, ring_rst_n,            func,   5.0 ns     3.0 ns       3.0 ns
-scan chain 7                   bist
-every data port                shift   10.0 ns    6.0 ns       6.0 ns
-=============================  ======  =========  ===========  ===========
+Beside each budget stands the worst flat slack of a path through a port of
+the group, in ps, from flat timing of both levels (``make flat-timing`` on
+the sign-off outputs of commit 4b7c545, with the boundary tables that it
+writes). ``func`` and ``bist`` give the same figures. The integration notes
+give the slack of each port group and side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Period
+     - Outside, max and min, in and out
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``core_rst_n``, ``upd_*``, ``vrd_*``, ``upd_credit``, ``part_id``,
+       scan chains 0 to 6
+     - ``func``, ``bist``
+     - 840 ps
+     - 0.30 ns, 0
+     - +120.5
+     - +478.9
+     - +70.9
+     - +17.9
+   * - ``ring_*``, ``ring_rst_n``, scan chain 7
+     - ``func``, ``bist``
+     - 5.0 ns
+     - 3.0 ns, 0
+     - +1,380.6
+     - +2,160.9
+     - +123.9
+     - +58.2
+   * - every data port
+     - ``shift``
+     - 10.0 ns
+     - 6.0 ns, 0
+     - +4,188.9
+     - +5,075.7
+     - +80.0
+     - +24.3
+
+Every path across a partition port meets in flat timing.
 
 At the top the port budgets are the specification's: 380 ps each way on the
 engine ports, 2.0 ns on the ring ports and 4.0 ns on the scan ports in shift.
+Flat, the engine inputs miss hold by 20.9 ps at SS and 14.5 ps at FF in
+``func`` and ``bist``. The partitions' registers are clocked 73 to 104 ps
+ahead of the top's at SS, because the trees of that commit balanced each
+partition pin on the ``max_clock_tree_path`` arc. Flat, the register nearest
+the mean arrival, from which the input budgets count, is therefore a
+partition register, 148 ps ahead of the ingress registers that catch the
+engine inputs. ``scan_in[100]`` also misses hold in ``shift``, by 12.7 ps at
+FF, with no cause recorded yet.
+
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset
 synchronizers, and their paths are bounded by a maximum delay with hold
 not checked.
@@ -259,8 +356,9 @@ scan_clk    10.0 ns  shift                top port; the muxes put it on both tre
 
 The three clocks are asynchronous to each other. Each partition has its own
 trees below its ``core_clk`` and ``ring_clk`` pins. The top delivers each
-partition's clock early by that partition's insertion delay, so the
-registers on both sides of a partition port see the same arrival.
+partition's clock early by that partition's mean insertion delay at its
+registers, so the registers on both sides of a partition port see the same
+arrival.
 
 Every crossing between the ring and core domains goes through a
 synchronizer wrapper. Each ring node passes requests to the core side through
@@ -306,8 +404,9 @@ straps land on the partitions' M6 pins. M5 and M7 both run north to south,
 so the M6 straps carry the spine's current between them. A first top grid
 without them fed the spine through the one M5 strap of each net that lay
 under an M7 strap, and its west edge dropped 4.3%. With them the top drops
-0.80% on VDD and 0.91% on VSS in ``func`` and 1.42% in ``bist``, where the
-eight partitions draw 382 mW of the top's 405 mW.
+0.80% on VDD and 0.91% on VSS in ``func``, and 1.26% on VDD and 1.41% on
+VSS in ``bist``, where the eight partitions draw 382.5 mW of the top's
+400.9 mW (the BIST-mode configurations on commit 4b7c545).
 
 Test
 ----
@@ -322,23 +421,137 @@ Memory BIST runs March C- (10 operations a word) on all fourteen macros of a
 partition together and in all partitions together: 256 x 10 = 2,560 cycles
 plus a few cycles of start and compare latency, against the limit of 20,000.
 
-Timing modes: ``func`` holds the collar select at the functional leg by case
-analysis, which removes only the BIST legs. ``bist`` has no case analysis on
-the collars, so the functional legs, the BIST legs and the select tree are all
-timed. ``shift`` times the scan paths on ``scan_clk``. No path has a multicycle
-exception, and no functional path to or from an SRAM has any exception.
+Constraints by mode
+~~~~~~~~~~~~~~~~~~~
 
-Two exceptions stand at the top. Outside ``shift`` the setup paths of the
-scan data ports are false, because ``scan_en`` is held at 0 there by case
-analysis, so ``scan_in`` reaches only the deselected scan leg of a chain's
-first flop and ``scan_out`` shows a flop that nothing reads until shift. Their
-hold stays checked. The reset pins clear only the reset synchronizers, in the
-north control and beside each engine port, and their assertion is bounded to
-reach every synchronizer within two core periods, with no hold or removal
-check. One period was the first bound, but the bottom row's synchronizers
-stand 900 um from the pins and the path took about 1.4 ns at placement. Crossings between ``core_clk`` and ``ring_clk`` keep a bound of one
-core period with hold not checked, since each goes through a synchronizer or
-a Gray-pointer FIFO.
+Each level has one SDC for each mode in ``constraints/``. The table lists
+every constraint that differs between ``func``, ``bist`` and ``shift``, and
+every exception, with the reason written beside it in the SDC. The
+uncertainties (25 ps setup, 8 ps hold), the 5% OCV derates and the SRAM
+derate of 0.90 and 1.10, which the top also applies to the partitions'
+timing views, are the same in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 8 10 40
+
+   * - Constraint
+     - ``func``
+     - ``bist``
+     - ``shift``
+     - Level
+     - Written reason
+   * - ``core_clk`` 840 ps and ``ring_clk`` 5.0 ns on their own ports
+     - yes
+     - yes
+     - no
+     - both
+     - the functional clocks, which the clock muxes replace in shift
+   * - ``scan_clk`` 10.0 ns
+     - no
+     - no
+     - yes
+     - both
+     - on the top's ``scan_clk`` pin, and on both clock pins of the
+       partition, since the top's clock muxes put ``scan_clk`` on both trees
+   * - case analysis ``scan_en`` = ``scan_mode`` = 0
+     - yes
+     - yes
+     - no
+     - both
+     - scan is off, and the clock muxes pass ``core_clk`` and ``ring_clk``
+   * - case analysis ``scan_en`` = ``scan_mode`` = 1
+     - no
+     - no
+     - yes
+     - both
+     - every scan flop takes its scan input
+   * - case analysis ``u_bist.bist_sel*/QN`` = 1
+     - yes
+     - no
+     - no
+     - partition
+     - the select register holds every memory collar at its functional leg,
+       which removes only the BIST legs. In ``bist`` the functional legs, the
+       BIST legs and the select tree are all timed
+   * - input and output delay, max 0.30 ns, min 0, core ports
+     - yes
+     - yes
+     - no
+     - partition
+     - derived under Budgets
+   * - input and output delay, max 3.0 ns, min 0, ring ports
+     - yes
+     - yes
+     - no
+     - partition
+     - derived under Budgets
+   * - input and output delay, max 6.0 ns, min 0, every data port
+     - no
+     - no
+     - yes
+     - partition
+     - the top's 4.0 ns scan budget and up to 2.0 ns of the top's wire
+   * - input and output delay, max 380 ps, min 0, engine ports and core
+       scan chains
+     - yes
+     - yes
+     - no
+     - top
+     - the specification's engine budget
+   * - input and output delay, max 2.0 ns, min 0, ring ports and ring scan
+       chains
+     - yes
+     - yes
+     - no
+     - top
+     - the specification's ring budget
+   * - input and output delay, max 4.0 ns, min 0, every registered port
+     - no
+     - no
+     - yes
+     - top
+     - the specification's scan budget
+   * - false path, setup, from the scan inputs and to the scan outputs
+     - yes
+     - yes
+     - no
+     - top
+     - with ``scan_en`` held at 0, ``scan_in`` reaches only the deselected
+       scan leg of a chain's first flop, and nothing outside reads
+       ``scan_out`` until shift. The chains run 900 um from the north pins,
+       which no core budget covers. Hold stays checked
+   * - maximum delay 840 ps between ``core_clk`` and ``ring_clk``, both
+       ways, without clock latency, with hold false
+     - yes
+     - yes
+     - no
+     - both
+     - the clocks are asynchronous and every crossing goes through a
+       synchronizer or a Gray-pointer FIFO, so there is no hold relation,
+       and pointer bits and FIFO words stay within one core cycle of each
+       other
+   * - maximum delay 1.68 ns from ``core_rst_n`` and ``ring_rst_n``, without
+       clock latency, with hold false
+     - yes
+     - yes
+     - yes
+     - top
+     - the pins clear only the reset synchronizers, whose release is
+       synchronized, so removal and hold are not checked. The bottom row's
+       synchronizers stand 900 um from the pins, so assertion may take two
+       core periods, and ready is low before the third edge
+
+Every maximum I/O delay has its minimum, as *SDC Constraint Writing: Clock
+and Path Constraints in Practice*, section 2.3, requires, and every false
+path carries its reason in the SDC, as section 2.4 asks. There are no
+multicycle paths in any mode at either level, so no setup multiplier needs
+the hold that section 2.5 and *Multicycle Path Constraints
+(set_multicycle_path)*, section 1, pair with it. No functional path to or
+from an SRAM has any exception. The layout's own SDC (``flow.sdc``) defines
+all three clocks at once, with ``scan_clk`` physically exclusive of the
+other two, so that synthesis and layout repair the shift paths as well. It
+is not a sign-off mode.
 
 RTL freeze
 ----------

@@ -1,0 +1,449 @@
+Integration notes
+=================
+
+``ctu_top`` is the connection-tracking sequence updater as one hard block.
+Its eight packet-engine ports carry updates in and verdicts out on the west
+and east edges, and its clocks, resets, register ring and test pins are on
+the north edge. Inside it, the partition ``ctu_part`` is placed eight times
+in mirrored pairs on both sides of a central spine. These notes are for the
+team that places the block in a chip. The ports and registers are specified
+in the interface specification, and the budgets and floorplan are derived in
+the plan.
+
+Every figure below names the run that made it. Unless a row says otherwise,
+that is the sign-off run of each level on commit 4b7c545 (``signoff run
+--record``), or flat timing of both levels on the outputs of those runs
+(``make flat-timing``, recorded in ``runs/flat_timing.txt``). Figures marked
+as estimates rest on the SRAM macros' typical-only model.
+
+Floorplan
+---------
+
+The top's die is 365.472 by 931.23 um. The partition is 147.744 by 220.32 um
+(32,551 um2), made with its pins on the west edge in R0. The partitions of
+the west column are mirrored (MY), so that every partition's pin edge faces
+the spine, and partitions ``p`` and ``p + 4`` form a mirrored pair in one row.
+
+==========  ======  ===========  ===================  =====================
+Partition   Row     Orientation  x um                 y um
+==========  ======  ===========  ===================  =====================
+0           0       MY           0 to 147.744         690.912 to 911.232
+1           1       MY           0 to 147.744         460.608 to 680.928
+2           2       MY           0 to 147.744         230.304 to 450.624
+3           3       MY           0 to 147.744         0 to 220.32
+4           0       R0           217.728 to 365.472   690.912 to 911.232
+5           1       R0           217.728 to 365.472   460.608 to 680.928
+6           2       R0           217.728 to 365.472   230.304 to 450.624
+7           3       R0           217.728 to 365.472   0 to 220.32
+==========  ======  ===========  ===================  =====================
+
+=============================================  ===========
+Space                                          Width um
+=============================================  ===========
+spine, between the two columns                 69.984
+channel between partition rows                 9.984
+north strip above row 0                        20
+halo around each partition (placement, rows)   1.0
+=============================================  ===========
+
+The channels hold no cells, because the top cuts its rows in them back to
+the spine. They carry routing and the top's supply straps only.
+
+Keep-outs and routing over a partition
+--------------------------------------
+
+The partition routes on M2 to M6, with its own pins on M4. Its abstract
+obstructs M1 to M5 over the whole outline, and M6 everywhere except the
+reserved band from y = 73.44 to 146.88 um (partition coordinates, a third of
+its height). The top may route over a partition:
+
+- on M6 inside the reserved band, and nowhere else on M6
+- on M7 and above, which the partition does not use
+
+The top routes each engine port's bus across one partition in that band.
+The partition's M6 supply straps cross the band too (12% of its tracks), so
+a wire in the band must keep off them. The top's engine pins skip the M6
+tracks within one pitch of a strap for the same reason.
+
+Pins
+----
+
+Every signal pin of the partition stands at a fixed height on the M4 tracks
+of its spine edge, in three groups:
+
+=========================  ===================  ================================================
+Stretch of the edge, um    Group                Pins
+=========================  ===================  ================================================
+0 to 73.44                 update               ``upd_valid``, ``upd_data``, ``upd_set``,
+                                                ``upd_sig``, ``upd_engine``
+73.44 to 146.88            clocks and test      ``core_clk``, ``ring_clk``, ``core_rst_n``,
+                                                ``ring_rst_n``, ``scan_en``, ``scan_mode``,
+                                                ``scan_in``, ``scan_out``, ``part_id``
+146.88 to 220.32           verdict and ring     ``vrd_*``, ``upd_credit``, ``vrd_credit``,
+                                                ``ring_in_*``, ``ring_out_*``
+=========================  ===================  ================================================
+
+At the top, engine port ``k`` has its pins on M6 on the west edge
+(``k`` = 0 to 3) or the east edge (4 to 7), at the height of the reserved
+band of row ``k mod 4``. The clocks, resets, ring and test pins leave through
+the north strip.
+
+Power
+-----
+
+The partition has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um
+pitch. Its supply pins are the M6 straps (0.288 um wide, offset 0.513 um),
+123 shapes each for VDD and VSS. The top lands on them as follows:
+
+- M7 straps 0.544 um wide every 10.8 um run the height of the die and take
+  the partitions' M6 pins. The M6 to M7 vias use a cut pitch of 0.078 um,
+  because the default via array breaks the V6 spacing rule.
+- M8 and M9 straps 1.6 um wide every 25 um form the mesh under the bump
+  array. The sign-off models the bumps as sources on M9 (720 points on VDD
+  and 630 on VSS).
+- Between the partitions, the top has its own M5 and M6 straps at the
+  partition's pitch, which carry the spine's current between M5 and M7.
+
+Of the 3% static drop allowed on each rail, the partition takes 1% and the
+top 2%, since their drops add. Every figure in this table is an estimate.
+
+==========  =====  ===================  ==================  ====================  ======================
+Level       Share  Drop, ``func``       Power, ``func``     Drop, ``bist``        Power, ``bist``
+==========  =====  ===================  ==================  ====================  ======================
+ctu_part    1%     0.55% VDD,           21.4 mW             0.55% VDD,            47.8 mW
+                   0.52% VSS                                0.52% VSS
+ctu_top     2%     0.80% VDD,           217.4 mW            1.26% VDD,            400.9 mW, of which
+                   0.91% VSS                                1.41% VSS             382.5 mW in the
+                                                                                  partitions
+==========  =====  ===================  ==================  ====================  ======================
+
+The ``func`` figures come from the sign-off runs of commit 4b7c545, with
+the activity of the partition bench's ``+test=basic`` run and the top
+bench's ``+test=workload`` run. The ``bist`` figures come from the BIST-mode
+configurations (power and drop only, ``+test=bist``) on the same layouts and
+commit. Power is taken at the
+typical corner. The top counts each partition at its own run's power.
+
+Clocks
+------
+
+==========  ==========  ==================  ==========================================
+Clock       Period      Modes               Top pin, and the partition pins it reaches
+==========  ==========  ==================  ==========================================
+core_clk    840 ps      ``func``, ``bist``  ``core_clk``, to each partition's ``core_clk``
+ring_clk    5.0 ns      ``func``, ``bist``  ``ring_clk``, to each partition's ``ring_clk``
+scan_clk    10.0 ns     ``shift``           ``scan_clk``, to both partition pins
+==========  ==========  ==================  ==========================================
+
+The three clocks are asynchronous to each other. In ``shift`` the top's clock
+muxes put ``scan_clk`` on the core and ring trees, selected by
+``scan_mode``.
+
+Insertion delays, as the mean arrival at the registers (first and last in
+parentheses), in ps:
+
+==================================  ======================  ======================  ======================
+Tree                                SS                      TT                      FF
+==================================  ======================  ======================  ======================
+partition core, from its pin        214.1 (202.0, 230.6)    163.8 (154.0, 176.5)    134.6 (125.7, 146.3)
+partition ring, from its pin        91.7 (89.8, 92.6)       71.4 (70.7, 72.3)       59.7 (58.9, 60.8)
+top core, from the top's pin        885.8 (847.8, 922.3)    not run                 570.6 (541.4, 602.3)
+top ring, from the top's pin        723.0 (720.8, 724.8)    not run                 463.0 (461.8, 463.8)
+top scan, ``shift``                 941.5 (896.6, 978.4)    not run                 605.4 (566.3, 637.5)
+==================================  ======================  ======================  ======================
+
+The partition's rows are the figures that its views step writes for each
+clock and corner (``build/ctu_part/views/ctu_part_<corner>_clocks.txt``,
+``make views`` on the partition's routed layout). The top's rows come from
+the clock arrival report of the flat sessions (``make clock-arrivals`` on
+the sign-off outputs of commit 4b7c545). The partition's SRAM clock pins are
+its latest sinks. In that report they stand 68.7 ps after the partition's
+registers at SS and 32.7 ps after them at FF.
+
+Clock delivery rule
+~~~~~~~~~~~~~~~~~~~
+
+The top must deliver each partition's clock early by the partition's mean
+insertion delay at its registers, for each clock and corner, so that the
+registers on both sides of a partition port see the same arrival. The port
+budgets of both levels count from that mean.
+
+Note that the timing view's ``max_clock_tree_path`` arc is not that figure.
+It is the partition's latest sink, the SRAM clock pins (292.5 ps at SS and
+175.0 ps at FF for ``core_clk`` at the table's lowest slew). A tree that
+balances a partition pin on that arc delivers the clock about 70 ps too
+early at SS. The trees of commit 4b7c545 were built that way, and the clock
+arrival report shows the result:
+
+=====================  =========================  =========================
+Partition registers    SS, against the top's      FF, against the top's
+                       registers                  registers
+=====================  =========================  =========================
+core_clk               72.7 to 104.3 ps early     33.5 to 66.5 ps early
+ring_clk               2.4 ps early to 32.8 late  1.4 ps early to 26.2 late
+scan_clk, ``shift``    70.2 to 100.5 ps early     32.4 to 64.2 ps early
+=====================  =========================  =========================
+
+This is what made the flat check's input hold misses. Flat, the partitions'
+registers are most of all registers, so the register nearest the mean
+arrival, from which the engine inputs' budgets count, is a partition
+register clocked at 777.4 ps at SS. The ingress register that catches the
+engine input is clocked at 925.6 ps, 148 ps later, and the input paths'
+hold buffers (143.6 ps with the port) do not cover that.
+
+Port budgets and flat slack
+---------------------------
+
+Budgets are the delay outside the level, maximum and minimum, from the mean
+register arrival. Minimum delays are 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input
+     - Output
+   * - top: ``eng<k>_*``, core-clock scan chains
+     - ``func``, ``bist``
+     - 0.380 ns
+     - 0.380 ns
+   * - top: ``ring_*``, ring-clock scan chains (``8p + 7`` and 103)
+     - ``func``, ``bist``
+     - 2.0 ns
+     - 2.0 ns
+   * - top: every registered port
+     - ``shift``
+     - 4.0 ns
+     - 4.0 ns
+   * - top: ``core_rst_n``, ``ring_rst_n``
+     - every mode
+     - maximum delay 1.68 ns, hold not checked
+     -
+   * - partition: ``core_rst_n``, ``upd_*``, ``vrd_*``, ``upd_credit``,
+       ``part_id``, scan chains 0 to 6
+     - ``func``, ``bist``
+     - 0.30 ns
+     - 0.30 ns
+   * - partition: ``ring_*``, ``ring_rst_n``, scan chain 7
+     - ``func``, ``bist``
+     - 3.0 ns
+     - 3.0 ns
+   * - partition: every data port
+     - ``shift``
+     - 6.0 ns
+     - 6.0 ns
+
+Outside ``shift`` the scan data ports of the top carry nothing. Their setup
+is a false path there and their hold is checked.
+
+Flat timing crosses every partition port as one register-to-register path.
+The slack below is the worst such path of each port group, in ps, with the
+side that launches it. ``func`` and ``bist`` give the same figures. Where a
+group is not among the twenty worst paths of its check and clock in the
+boundary tables that ``make flat-timing`` writes, the slack is given as at
+least the twentieth.
+
+``func`` and ``bist``:
+
+=============================  ====================  ===========  ===========  =========  =========
+Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
+=============================  ====================  ===========  ===========  =========  =========
+``upd_*``                      top (arbiter)         +120.5       +478.9       >= +86.7   >= +23.8
+``vrd_credit``                 top                   >= +227.2    +521.4       >= +86.7   >= +23.8
+``upd_credit``                 partition             >= +227.2    >= +527.3    >= +86.7   >= +23.8
+``vrd_*``                      partition             +222.3       >= +527.3    +70.9      +17.9
+``ring_in_*``                  top or partition p-1  >= +1,521.1  >= +2,223.7  +152.7     +65.2
+``ring_out_*``                 partition 7           +1,380.6     +2,160.9     >= +174.1  >= +74.4
+``scan_in`` (chain 7)          top pin               false        false        +123.9     +58.2
+=============================  ====================  ===========  ===========  =========  =========
+
+``shift``:
+
+=============================  ====================  ===========  ===========  =========  =========
+Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
+=============================  ====================  ===========  ===========  =========  =========
+``scan_in``                    top pin               +4,387.8     +5,164.6     +80.0      +42.8
+``scan_out``                   partition             +4,188.9     +5,075.7     +128.0     +72.6
+``vrd_*``                      partition             >= +4,454.4  >= +5,176.1  +80.2      +24.3
+``ring_out_*``                 partition 7           +4,353.0     +5,123.5     >= +196.0  >= +83.4
+=============================  ====================  ===========  ===========  =========  =========
+
+The other port groups in ``shift`` have at least +4,454.4 ps setup and
++196.0 ps hold at SS, and +5,176.1 and +83.4 ps at FF.
+
+At the top's own ports flat timing fails on hold, as listed under open
+items below. Its setup is met with +2.3 ps at SS in ``func`` and ``bist``,
+the level's worst path.
+
+Reset, start-up and the ring
+----------------------------
+
+Ring frames are 48 bits: data in bits 31:0, register address in 41:32,
+operation in 43:42 (0 read, 1 write, 2 response, 3 error) and node in 47:44
+(0 the top, ``1 + p`` partition ``p``). A node sends its response in a later
+ring cycle in which no frame arrives at it, so a controller that sends a
+frame every ring cycle gets its responses once it pauses. The registers used
+below:
+
+=======  =======  ============  ======  =================================================
+Node     Address  Register      Access  Use here
+=======  =======  ============  ======  =================================================
+0        0x001    ``CTRL``      RW      bit 0 traffic enable
+0        0x002    ``SEED``      RW      hash seed, 0xFFFFFFFF after reset
+0        0x003    ``STATUS``    R       bit 0 traffic enabled, bit 1 every partition has
+                                        ended its sweep, bit 2 an update was taken
+1 + p    0x001    ``CTRL``      W       bit 0 starts BIST
+1 + p    0x002    ``STATUS``    R       bit 0 sweep ended, bit 1 BIST running, bit 2
+                                        BIST done, bit 3 BIST failed, bits 17:4 failing
+                                        macros
+=======  =======  ============  ======  =================================================
+
+Power-up:
+
+#. Hold ``scan_en`` and ``scan_mode`` low, start ``core_clk`` and
+   ``ring_clk``, and assert ``core_rst_n`` and ``ring_rst_n`` for at least
+   four cycles of their clocks. The block synchronizes their release.
+#. Each partition clears its table in 256 core cycles. Read node 0
+   ``STATUS`` until bit 1 is set.
+#. Write the hash seed to node 0 ``SEED`` if the reset value is not wanted.
+   The write is refused (error code 3) once traffic is enabled or an update
+   has been taken since the core reset.
+#. Write 1 to node 0 ``CTRL`` bit 0. ``eng<k>_upd_ready`` then rises, and
+   an update offered in its first cycle is taken.
+
+Reset of each domain alone:
+
+- ``core_rst_n`` alone drops every update in flight without a verdict and
+  returns tables, counters, traffic enable, seed and BIST state to their
+  reset values. ``eng<k>_upd_ready`` falls within two core cycles. Ring
+  frames in flight are kept. A ring request to a node whose core side is in
+  reset gets error code 1, and may still get it up to four ring cycles after
+  the reset ends. Start-up then repeats from step 2.
+- ``ring_rst_n`` alone drops the ring frames in flight and the requests
+  queued in the nodes. A request already passed to the core side may still
+  take effect, but its response is lost. Configuration, counters, tables and
+  traffic are not touched, and a frame sent in the first ring cycle after the
+  release is taken.
+
+Memory BIST:
+
+#. Write 0 to node 0 ``CTRL`` bit 0 and let the updates in flight finish.
+#. Write 1 to bit 0 of each partition's ``CTRL``. The start is refused
+   (error code 3) while traffic is enabled, while the sweep or BIST runs, or
+   while the partition still holds an update.
+#. Parked updates are first answered with retry, with drained set, and the
+   engines send them again later.
+#. Read each partition's ``STATUS`` until bit 2 (done) is set. Bit 3 shows a
+   failure and bits 17:4 the failing macros: key ways 0 to 3, state ways 0 to
+   3, bitmap ways 0 to 3, then the parked store's low and high words.
+#. The partition clears its table again. Wait for node 0 ``STATUS`` bit 1
+   and enable traffic as at start-up.
+
+In the top bench's ``+test=bist`` run every partition showed done 3,025
+cycles after the first start write (3,108 in the run with a stuck bit),
+against the limit of 20,000.
+
+The engines' hold-back rule
+---------------------------
+
+An engine matches a verdict to its update by arrival number and signature
+(key hash bits 15..0), and two keys can share a signature. An engine must
+therefore hold back an update whose arrival number and signature equal those
+of one of its own outstanding updates until that update's verdict has
+arrived. It may send other updates meanwhile. The block does not check this
+rule.
+
+Scan
+----
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+chains                      104: chain ``8p + c`` is chain ``c`` of partition
+                            ``p`` (0 to 63), then 40 of the top's own (64 to
+                            103)
+pins                        ``scan_in[103:0]``, ``scan_out[103:0]``, north edge
+ring-clock chains           ``8p + 7`` and 103, the rest on the core tree
+longest chain               964 flops in a partition, 973 at the top
+shift clock                 ``scan_clk``, 10.0 ns, with ``scan_mode`` high
+shift enable                ``scan_en``
+lockup latches              none
+==========================  ==================================================
+
+Each chain holds flops of one clock tree and one edge only, so no chain
+needs a lockup latch, and no chain ends on a synchronizer's first stage. The
+project's scan check flushed every chain of the routed layouts in 1,037
+shifts (``make scan-part scan-top``).
+
+Open items and what is not checked
+----------------------------------
+
+=========================================  ================================  ==================================================
+Item                                       Figure                            Reason
+=========================================  ================================  ==================================================
+flat hold on the engine inputs, ``func``   -20.9 ps at SS, -14.5 ps at FF    the partitions' clocks arrive early (see the
+and ``bist``                                                                 clock delivery rule), so the inputs' budget
+                                                                             counts from a partition register
+flat hold on ``scan_in[100]``, ``shift``   -12.7 ps at FF                    no cause is recorded yet. The path enters one
+                                                                             of the top's own chains
+surviving mutants at the top               2 (partition idle term without    the top's bench never turns either into a
+                                           the window stage's valid, park    difference at a port, and neither has a better
+                                           store allocate inverted at        test yet
+                                           flush)
+throughput, random partitions              3,632 per 1,000 cycles, no        finite buffers before the partitions,
+                                           locked limit                      see the plan, section Throughput and
+                                                                             latency (design review R6)
+throughput, one arrival in ten early       3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
+                                           locked limit                      R5)
+CI duration                                126 minutes against 30            the top's ECO round
+timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
+sign-off                                                                     Liberty views, and flat timing is the project's
+                                                                             own check
+power and static drop                      estimates                         the SRAM macros have a typical-only model
+DRC                                        696 of 3,478 windows at the       the sign-off deck runs on a sample of windows
+                                           top, 69 of 345 in the partition
+LVS                                        metal and vias traced to pins     the kit has no LVS deck, so no device is
+                                                                             extracted
+equivalence                                ``scan_en`` = ``scan_mode`` = 0   scan outputs are not compared
+RTL against the top's netlist              2,741 of 117,818 compare points   these rest on 20,000 random cycles, not a proof
+clock-domain crossings in ``shift``        not searched                      the mode only shifts the chains
+hold-back rule                             not checked by the block          the engines keep it
+=========================================  ================================  ==================================================
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the last database of each level. Its
+outputs stand under ``build/`` and are never committed.
+
+==============================  ===========  ====================  ============  ==============================================
+View                            Level        Corner                Mode          Output under ``build/``
+==============================  ===========  ====================  ============  ==============================================
+GDS                             both         none                  none          ``<level>/final/<level>.gds``, the top's with
+                                                                                 the partition merged in
+LEF abstract, M6 band open      ctu_part     none                  none          ``ctu_part/views/ctu_part.lef``
+Liberty timing view             ctu_part     SS, TT, FF            ``func``      ``ctu_part/views/ctu_part_<corner>.lib``
+                                                                                 (slow, typical, fast), estimates
+register clock arrivals         ctu_part     SS, TT, FF            ``func``      ``ctu_part/views/ctu_part_<corner>_clocks.txt``
+final netlist                   both         none                  none          ``<level>/final/<level>.v``
+SPEF                            both         one file for SS, TT   none          ``<level>/final/<level>.spef``
+                                             and FF
+DEF                             both         none                  none          ``<level>/final/<level>.def``
+SDC, values resolved            both         none                  flow          ``<level>/final/<level>.sdc``
+==============================  ===========  ====================  ============  ==============================================
+
+Notes on these views:
+
+- The Liberty views are written from the ``func`` constraints. Every path
+  through an SRAM in them rests on the macros' typical-only model, so the
+  partition's arcs are estimates.
+- The kit has one set of RC rules for the slow and the fast corner, so one
+  SPEF serves every corner.
+- The SDC that ``make views`` writes is the flow's constraints, with all
+  three clocks and every reference register resolved. It is not one SDC for
+  each of ``func``, ``bist`` and ``shift``. The mode files stand in
+  ``constraints/``, and their reference registers are resolved only when a
+  timing tool reads them on the routed layout.
+- ``make views`` writes no LEF or Liberty view of ``ctu_top``. A chip that
+  places the block needs both, and they are not yet built.
