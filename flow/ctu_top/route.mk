@@ -19,6 +19,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # netlist and parasitics, a verdict bit from a partition into the verdict
 # lane held 3.8 ps less than against the partition's timing view (shift, FF).
 export ECO_HOLD_SLACK_MARGIN = 20
+# Placement's repair cuts the long spine nets and the slew stage mends what
+# routing leaves, so the ECO round repairs timing alone.
+export ECO_SKIP_DESIGN = 1
 
 # FINISHING
 # The platform gives M8 and M9 no resistance, which stops the final report's
