@@ -137,7 +137,15 @@ dict for {name slew} $nets {
     set master [get_name [get_lib_cells -of_objects $inst]]
     set bigger [larger_cell $master]
     if {$bigger eq ""} {
-      utl::warn FLW 963 [format "Net %s (%.0f um) has a driver %s with no larger cell; left as it is" $name $far_distance $master]
+      # A hold delay cell has no larger size, so a repeater beside it takes
+      # the wire and the loads.
+      set buffer [insert_buffer -buffer_cell $repeater -load_pins $loads \
+        -location [list $dx $dy] -buffer_name slew_eco -net_name slew_eco_net]
+      dict set movable [[sta::sta_to_db_inst $buffer] getName] 1
+      lappend touched $name [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+      incr added
+      utl::info FLW 963 [format "%s: %.0f ps, %.0f um; driver %s has no larger cell, one repeater beside it" \
+        $name $slew $far_distance $master]
       continue
     }
     replace_cell $inst [lindex [get_lib_cells */$bigger] 0]
