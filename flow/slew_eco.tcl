@@ -55,7 +55,7 @@ set nets [slew_nets $target]
 set setup_before [worst_slack -max]
 utl::info FLW 960 [format "Before the slew ECO: %d nets with a pin over %.0f ps, setup %.1f ps" \
   [dict size $nets] $target $setup_before]
-if {[dict size $nets] == 0} {
+if {[dict size $nets] == 0 && ![info exists ::env(PARTITION_CLOCKS)]} {
   utl::info FLW 961 "Nothing to repair, the database stands as it is"
   write_db $out_dir/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $out_dir/6_1_fill.sdc
@@ -64,6 +64,22 @@ if {[dict size $nets] == 0} {
 
 remove_fillers
 global_route -start_incremental
+
+# PARTITION CLOCK DELIVERY
+# The trim on the extracted wires comes first, and the constraints are read
+# again after it, since it times without derates.
+set touched {}
+set movable {}
+if {[info exists ::env(PARTITION_CLOCKS)]} {
+  source [file join [file dirname [info script]] partition_clocks.tcl]
+  lassign [deliver_partition_clocks 1] clock_cells clock_nets
+  foreach name $clock_cells {
+    dict set movable $name 1
+  }
+  set touched $clock_nets
+  source $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 
 proc center {pin} {
   set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
@@ -100,8 +116,6 @@ proc larger_cell {master} {
   return $best
 }
 
-set touched {}
-set movable {}
 set added 0
 set resized 0
 dict for {name slew} $nets {
@@ -214,6 +228,9 @@ check_placement -verbose
 
 # ROUTING OF THE CHANGED NETS
 foreach name [lsort -unique $touched] {
+  if {[llength [get_nets -quiet $name]] == 0} {
+    continue
+  }
   set wire [[sta::sta_to_db_net [get_nets $name]] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
