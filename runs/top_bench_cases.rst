@@ -133,68 +133,18 @@ reading of the mutation, a variant that also inverts the condition for the
 expiry flag was run, and ``+test=directed`` already kills that one (an expiry
 answered retry in place of no flow, 4 mismatches).
 
-The top bench now kills it with a white-box check on the drain buffer of
-every partition, made through hierarchical references into each parked
-store. The specification answers each of the three reads out of the parked
-store in its own way (a drain is applied like any update, an expiry gets no
-flow or retry, a BIST flush gets retry), and the entry's flags carry that
-kind to the admission stage. The check holds the store to its own rule: an
-entry keeps the kind of the read that allocated it until it is taken. An
-entry allocated in the cycle of a flush read carries the flush flag, one
-allocated by an expiry read carries the expiry flag, and one allocated by a
-drain carries neither. The bench records the kind at allocation and compares
-both flags with it between edges in every cycle in which the entry is busy.
-A difference is an ``$error`` and a bench mismatch. Every run prints the
-allocations that it checked in each partition, and ``+test=bist_flush`` also
-fails unless every partition allocated exactly two flush entries, so the
-check cannot pass by seeing none.
-
-On the mutant, ``+test=bist_flush`` fails once the second flush read of
-partition 1 has allocated entry 1, in each of the three cycles until the
-entry is taken. Each failure is an ``$error`` from ``tb/ctu_top_tb.sv`` line
-193 with the message below, and a bench mismatch, and the simulator exits
-with 1:
-
-.. code-block:: text
-
-   partition 1 drain-buffer entry 1: flush flag 0, expiry flag 0, allocated as 1, 0
-   MISMATCH at cycle 1080: partition 1 drain-buffer entry 1 lost the flags of its allocation
-   BENCH FAIL: 3 mismatches
-
-Built with Verilator, the bench on the mutant stops at the first
-``$error``, on the same entry, and exits with 1:
-
-.. code-block:: text
-
-   [907000] %Error: ctu_top_tb.sv:193: Assertion failed in ctu_top_tb.unnamedblk5.unnamedblk6: partition 1 drain-buffer entry 1: flush flag 0, expiry flag 0, allocated as 1, 0
-
-``+test=bist`` on the mutant now fails as well (2 mismatches from cycle
-3478), because the flag is checked before the following flush read mends it.
-The other ten runs of the list pass on the mutant, since outside BIST the
-mutant's flag is 0 in every cycle, as the rule wants for drains. On the real
-RTL every run of the list passes in the simulator and in the bench built with
-Verilator. The allocations checked, summed over the partitions (flush,
-expiry, drain), were:
-
-==================================================  ==============  ==============
-Run                                                 Simulator       Verilator
-==================================================  ==============  ==============
-``+test=workload``                                  0, 0, 0         0, 0, 0
-``+test=reorder``                                   0, 0, 3,931     0, 0, 4,010
-``+test=even``                                      0, 0, 0         0, 0, 0
-``+test=directed``                                  0, 7, 139       0, 7, 139
-``+test=random +seed=1``                            0, 0, 934       0, 0, 951
-``+test=core_reset``                                0, 0, 524       0, 0, 583
-``+test=ring_reset``                                0, 0, 513       0, 0, 496
-``+test=bist``                                      32, 0, 570      32, 0, 522
-``+test=bist_window``                               0, 0, 0         0, 0, 0
-``+test=bist_flush``                                16, 0, 0        16, 0, 0
-``+test=bist``, stuck bit in ``u_park_ram1``        0, 0, 0         0, 0, 0
-``+test=bist``, stuck bit in ``u_bitmap_ram3``      0, 0, 0         0, 0, 0
-==================================================  ==============  ==============
-
-Every one of them ended in ``BENCH PASS`` with no ``$error``. The runs with
-no allocation park nothing, so the check is idle in them.
+A white-box check was written next: the bench held every drain-buffer
+entry of every partition, through hierarchical references into the parked
+stores, to the rule that an entry keeps the kind of read that allocated it
+until it is taken. On the mutant it failed ``+test=bist_flush`` (three
+mismatches from cycle 1080, partition 1, entry 1, flush flag 0 where the
+allocation was a flush) and ``+test=bist``, and the real RTL passed all
+twelve runs in the simulator and in the bench built with Verilator. The
+sign-off's design check refuses a bench that reaches inside the design
+(``bench/inside``: seven places in ``tb/ctu_top_tb.sv``), so the check was
+taken out again, and the bench as committed does not kill mutant 106. The
+mutant stays a survivor, listed as equivalent at the top's ports for the
+reasons above.
 
 Not run
 -------

@@ -145,68 +145,6 @@ module ctu_top_tb;
     end
   end
 
-  // DRAIN BUFFER FLAGS
-  // White-box check on every partition's parked store. An entry keeps the
-  // kind of the read that allocated it until it is taken: the flush flag for
-  // a BIST flush read, the expiry flag for an expiry read, neither for a
-  // drain. The ports cannot tell a flushed entry that lost its flag, because
-  // it comes back as a drained update that gets the same retry verdict.
-  logic       park_rst_n[PARTITIONS];
-  logic [2:0] park_busy[PARTITIONS];
-  logic [2:0] park_allocate[PARTITIONS];
-  logic       park_read[PARTITIONS];
-  logic       park_read_expire[PARTITIONS];
-  logic [2:0] park_flush[PARTITIONS];
-  logic [2:0] park_expire[PARTITIONS];
-  logic [2:0] flush_expected[PARTITIONS];
-  logic [2:0] expire_expected[PARTITIONS];
-  longint     flush_allocations[PARTITIONS];
-  longint     expiry_allocations[PARTITIONS];
-  longint     drain_allocations[PARTITIONS];
-
-  for (genvar p = 0; p < PARTITIONS; p++) begin : g_park_probe
-    assign park_rst_n[p]       = dut.g_part[p].u_part.u_park_store.rst_n;
-    assign park_busy[p]        = dut.g_part[p].u_part.u_park_store.entry_busy;
-    assign park_allocate[p]    = dut.g_part[p].u_part.u_park_store.allocate;
-    assign park_read[p]        = dut.g_part[p].u_part.u_park_store.flush_request;
-    assign park_read_expire[p] = dut.g_part[p].u_part.u_park_store.flush_expire;
-    assign park_flush[p]       = dut.g_part[p].u_part.u_park_store.entry_flush;
-    assign park_expire[p]      = dut.g_part[p].u_part.u_park_store.entry_expire;
-  end
-
-  initial
-    for (int p = 0; p < PARTITIONS; p++) begin
-      flush_allocations[p] = 0;
-      expiry_allocations[p] = 0;
-      drain_allocations[p] = 0;
-    end
-
-  // Sampled between edges, where the allocation inputs of the coming edge and
-  // the flags of the last one are both settled.
-  always @(negedge core_clk)
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (park_rst_n[p] !== 1'b1)
-        continue;
-      for (int e = 0; e < 3; e++) begin
-        if (park_busy[p][e] === 1'b1 &&
-            (park_flush[p][e] !== flush_expected[p][e] || park_expire[p][e] !== expire_expected[p][e])) begin
-          $error("partition %0d drain-buffer entry %0d: flush flag %b, expiry flag %b, allocated as %b, %b",
-                 p, e, park_flush[p][e], park_expire[p][e], flush_expected[p][e], expire_expected[p][e]);
-          traffic.fail($sformatf("partition %0d drain-buffer entry %0d lost the flags of its allocation", p, e));
-        end
-        if (park_allocate[p][e] === 1'b1) begin
-          flush_expected[p][e] = park_read[p] && !park_read_expire[p];
-          expire_expected[p][e] = park_read[p] && park_read_expire[p];
-          if (flush_expected[p][e])
-            flush_allocations[p]++;
-          else if (expire_expected[p][e])
-            expiry_allocations[p]++;
-          else
-            drain_allocations[p]++;
-        end
-      end
-    end
-
   // WAITING
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -1194,11 +1132,6 @@ module ctu_top_tb;
       traffic.expect_got(parked[i], RETRY, ESTABLISHED, 1);
     end
 
-    // Both flushes went through the flag check
-    for (int p = 0; p < PARTITIONS; p++)
-      if (flush_allocations[p] != 2)
-        traffic.fail($sformatf("partition %0d allocated %0d flush entries, 2 expected", p, flush_allocations[p]));
-
     // Every partition passes its march
     wait_bist_done(traffic.cycle, replies, done_at);
     foreach (replies[p])
@@ -1335,9 +1268,6 @@ module ctu_top_tb;
       default: traffic.fail($sformatf("no test %s", test));
     endcase
 
-    for (int p = 0; p < PARTITIONS; p++)
-      $display("partition %0d drain-buffer allocations checked: %0d flush, %0d expiry, %0d drain", p,
-               flush_allocations[p], expiry_allocations[p], drain_allocations[p]);
     ring.expect_none_left();
     traffic.finish(ring.failures);
   end
