@@ -533,3 +533,92 @@ admission resumes after it. The parked entries are answered in a scan of all
 ``bist`` run every partition showed done 3,025 cycles after the first start
 write, the ring's status polling included, well under the 20,000-cycle
 limit.
+
+Macro enables
+-------------
+
+Each of the fourteen macros of a partition is a single-port SRAM whose clock
+passes through its own clock gate, opened by the macro's enable. A macro
+therefore sees a clock edge only at the end of a cycle in which it is
+enabled, and each such edge is one access: a read, or a write when its write
+enable is high. ``scan_en`` opens every gate, and it is held low in
+functional use and in BIST.
+
+Cycles are even or odd. The cycle that follows the first rising edge of
+``core_clk`` at which ``core_rst_n`` is sampled high is even, and the two
+alternate from there. Updates, drained updates, evictions, expiry probes,
+expiries and BIST flush answers are admitted in even cycles only. Outside
+the clearing sweep and the BIST march, a macro is read only at the edge that
+ends an even cycle and written only at the edge that ends an odd one. An
+operation admitted in cycle ``t`` enables the macros as follows, where ``w``
+is the way that it reads or takes. A partition is idle when nothing is
+admitted or in flight and neither the sweep nor the march runs.
+
+==============================  =======  ====================  ====================  ====================
+Operation                       Cycle    Key macros            State and bitmap      Parked store
+==============================  =======  ====================  ====================  ====================
+idle                            any      none                  none                  none
+admission (lookup and read)     t        all four, read        all eight, read       none
+write-back                      t+5      way ``w`` written     way ``w`` written     none
+                                         on a creation
+park                            t+5      way ``w`` written     way ``w`` written     both written
+                                         on a provisional
+                                         flow
+drain                           t+4      none                  none                  both read
+expiry probe                    t+4      none                  none                  both read
+BIST flush scan                 even     none                  none                  both read
+clearing sweep                  256 in   all four written      none                  none
+                                a row
+BIST march                      2,560    all written           all written           both written
+                                in a
+                                row
+==============================  =======  ====================  ====================  ====================
+
+* Admission reads all twelve way macros together, whatever the operation,
+  and the rows below add to it.
+* Write-back is made by an update applied in order, drained or not (any
+  outcome of the rows of the state table, out of window included), a
+  creation, an eviction of a valid way and an expiry of a valid way. The
+  state and bitmap macros of one way are always enabled together, and a key
+  macro is written only on a creation in a free way or on a provisional
+  flow. Retry,
+  stale, table full, no flow on a miss, a BIST flush answer and an expiry
+  probe write nothing.
+* A park writes both parked-store macros, which hold one 256-bit word, and
+  the flow's state and bitmap in the same cycle.
+* A drain reads the parked store at ``t+4`` of the update (or eviction) that
+  releases it. The drained update is then admitted at ``t+6`` or later, and
+  has its own admission and write-back.
+* An expiry probe is admitted like an update and reads the way macros at
+  ``t``. It reads the parked store at ``t+4`` only if the entry is still
+  parked, and the expiry then has its own admission and, for a valid way,
+  write-back. An expiry probe whose entry is drained in the cycle after its
+  admission reads nothing more and expires nothing.
+* The BIST flush scan requests each parked entry in an odd cycle and reads
+  it in the even cycle that follows. Its retry verdict then takes an
+  admission and no write-back.
+* The clearing sweep writes all four key macros in every cycle, even and
+  odd, for 256 cycles after each core reset and after each march, with no
+  other macro enabled. While ``core_rst_n`` is held low the key macros are
+  also written, at set 0, in every cycle.
+* The march enables all fourteen macros in each of its 2,560 cycles (1,280
+  reads and 1,280 writes) and nothing else runs meanwhile.
+
+From the end of a core reset to a moment with nothing in flight and nothing
+parked, the counts of enabled cycles therefore are:
+
+=============================  ============================
+Macros                         Enabled cycles
+=============================  ============================
+key, way ``w``                 A + K(w) + 256 S + 2,560 M
+state and bitmap, way ``w``    A + W(w) + 2,560 M
+parked store, each half        2 P + 2,560 M
+=============================  ============================
+
+Here A is the number of admissions, which is the updates taken plus P plus
+the expiries plus the evictions (plus any expiry probe that found nothing),
+P the updates parked (``PARKED``), K(w) and W(w) the key and way writes of
+way ``w``, S the clearing sweeps (one more than M) and M the marches. Every parked update is written once, and read
+once when it is drained, expired or flushed. The partition testbench counts
+each macro's enabled clock edges at the macro model and checks them against
+this section, cycle by cycle and in these totals.

@@ -89,6 +89,35 @@ module ctu_part_tb;
   int     node;
   int     holds;   // flows made by hold_engine_one
 
+  // MACRO ENABLES
+  // Every macro edge is classed by the operation that the interface
+  // specification gives for it, from the first cycle after core_rst_n is
+  // seen high, which is an even cycle.
+  localparam int SWEEP_CYCLES = 256;
+  localparam int MARCH_CYCLES = 2560;
+
+  int          macro_record[14];     // entry in the macro model's access record
+  longint      since_release = -1;   // core edges since core_rst_n was seen high
+  bit          enables_counted = 1'b0;
+  int unsigned admission_reads;      // even cycles that read all twelve way macros
+  int unsigned park_reads;
+  int unsigned park_writes;
+  int unsigned way_writes;
+  int unsigned key_writes;
+  int unsigned way_written[4];
+  int unsigned key_written[4];
+  int unsigned idle_cycles;
+  int unsigned sweep_run;
+  int unsigned sweeps;
+  int unsigned march_run;
+  int unsigned march_writes;
+  int unsigned marches;
+  bit          lone_cycle_read;      // the last cycle with all fourteen on was an even read
+  int unsigned taken_updates;
+  int unsigned evictions;
+  int unsigned bist_starts;
+  int          enable_errors;
+
   // CORE-CLOCK PORT LOGIC
   // Verdicts and credits are sampled before the edge; the next update and
   // the credits returned are driven after it.
@@ -167,6 +196,299 @@ module ctu_part_tb;
       traffic.sb.blocked[e] = vrd_credits[e] == 0;
   endtask
 
+  // MACRO ENABLE CHECKS
+  always @(posedge core_clk)
+    since_release = core_rst_n ? since_release + 1 : -1;
+
+  // The models record at their own clock edge, so the cycle is judged half
+  // a cycle later.
+  always @(negedge core_clk) begin
+    if (since_release < 0) begin
+      enables_counted = 1'b0;
+    end else if (since_release == 0) begin
+      start_enable_counts();
+    end else if (enables_counted) begin
+      check_macro_cycle(since_release % 2 == 1);
+      if (upd_valid)
+        taken_updates++;
+    end
+    clear_macro_flags();
+  end
+
+  // Numbered as in the failing-macro mask: keys 0 to 3, states 4 to 7,
+  // bitmaps 8 to 11 (the 256x64 macros), parked store 12 and 13.
+  function automatic int macro_number(input string path);
+    string groups[4] = '{"key_ram", "state_ram", "bitmap_ram", "park_ram"};
+    foreach (groups[g])
+      for (int i = 0; i + groups[g].len() < path.len(); i++)
+        if (path.substr(i, i + groups[g].len() - 1) == groups[g]) begin
+          int index = int'(path[i + groups[g].len()]) - int'("0");
+          if (index >= 0 && index < (g == 3 ? 2 : 4))
+            return 4 * g + index;
+        end
+    return -1;
+  endfunction
+
+  function automatic bit narrow_macro(input int m);
+    return m >= 8 && m < 12;
+  endfunction
+
+  function automatic void find_macro_records();
+    int found[14];
+    foreach (found[m])
+      found[m] = 0;
+    foreach (fakeram_256x128_access_pkg::path[i]) begin
+      int m = macro_number(fakeram_256x128_access_pkg::path[i]);
+      if (m >= 0 && !narrow_macro(m)) begin
+        macro_record[m] = i;
+        found[m]++;
+      end
+    end
+    foreach (fakeram_256x64_access_pkg::path[i]) begin
+      int m = macro_number(fakeram_256x64_access_pkg::path[i]);
+      if (narrow_macro(m)) begin
+        macro_record[m] = i;
+        found[m]++;
+      end
+    end
+    foreach (found[m])
+      if (found[m] != 1)
+        enable_mismatch($sformatf("macro %0d has %0d access records", m, found[m]), 1'b1);
+  endfunction
+
+  function automatic void read_macro_flags(output bit on[14], output bit write[14], output bit ungated[14]);
+    for (int m = 0; m < 14; m++) begin
+      int r = macro_record[m];
+      if (narrow_macro(m)) begin
+        on[m] = fakeram_256x64_access_pkg::accessed[r];
+        write[m] = on[m] && fakeram_256x64_access_pkg::written[r];
+        ungated[m] = fakeram_256x64_access_pkg::ungated[r];
+      end else begin
+        on[m] = fakeram_256x128_access_pkg::accessed[r];
+        write[m] = on[m] && fakeram_256x128_access_pkg::written[r];
+        ungated[m] = fakeram_256x128_access_pkg::ungated[r];
+      end
+    end
+  endfunction
+
+  function automatic void clear_macro_flags();
+    foreach (fakeram_256x128_access_pkg::path[i]) begin
+      fakeram_256x128_access_pkg::accessed[i] = 1'b0;
+      fakeram_256x128_access_pkg::ungated[i] = 1'b0;
+    end
+    foreach (fakeram_256x64_access_pkg::path[i]) begin
+      fakeram_256x64_access_pkg::accessed[i] = 1'b0;
+      fakeram_256x64_access_pkg::ungated[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic int unsigned macro_edges(input int m);
+    return narrow_macro(m) ? fakeram_256x64_access_pkg::edges[macro_record[m]] :
+                             fakeram_256x128_access_pkg::edges[macro_record[m]];
+  endfunction
+
+  // Only the first few cycle mismatches are printed; the totals always are.
+  function automatic void enable_mismatch(input string text, input bit total = 1'b0);
+    enable_errors++;
+    if (enable_errors <= 10 || total) begin
+      $error("macro enables at cycle %0d after reset: %s", since_release, text);
+      traffic.fail($sformatf("macro enables: %s", text));
+    end
+  endfunction
+
+  function automatic void start_enable_counts();
+    find_macro_records();
+    foreach (fakeram_256x128_access_pkg::edges[i])
+      fakeram_256x128_access_pkg::edges[i] = 0;
+    foreach (fakeram_256x64_access_pkg::edges[i])
+      fakeram_256x64_access_pkg::edges[i] = 0;
+    admission_reads = 0;
+    park_reads = 0;
+    park_writes = 0;
+    way_writes = 0;
+    key_writes = 0;
+    for (int w = 0; w < 4; w++) begin
+      way_written[w] = 0;
+      key_written[w] = 0;
+    end
+    idle_cycles = 0;
+    sweep_run = 0;
+    sweeps = 0;
+    march_run = 0;
+    march_writes = 0;
+    marches = 0;
+    taken_updates = 0;
+    evictions = 0;
+    bist_starts = 0;
+    enables_counted = 1'b1;
+  endfunction
+
+  // A run of cycles with all fourteen macros on is a march. A single such
+  // cycle is an admission that meets a parked-store read.
+  function automatic void end_march_run();
+    if (march_run == 1) begin
+      if (!lone_cycle_read)
+        enable_mismatch("all fourteen macros on for one cycle, not an even read");
+      admission_reads++;
+      park_reads++;
+    end else if (march_run > 1) begin
+      marches++;
+      if (march_run != MARCH_CYCLES || march_writes != MARCH_CYCLES / 2)
+        enable_mismatch($sformatf("march of %0d cycles with %0d writes", march_run, march_writes));
+    end
+    march_run = 0;
+    march_writes = 0;
+  endfunction
+
+  function automatic void end_sweep_run();
+    if (sweep_run != 0) begin
+      sweeps++;
+      if (sweep_run != SWEEP_CYCLES)
+        enable_mismatch($sformatf("clearing sweep of %0d cycles", sweep_run));
+    end
+    sweep_run = 0;
+  endfunction
+
+  function automatic void check_macro_cycle(input bit even);
+    bit on[14];
+    bit write[14];
+    bit ungated[14];
+    bit all_on = 1'b1;
+    bit any_on = 1'b0;
+    bit any_write = 1'b0;
+    bit all_write = 1'b1;
+    bit sweep;
+    int ways_written = 0;
+
+    read_macro_flags(on, write, ungated);
+    for (int m = 0; m < 14; m++) begin
+      all_on &= on[m];
+      any_on |= on[m];
+      any_write |= write[m];
+      all_write &= write[m];
+      if (ungated[m])
+        enable_mismatch($sformatf("macro %0d clocked with its enable low", m));
+    end
+    sweep = write[0] && write[1] && write[2] && write[3];
+
+    // MARCH
+    if (all_on) begin
+      end_sweep_run();
+      if (any_write != all_write)
+        enable_mismatch("all fourteen macros on, some written and some read");
+      march_run++;
+      march_writes += all_write;
+      lone_cycle_read = even && !any_write;
+      return;
+    end
+    end_march_run();
+
+    // CLEARING SWEEP
+    // Only the sweep writes all four keys at once.
+    if (sweep) begin
+      for (int m = 4; m < 14; m++)
+        if (on[m])
+          enable_mismatch($sformatf("macro %0d on during the clearing sweep", m));
+      sweep_run++;
+      return;
+    end
+    end_sweep_run();
+
+    if (!any_on) begin
+      idle_cycles++;
+      return;
+    end
+
+    // EVEN CYCLE: ADMISSION AND PARKED-STORE READS
+    if (even) begin
+      if (any_write)
+        enable_mismatch("a macro written in an even cycle");
+      for (int m = 1; m < 12; m++)
+        if (on[m] != on[0])
+          enable_mismatch($sformatf("way macro %0d %s alone in an admission cycle", m, on[m] ? "on" : "off"));
+      if (on[12] != on[13])
+        enable_mismatch("one half of the parked store read alone");
+      admission_reads += on[0];
+      park_reads += on[12];
+      return;
+    end
+
+    // ODD CYCLE: WRITE STAGE
+    for (int m = 0; m < 14; m++)
+      if (on[m] && !write[m])
+        enable_mismatch($sformatf("macro %0d read in an odd cycle", m));
+    for (int w = 0; w < 4; w++) begin
+      if (on[4 + w] != on[8 + w])
+        enable_mismatch($sformatf("state and bitmap of way %0d enabled apart", w));
+      if (on[w] && !on[4 + w])
+        enable_mismatch($sformatf("key of way %0d written without its state", w));
+      ways_written += on[4 + w];
+      way_written[w] += on[4 + w];
+      key_written[w] += on[w];
+      key_writes += on[w];
+    end
+    if (ways_written > 1)
+      enable_mismatch($sformatf("%0d ways written in one cycle", ways_written));
+    if (on[12] != on[13])
+      enable_mismatch("one half of the parked store written alone");
+    if (on[12] && ways_written == 0)
+      enable_mismatch("parked store written without the flow's bitmap");
+    way_writes += ways_written;
+    park_writes += write[12];
+    park_reads += on[12] && !write[12];
+  endfunction
+
+  // Totals at a quiet moment with nothing parked, against the operations
+  // since reset: every parked update is written once and read once when it
+  // is drained, expired or flushed, and takes one admission on leaving; an
+  // expiry takes one more, for its probe.
+  task automatic check_macro_enables(input int unsigned parked, input int unsigned expired);
+    int unsigned created = int'(traffic.sb.outcome_count[0][CREATED]);
+    int unsigned applied = int'(traffic.sb.outcome_count[0][APPLIED] + traffic.sb.outcome_count[0][OUT_OF_WINDOW]);
+    int unsigned admissions = taken_updates + parked + expired + evictions;
+    int unsigned enabled[14];
+    string line = "";
+    for (int m = 0; m < 14; m++)
+      enabled[m] = macro_edges(m);
+    $display("macro enables: %0d admissions (%0d updates taken, %0d parked, %0d expired, %0d evictions)",
+             admission_reads, taken_updates, parked, expired, evictions);
+    $display("macro enables: %0d way writes, %0d key writes, %0d parked-store reads and %0d writes", way_writes,
+             key_writes, park_reads, park_writes);
+    $display("macro enables: %0d sweeps, %0d marches, %0d idle cycles, %0d mismatches", sweeps, marches, idle_cycles,
+             enable_errors);
+    for (int m = 0; m < 14; m++)
+      line = {line, $sformatf(" %0d", enabled[m])};
+    $display("macro enabled cycles, keys, states, bitmaps, parked store:%s", line);
+
+    if (marches != bist_starts)
+      enable_mismatch($sformatf("%0d marches for %0d BIST starts", marches, bist_starts), 1'b1);
+    if (sweeps != marches + 1)
+      enable_mismatch($sformatf("%0d clearing sweeps after %0d marches", sweeps, marches), 1'b1);
+    if (admission_reads != admissions)
+      enable_mismatch($sformatf("%0d admission reads, %0d admissions", admission_reads, admissions), 1'b1);
+    if (park_reads != parked || park_writes != parked)
+      enable_mismatch($sformatf("parked store read %0d and written %0d times for %0d parked updates", park_reads,
+                                park_writes, parked), 1'b1);
+    if (way_writes < applied + created + parked || way_writes > admission_reads)
+      enable_mismatch($sformatf("%0d way writes for %0d applied, %0d created and %0d parked in %0d admissions",
+                                way_writes, applied, created, parked, admission_reads), 1'b1);
+    if (key_writes > created + parked)
+      enable_mismatch($sformatf("%0d key writes for %0d created and %0d parked", key_writes, created, parked), 1'b1);
+    for (int w = 0; w < 4; w++) begin
+      if (enabled[w] != admission_reads + key_written[w] + SWEEP_CYCLES * sweeps + MARCH_CYCLES * marches)
+        enable_mismatch($sformatf("key macro %0d enabled in %0d cycles", w, enabled[w]), 1'b1);
+      if (enabled[4 + w] != admission_reads + way_written[w] + MARCH_CYCLES * marches)
+        enable_mismatch($sformatf("state macro %0d enabled in %0d cycles", w, enabled[4 + w]), 1'b1);
+      if (enabled[8 + w] != enabled[4 + w])
+        enable_mismatch($sformatf("bitmap macro %0d enabled in %0d cycles, its state in %0d", w, enabled[8 + w],
+                                  enabled[4 + w]), 1'b1);
+    end
+    for (int m = 12; m < 14; m++)
+      if (enabled[m] != 2 * parked + MARCH_CYCLES * marches)
+        enable_mismatch($sformatf("parked-store macro %0d enabled in %0d cycles, expected %0d", m, enabled[m],
+                                  2 * parked + MARCH_CYCLES * marches), 1'b1);
+  endtask
+
   // WAITING
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
@@ -220,6 +542,8 @@ module ctu_part_tb;
   // a BIST start count as drained, so after BIST the parked and drained
   // counters are not compared.
   task automatic check_counters(input bit after_bist = 0);
+    logic [31:0] parked;
+    logic [31:0] expired;
     write_reg(PART_CTRL, 32'h2);
     for (int o = 0; o < OUTCOMES; o++)
       expect_reg(PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[0][o]));
@@ -228,6 +552,9 @@ module ctu_part_tb;
       expect_reg(PART_DRAINED, 32'(traffic.sb.drained_count[0]));
     end
     expect_reg(PART_EXPIRED, 32'(traffic.sb.expired_count[0]));
+    ring.read_reg(node, PART_PARKED, parked);
+    ring.read_reg(node, PART_EXPIRED, expired);
+    check_macro_enables(parked, expired);
   endtask
 
   // RESETS
@@ -915,6 +1242,7 @@ module ctu_part_tb;
     if (reply.op == OP_RESPONSE && reply.data == 32'd219) begin
       $display("note: the first eviction was taken before the second write");
       traffic.sb.evict(0, 219, 0);
+      evictions++;
       other_evicted = 1;
     end else if (reply.op != OP_ERROR || reply.data != ERR_REFUSED) begin
       traffic.fail($sformatf("second eviction write: %012h", reply));
@@ -996,6 +1324,7 @@ module ctu_part_tb;
   task automatic evict(input int set, input int way);
     traffic.sb.evict(0, set, way);
     write_reg(PART_EVICT, 32'(set) | 32'(way) << 8);
+    evictions++;
   endtask
 
   // The timer answers parked updates that nothing releases.
@@ -1217,6 +1546,7 @@ module ctu_part_tb;
     start = traffic.cycle;
     traffic.sb.bist(0);
     write_reg(PART_CTRL, 32'h1);
+    bist_starts++;
     expect_reg(PART_STATUS, 32'h2, 32'h2);
     foreach (parked[i]) begin
       traffic.wait_done(parked[i]);
@@ -1245,6 +1575,8 @@ module ctu_part_tb;
     in_credits = 0;
     rr = 0;
     holds = 0;
+    enable_errors = 0;
+    enables_counted = 1'b0;
     checking = 1'b0;
     credit_delay_max = 3;
     first_credit_cycle = -1;

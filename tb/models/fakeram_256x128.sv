@@ -1,4 +1,19 @@
 // Simulation model of the kit's 256x128 SRAM macro, with an optional stuck bit.
+
+// ACCESS RECORD
+// One entry for each instance, in the order in which they start: its path,
+// its enabled clock edges, and what its last edge did. A bench reads these
+// and may clear them.
+package fakeram_256x128_access_pkg;
+
+  string       path[$];
+  int unsigned edges[$];
+  bit          accessed[$];
+  bit          written[$];
+  bit          ungated[$];   // an edge came with the enable low
+
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0] addr_in,
@@ -14,6 +29,7 @@ module fakeram_256x128 (
   logic [BITS-1:0] stuck_mask;
   logic [BITS-1:0] stuck_word;
   int stuck_addr;
+  int record;
 
   // Pieces of the pattern, split at '*', must appear in the path in order.
   function automatic bit path_matches(input string path, input string pattern);
@@ -41,6 +57,12 @@ module fakeram_256x128 (
     string pattern;
     int bit_index;
     int value;
+    record = fakeram_256x128_access_pkg::path.size();
+    fakeram_256x128_access_pkg::path.push_back($sformatf("%m"));
+    fakeram_256x128_access_pkg::edges.push_back(0);
+    fakeram_256x128_access_pkg::accessed.push_back(1'b0);
+    fakeram_256x128_access_pkg::written.push_back(1'b0);
+    fakeram_256x128_access_pkg::ungated.push_back(1'b0);
     if ($value$plusargs("fill_path=%s", pattern) && path_matches($sformatf("%m"), pattern)) begin
       value = 1;
       void'($value$plusargs("fill_value=%d", value));
@@ -75,6 +97,16 @@ module fakeram_256x128 (
       rd_out <= stored(mem[addr_in], addr_in);
       if (we_in)
         mem[addr_in] <= stored(wd_in, addr_in);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      fakeram_256x128_access_pkg::edges[record]++;
+      fakeram_256x128_access_pkg::accessed[record] = 1'b1;
+      fakeram_256x128_access_pkg::written[record] = we_in === 1'b1;
+    end else begin
+      fakeram_256x128_access_pkg::ungated[record] = 1'b1;
     end
   end
 
