@@ -141,25 +141,51 @@ proc deliver_partition_clocks {routed} {
       lassign [beside_partition $pin] x y
       set count 0
       set removed 0
-      while {$count < 12 && $removed < 12} {
-        set early [expr {$target - [get_property $pin arrival_max_rise]}]
-        if {$early > $step / 2.0} {
+      set error [expr {$target - [get_property $pin arrival_max_rise]}]
+      if {$error > $step / 2.0} {
+        # Early: buffers go in while each one brings the pin nearer
+        while {$count < 12} {
           set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$x + 1.5 * $count}] $y] \
             -buffer_name partition_clock_delay -net_name partition_clock_delay]
+          set next [expr {$target - [get_property $pin arrival_max_rise]}]
+          if {abs($next) >= abs($error)} {
+            remove_buffers $buffer
+            break
+          }
           lappend added [get_full_name $buffer]
           lappend changed [get_full_name [get_nets -of_objects $pin]] \
             [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
           incr count
-        } elseif {$routed && $early < -$step / 2.0 && [llength [delay_chain $pin]] > 0} {
+          set error $next
+          if {$error <= $step / 2.0} {
+            break
+          }
+        }
+      } elseif {$routed && $error < -$step / 2.0} {
+        # Late: the chain gives buffers back while each one brings it nearer
+        while {[llength [delay_chain $pin]] > 0} {
           set cell [lindex [delay_chain $pin] 0]
           set input_net [get_full_name [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+          set location [[sta::sta_to_db_inst $cell] getLocation]
           set name [get_full_name $cell]
           remove_buffers $cell
+          set next [expr {$target - [get_property $pin arrival_max_rise]}]
+          if {abs($next) >= abs($error)} {
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+              -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+              -buffer_name partition_clock_delay -net_name partition_clock_delay]
+            lappend added [get_full_name $buffer]
+            lappend changed $input_net [get_full_name [get_nets -of_objects $pin]] \
+              [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]]
+            break
+          }
           set added [lsearch -all -inline -not -exact $added $name]
           lappend changed $input_net [get_full_name [get_nets -of_objects $pin]]
           incr removed
-        } else {
-          break
+          set error $next
+          if {$error >= -$step / 2.0} {
+            break
+          }
         }
       }
       utl::info FLW 946 [format "%s: %s arrived %.1f ps, target %.1f ps, %d buffers added, %d taken out, now %.1f ps" \

@@ -69,6 +69,7 @@ global_route -start_incremental
 # The trim on the extracted wires comes first, and the constraints are read
 # again after it, since it times without derates.
 set touched {}
+set touched_nets {}
 set movable {}
 if {[info exists ::env(PARTITION_CLOCKS)]} {
   source [file join [file dirname [info script]] partition_clocks.tcl]
@@ -79,6 +80,32 @@ if {[info exists ::env(PARTITION_CLOCKS)]} {
   set touched $clock_nets
   source $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
+
+  # Hold on the trimmed trees. At the ECO round's 20 ps this repair changed
+  # 19,500 cells; at 0 it changed 1,276, and legalizing and routing them left
+  # engine inputs 6 to 11 ps short at FF, so it keeps 10 ps. Cells that it
+  # adds or resizes move in legalization, and their nets are routed again.
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin $::env(SLEW_ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    dict set movable $name 1
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  utl::info FLW 969 "Hold repair on the trimmed trees added or resized $repaired cells"
 }
 
 proc center {pin} {
@@ -232,6 +259,12 @@ foreach name [lsort -unique $touched] {
     continue
   }
   set wire [[sta::sta_to_db_net [get_nets $name]] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach net [lsort -unique $touched_nets] {
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
