@@ -19,6 +19,7 @@ FLOW_SDC_ctu_part = $(ROOT)/constraints/ctu_part/flow.sdc
 FLOW_SDC_ctu_top = $(ROOT)/constraints/ctu_top/flow.sdc
 MODES := func bist shift
 mode_sdc = $(ROOT)/constraints/$(1)/$(2).sdc
+mode_inputs = $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(call level_sdc,$(1)) $(FLOW)/report_modes.tcl
 # The flow SDC and every file that it sources
 level_sdc = $(FLOW_SDC_$(1)) $(ROOT)/constraints/margins.sdc $(ROOT)/constraints/crossings.sdc \
   $(filter-out %/func.sdc %/bist.sdc %/shift.sdc %/flow.sdc,$(wildcard $(ROOT)/constraints/$(1)/*.sdc))
@@ -32,12 +33,14 @@ sources = $(FILE_LIST_$(1)) $(foreach file,$(shell sed -e 's/[#].*//' -e '/^[[:s
 # CONTENT STAMPS
 # A stage's .hash file is rewritten only when the hash of its inputs' content
 # changes, so a rebuilt input with the same content redoes nothing.
+# The lines run under make -n too, so that a dry run shows only the stages
+# whose inputs really changed. A missing file hashes as its name.
 # $(call stamp,FILES,SETTINGS)
 define stamp
-	@mkdir -p $(@D)
-	@cat $(1) > $@.all
-	@{ sha256sum < $@.all; echo '$(2)'; } > $@.new && rm $@.all
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	+@mkdir -p $(@D)
+	+@for file in $(1); do if [ -f $$file ]; then cat $$file; else echo "missing $$file"; fi; done > $@.all
+	+@{ sha256sum < $@.all; echo '$(2)'; } > $@.new && rm $@.all
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -98,7 +101,10 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
 $(RUNS)/$(1)_placed.png: $(BUILD)/$(1)/place.done $(FLOW)/picture.tcl
 	$$(call picture,$(BUILD)/$(1)/$(1)_placed.def,$$@,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1)),$(BUILD)/$(1)/picture.log)
 
-$(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/place.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m)))
+$(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/place.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.hash $$(call mode_inputs,$(1)),)
+
+$(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/timing.hash
 	mkdir -p $(BUILD)/$(1)/timing
 	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/timing \
 	  $$(call pnr_script,$(1),$(FLOW)/report_modes.tcl,3_9_timing_$$(m)) &&) true
@@ -126,8 +132,12 @@ endef
 # Global routing writes the congestion report and stops on overflow; the
 # router's DRC report is read by the flow gate.
 # $(call route_rules,LEVEL)
+route_inputs = $(FLOW)/keep_route.tcl $(wildcard $(FLOW)/$(1)/route_layers.tcl)
 define route_rules
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(wildcard $(FLOW)/$(1)/route_layers.tcl)
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/cts.hash $$(call route_inputs,$(1)),)
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
 	$$(call orfs,$(1),do-route) > $(BUILD)/$(1)/route.log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/route.log; exit 1; }
@@ -140,9 +150,13 @@ endef
 # FINAL DATABASE AND GDS
 # Fill, the final database, DEF, netlist and parasitics, then the GDS with the
 # blocks' own GDS merged in.
-# $(call gds_rules,LEVEL,PREREQUISITES)
+# $(call gds_rules,LEVEL,PREREQUISITES,INPUT_FILES)
+gds_inputs = $(wildcard $(FLOW)/$(1)/final_rc.tcl)
 define gds_rules
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/route.done $(2)
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/route.done $(2) FORCE
+	$$(call stamp,$(BUILD)/$(1)/route.hash $$(call gds_inputs,$(1)) $(3),)
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.hash
 	rm -f $(call results,$(1))/6_*
 	$$(call orfs,$(1),do-finish do-gds) > $(BUILD)/$(1)/gds.log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/gds.log; exit 1; }
@@ -157,7 +171,10 @@ endef
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 # $(call eco_rules,LEVEL)
 define eco_rules
-$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/gds.done $(FLOW)/eco.tcl $(PNR_ROUTED_REPAIR)
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/gds.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/gds.hash $(FLOW)/eco.tcl $$(PNR_ROUTED_REPAIR),)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.hash
 	rm -rf $(call eco_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/eco $(BUILD)/$(1)/reports/asap7/$(1)/eco \
 	  $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_*
 	ECO_RESULTS_DIR=$(call eco_results,$(1)) $$(call orfs,$(1),RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run) \
@@ -180,7 +197,10 @@ SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx
 slew_results = $(BUILD)/$(1)/results/asap7/$(1)/slew
 # $(call slew_rules,LEVEL)
 define slew_rules
-$(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/eco.done $(FLOW)/slew_eco.tcl
+$(BUILD)/$(1)/slew.hash: $(BUILD)/$(1)/eco.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/eco.hash $(FLOW)/slew_eco.tcl,$$(SLEW_ECO_SETTINGS))
+
+$(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/slew.hash
 	rm -rf $(call slew_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/slew $(BUILD)/$(1)/reports/asap7/$(1)/slew \
 	  $(BUILD)/$(1)/reports/asap7/$(1)/eco/slew_eco_*
 	$(SLEW_ECO_SETTINGS) SLEW_ECO_RESULTS_DIR=$(call slew_results,$(1)) \
@@ -198,7 +218,10 @@ last_stage_ctu_top = slew
 last_results = $(BUILD)/$(1)/results/asap7/$(1)/$(last_stage_$(1))
 # $(call final_rules,LEVEL)
 define final_rules
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/$(last_stage_$(1)).done
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(last_stage_$(1)).done FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(last_stage_$(1)).hash,)
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.hash
 	rm -rf $(BUILD)/$(1)/final && mkdir -p $(BUILD)/$(1)/final
 	$$(foreach type,odb def v spef gds,cp $(call last_results,$(1))/6_final.$$(type) $(BUILD)/$(1)/final/$(1).$$(type) &&) true
 	cp $(call last_results,$(1))/6_1_fill.sdc $(BUILD)/$(1)/final/$(1).sdc
@@ -209,7 +232,10 @@ endef
 # Each mode with its own SDC, on the extracted parasitics at both corners.
 # $(call final_timing_rules,LEVEL)
 define final_timing_rules
-$(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(FLOW)/report_modes.tcl
+$(BUILD)/$(1)/final_timing.hash: $(BUILD)/$(1)/final.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.hash $$(call mode_inputs,$(1)),)
+
+$(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final_timing.hash
 	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
 	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing TIMING_SOURCE=6_final \
 	  $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
@@ -313,7 +339,7 @@ timing-top: $(BUILD)/ctu_top/timing.done
 
 $(eval $(call cts_rules,ctu_top,,$(PART_VIEW_FILES)))
 $(eval $(call route_rules,ctu_top))
-$(eval $(call gds_rules,ctu_top,$(BUILD)/ctu_part/final.done))
+$(eval $(call gds_rules,ctu_top,$(BUILD)/ctu_part/final.done,$(BUILD)/ctu_part/final.hash))
 cts-top: $(BUILD)/ctu_top/cts.done
 route-top: $(BUILD)/ctu_top/route.done
 gds-top: $(BUILD)/ctu_top/gds.done
