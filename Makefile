@@ -34,13 +34,16 @@ sources = $(FILE_LIST_$(1)) $(foreach file,$(shell sed -e 's/[#].*//' -e '/^[[:s
 # A stage's .hash file is rewritten only when the hash of its inputs' content
 # changes, so a rebuilt input with the same content redoes nothing.
 # The lines run under make -n too, so that a dry run shows only the stages
-# whose inputs really changed. A missing file hashes as its name.
+# whose inputs really changed. A missing file hashes as its name, and each
+# call writes a file of its own first, since CI checks the same stages from
+# several makes at once.
 # $(call stamp,FILES,SETTINGS)
 define stamp
 	+@mkdir -p $(@D)
-	+@for file in $(1); do if [ -f $$file ]; then cat $$file; else echo "missing $$file"; fi; done > $@.all
-	+@{ sha256sum < $@.all; echo '$(2)'; } > $@.new && rm $@.all
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	+@new=$$(mktemp $@.XXXXXX) && \
+	  for file in $(1); do if [ -f $$file ]; then cat $$file; else echo "missing $$file"; fi; done | sha256sum > $$new && \
+	  echo '$(2)' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -82,6 +85,11 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
 	touch $$@
 endef
 
+# TIMING BY MODE
+# A report session only reads the database, so the modes run side by side,
+# each on this many threads.
+TIMING_THREADS ?= 2
+
 # PLACEMENT
 # The flow's placement, then its timing repair on the placed cells; the
 # repaired database stands as 3_place.odb for the later stages.
@@ -104,10 +112,12 @@ $(RUNS)/$(1)_placed.png: $(BUILD)/$(1)/place.done $(FLOW)/picture.tcl
 $(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/place.done FORCE
 	$$(call stamp,$(BUILD)/$(1)/place.hash $$(call mode_inputs,$(1)),)
 
+$(BUILD)/$(1)/timing.done: private PNR_THREADS = $(TIMING_THREADS)
 $(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/timing.hash
-	mkdir -p $(BUILD)/$(1)/timing
-	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/timing \
-	  $$(call pnr_script,$(1),$(FLOW)/report_modes.tcl,3_9_timing_$$(m)) &&) true
+	rm -rf $(BUILD)/$(1)/timing && mkdir -p $(BUILD)/$(1)/timing
+	status=0; jobs=; $$(foreach m,$(MODES),{ MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/timing \
+	  $$(call pnr_script,$(1),$(FLOW)/report_modes.tcl,3_9_timing_$$(m)); } & jobs="$$$$jobs $$$$!";) \
+	  for job in $$$$jobs; do wait $$$$job || status=1; done; exit $$$$status
 	cat $(BUILD)/$(1)/timing/summary_*.txt
 	touch $$@
 endef
@@ -235,10 +245,13 @@ define final_timing_rules
 $(BUILD)/$(1)/final_timing.hash: $(BUILD)/$(1)/final.done FORCE
 	$$(call stamp,$(BUILD)/$(1)/final.hash $$(call mode_inputs,$(1)),)
 
+$(BUILD)/$(1)/final_timing.done: private PNR_THREADS = $(TIMING_THREADS)
 $(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final_timing.hash
 	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
-	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing TIMING_SOURCE=6_final \
-	  $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
+	status=0; jobs=; $$(foreach m,$(MODES),{ MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing \
+	  TIMING_SOURCE=6_final $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl \
+	  RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null; } & jobs="$$$$jobs $$$$!";) \
+	  for job in $$$$jobs; do wait $$$$job || status=1; done; exit $$$$status
 	cat $(BUILD)/$(1)/final_timing/summary_*.txt
 	touch $$@
 endef
@@ -366,27 +379,74 @@ clean-top:
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-bench ci-flow ci-early ci-checks check-floorplan check-floorplan-case model \
+# Independent parts run side by side, in lanes that start as soon as their
+# inputs exist: the sign-off bench subsets, the RTL checks, the partition's
+# flow beside the top's synthesis, and the partition's checks and each
+# level's early sign-off beside the top's flow. Each lane runs its targets in
+# a make of its own with -j1, because the stock flow breaks when two stages
+# of one level run at once.
+# Thread counts are fixed so that runs repeat, and only capped by the
+# machine's cores. The busiest stretch, the top's layout beside the bench
+# subsets, the partition's checks and the top's early sign-off, takes
+# 6 + 3 + 4 + 3 threads.
+CI_CORES := $(shell nproc)
+ci_threads = $(shell echo $$(( $(1) < $(CI_CORES) ? $(1) : $(CI_CORES) )))
+CI_SETTINGS = PNR_THREADS=$(call ci_threads,6) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
+  EQCHECK_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
+ci_make = $(MAKE) --no-print-directory -j1
+
+.PHONY: ci ci-lanes ci-bench ci-rtl ci-models ci-part-flow ci-part-checks ci-top-synth ci-top-place ci-top-early \
+        ci-top-route ci-top-gate ci-top-checks check-floorplan check-floorplan-case model \
         eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest eqcheck-part eqcheck-top
 
-ci: ci-bench ci-flow ci-early ci-checks
+ci:
+	$(MAKE) --no-print-directory --keep-going -j8 --output-sync=line $(CI_SETTINGS) ci-lanes
 
+ci-lanes: ci-bench ci-rtl ci-part-checks ci-top-early ci-top-gate ci-top-checks
+
+# BENCH SUBSETS
 ci-bench:
-	signoff run signoff/ctu_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_part_bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/ctu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
 
-# Both levels through detailed routing, the ECO round and GDS, then the flow
-# gate and the equivalence of each level's last netlist with its RTL.
-ci-flow: timing-part timing-top
-	$(MAKE) gate-selftest gate-part gate-top
-	$(MAKE) eqcheck-part eqcheck-top
+# RTL AND CASE CHECKS
+ci-models:
+	$(ci_make) $(SIM_CELLS)
 
-ci-early: ci-flow
+ci-rtl: ci-models
+	$(ci_make) check-floorplan-case vt-share-selftest xcheck-part xcheck-top
+
+# PARTITION
+# The flow through detailed routing, the ECO round, GDS and the views that
+# the top reads, then the early sign-off on the placed layout, the flow gate,
+# equivalence of the last netlist, and the own checks on it.
+ci-part-flow:
+	$(ci_make) views-part
+
+ci-part-checks: ci-part-flow ci-models
 	signoff run signoff/ctu_part.toml --early $(BUILD)/ctu_part/ctu_part_placed.def --out $(SIGNOFF_OUT)/ci_part_early -j $(SIGNOFF_JOBS)
+	$(ci_make) timing-part gate-selftest gate-part
+	$(ci_make) eqcheck-part vt-share-part scan-part
+
+# TOP
+# Synthesis needs no partition views, the floorplan does.
+ci-top-synth:
+	$(ci_make) synth-top
+
+ci-top-place: ci-part-flow ci-top-synth
+	$(ci_make) timing-top
+
+ci-top-early: ci-top-place
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
 
-ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-case vt-share-part vt-share-top vt-share-selftest xcheck-part xcheck-top scan-part scan-top
+ci-top-route: ci-top-place
+	$(ci_make) $(BUILD)/ctu_top/final.done
+
+ci-top-gate: ci-top-route
+	$(ci_make) gate-top
+
+ci-top-checks: ci-top-route ci-part-checks
+	$(ci_make) eqcheck-top check-floorplan vt-share-top scan-top
 
 # HAND-OFF AND SIGN-OFF
 # views: each level's GDS, netlist, parasitics, DEF and SDC from its last
