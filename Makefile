@@ -281,6 +281,53 @@ kit_libs_all = $(foreach vt,$(KIT_VT_TAGS),\
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 kit_libs_all_ss = $(call kit_libs_all,SS)
 
+# HAND-OFF VIEWS
+# Each level's views stand in build/LEVEL/views. The timing views come from
+# the last routed database with its extracted parasitics: a Liberty file for
+# each corner, each in a session of its own, and the abstract. The top's flow
+# reads the partition's.
+VIEW_CORNERS := slow typical fast
+views_dir = $(BUILD)/$(1)/views
+# $(call view_rules,LEVEL,TYPICAL_LIBS,OPEN_BAND,INPUT_FILES,READ_LIBS)
+define view_rules
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/final.done $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).def $(FLOW)/views.tcl $$(call mode_inputs,$(1)) $(4),$(2) $(3))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.hash
+	mkdir -p $(call views_dir,$(1))
+	$$(foreach c,$(VIEW_CORNERS),VIEW_CORNER=$$(c) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_SPEF=$(BUILD)/$(1)/final/$(1).spef VIEW_SDC=$(call mode_sdc,$(1),func) VIEW_TYPICAL_LIBS='$(2)' VIEW_OPEN_BAND=$(3) \
+	  $$(call pnr_script,$(1),$(FLOW)/views.tcl,7_9_views_$$(c)) &&) true
+	touch $$@
+
+# The rest of the hand-off: GDS and netlist as the flow wrote them, the
+# parasitics extracted once for each corner, and each mode's SDC written out
+# with its budgets resolved on the final database. The SDC must hold no
+# source line or procedure and must read back cleanly in a plain timer, with
+# the slow cells and every block view that it names.
+$(BUILD)/$(1)/handoff.hash: $(BUILD)/$(1)/final.done $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.hash $(FLOW)/write_spef.tcl $(FLOW)/write_sdc.tcl $(FLOW)/checks/read_sdc.tcl \
+	  $$(call mode_inputs,$(1)) $(4),$(2) $(5))
+
+$(BUILD)/$(1)/handoff.done: $(BUILD)/$(1)/handoff.hash
+	mkdir -p $(call views_dir,$(1))
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(call views_dir,$(1))
+	$$(foreach c,$(VIEW_CORNERS),VIEW_CORNER=$$(c) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_TYPICAL_LIBS='$(2)' $$(call pnr_script,$(1),$(FLOW)/write_spef.tcl,7_9_spef_$$(c)) &&) true
+	$$(foreach m,$(MODES),VIEW_MODE=$$(m) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_SPEF=$(BUILD)/$(1)/final/$(1).spef VIEW_SDC=$(call mode_sdc,$(1),$$(m)) \
+	  $$(call pnr_script,$(1),$(FLOW)/write_sdc.tcl,7_9_sdc_$$(m)) &&) true
+	$$(foreach m,$(MODES),$$(call sdc_readback,$(1),$$(m),$(5)) &&) true
+	touch $$@
+endef
+
+STA ?= sta
+# $(call sdc_readback,LEVEL,MODE,LIBS)
+sdc_readback = ! grep -n -E '^[[:space:]]*source|mean_arrival|mean_clock_arrival' $(call views_dir,$(1))/$(1)_$(2).sdc && \
+  READ_LIBS='$(3)' READ_NETLIST=$(BUILD)/$(1)/final/$(1).v READ_TOP=$(1) READ_SDC=$(call views_dir,$(1))/$(1)_$(2).sdc \
+  $(STA) -no_init -no_splash -exit $(FLOW)/checks/read_sdc.tcl > $(call views_dir,$(1))/$(1)_$(2)_sdc.log 2>&1 && \
+  ! sed -n '/^READ SDC/,$$p' $(call views_dir,$(1))/$(1)_$(2)_sdc.log | grep -E '^(Warning|Error)'
+
 # PARTITION
 PART_LIBS = $(KIT_SLOW_LIBS) $(MACRO_LIBS)
 BLOCK_LEFS_ctu_part = $(MACRO_LEFS)
@@ -319,29 +366,19 @@ gate-selftest: $(BUILD)/ctu_part/final.done
 eqcheck-part: $(BUILD)/ctu_part/final.done
 	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/eqcheck)
 
-# PARTITION VIEWS
-# Abstract LEF and one Liberty a corner (slow, typical, fast), each corner in a
-# session of its own, from the partition's last routed database with its
-# extracted parasitics.
 PART_VIEWS := $(BUILD)/ctu_part/views
-$(BUILD)/ctu_part/views.hash: $(BUILD)/ctu_part/final.done FORCE
-	$(call stamp,$(BUILD)/ctu_part/final/ctu_part.def $(FLOW)/views.tcl $(call mode_sdc,ctu_part,func),)
-
-$(BUILD)/ctu_part/views.done: $(BUILD)/ctu_part/views.hash
-	mkdir -p $(PART_VIEWS)
-	$(foreach c,slow typical fast,VIEW_CORNER=$(c) VIEW_DIR=$(PART_VIEWS) VIEW_DB=$(BUILD)/ctu_part/final/ctu_part.odb \
-	  VIEW_SPEF=$(BUILD)/ctu_part/final/ctu_part.spef VIEW_SDC=$(call mode_sdc,ctu_part,func) \
-	  $(call pnr_script,ctu_part,$(FLOW)/views.tcl,7_9_views_$(c)) &&) true
-	touch $@
+$(eval $(call view_rules,ctu_part,$(MACRO_LIBS),1,,$(kit_libs_all_ss) $(MACRO_LIBS)))
 
 views-part: $(BUILD)/ctu_part/views.done
+handoff-part: $(BUILD)/ctu_part/handoff.done
 
 # TOP
 # The partition is a black box in synthesis and a hard block in layout.
 TOP_LIBS = $(KIT_SLOW_LIBS)
 BLOCK_LEFS_ctu_top = $(PART_VIEWS)/ctu_part.lef
 $(eval $(call synth_rules,ctu_top,$(TOP_LIBS),ctu_part))
-PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib
+PART_VIEW_LIBS = $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib
+PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEW_LIBS)
 $(eval $(call floorplan_rules,ctu_top,$(BUILD)/ctu_part/views.done,$(PART_VIEW_FILES) $(PNR_SETTINGS_ctu_top)))
 $(eval $(call place_rules,ctu_top))
 
@@ -361,6 +398,10 @@ $(eval $(call slew_rules,ctu_top))
 $(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
 eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png
+$(eval $(call view_rules,ctu_top,$(PART_VIEWS)/ctu_part_typical.lib,0,$(PART_VIEWS)/ctu_part_slow.lib \
+  $(PART_VIEWS)/ctu_part_typical.lib $(PART_VIEWS)/ctu_part_fast.lib,$(kit_libs_all_ss) $(PART_VIEW_LIBS)))
+views-top: $(BUILD)/ctu_top/views.done
+handoff-top: $(BUILD)/ctu_top/handoff.done
 final-timing-top: $(BUILD)/ctu_top/final_timing.done
 
 gate-top: $(BUILD)/ctu_top/final_timing.done
@@ -449,12 +490,12 @@ ci-top-checks: ci-top-route ci-part-checks
 	$(ci_make) eqcheck-top check-floorplan vt-share-top scan-top
 
 # HAND-OFF AND SIGN-OFF
-# views: each level's GDS, netlist, parasitics, DEF and SDC from its last
-# database, and the partition's LEF and Liberty. signoff: every level to GDS,
+# views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
+# its last database. signoff: every level to GDS,
 # the sign-off command on each level (one whole run at a time), the second
 # configuration of each level for BIST-mode power and drop, and the own checks.
-.PHONY: views signoff
-views: $(BUILD)/ctu_part/final.done $(BUILD)/ctu_part/views.done $(BUILD)/ctu_top/final.done
+.PHONY: views views-part views-top handoff-part handoff-top signoff
+views: views-part handoff-part views-top handoff-top
 
 signoff: views
 	-signoff run signoff/ctu_part.toml --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS)

@@ -1,4 +1,4 @@
-# PARTITION VIEWS
+# TIMING VIEWS
 # One corner in each session, so that the other corner's delays cannot leak
 # into the model. The model is written from the functional mode's SDC: the
 # flow SDC puts scan_clk on both clock ports, which gave ring outputs false
@@ -7,7 +7,7 @@
 set view_corner $::env(VIEW_CORNER)
 set ::env(CORNERS) $view_corner
 # The typical corner is not one of the flow's, so its libraries are named here.
-set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(VIEW_TYPICAL_LIBS)]
 set ::env(CTU_TIMING_VIEW) 1
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,9 +34,12 @@ set name [current_design]
 write_timing_model -scene $view_corner -library_name ${name}_$view_corner $::env(VIEW_DIR)/${name}_$view_corner.lib
 
 # ABSTRACT
-# Every routing layer is closed over the partition but for M6 in the reserved
-# band, which the top's engine buses cross.
-if {$view_corner eq "slow"} {
+# Every routing layer is closed over the block. The partition opens M6 in the
+# reserved band, which the top's engine buses cross.
+if {$view_corner eq "slow" && !$::env(VIEW_OPEN_BAND)} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
+if {$view_corner eq "slow" && $::env(VIEW_OPEN_BAND)} {
   set lef $::env(VIEW_DIR)/$name.lef
   write_abstract_lef -bloat_occupied_layers $lef.full
   lassign $::env(RESERVED_M6_BAND) band_bottom band_top
