@@ -12,6 +12,11 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE)
 SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
 
+# $(call synth_clock_notes,LOG) prints gatesyn's notes on the clock: the
+# estimate against the period (FLOW-040) and a clock that it aims below,
+# since a path is out of reach (FLOW-042).
+synth_clock_notes = grep -E 'FLOW-04[0-2]' $(1) || true
+
 # $(call synthesize,TOP,FILE_LIST,SDC,LIBS,BLACKBOXES,OUT_DIR)
 synthesize = SYNTH_TOP='$(1)' SYNTH_FILE_LIST='$(2)' SYNTH_SDC='$(3)' SYNTH_SDC_DIR=$(ROOT)/constraints \
   SYNTH_LIBS='$(4)' SYNTH_BLACKBOXES='$(5)' SYNTH_OUT_DIR='$(6)' \
@@ -57,7 +62,7 @@ picture = QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_PNG='$(2)' PICTUR
 # off (scan_en at 0) and the scan outputs, which the RTL ties low, are taken
 # off both designs.
 EQCHECK ?= eqcheck
-EQCHECK_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 8
 EQCHECK_WALL ?= 1200
 # $(call equivalence,LEVEL,NETLIST,FILE_LIST,LIBS,BLACKBOXES,STAGES,CLOCKS,DIR)
 equivalence = set -e; dir=$$(realpath -m $(8)); rm -rf $$dir; mkdir -p $$dir/in; \
@@ -73,7 +78,12 @@ equivalence = set -e; dir=$$(realpath -m $(8)); rm -rf $$dir; mkdir -p $$dir/in;
     echo "mode: replace"; echo "coarse_cells: true"; echo "golden_x: free"; \
     echo "clock: [$(subst $(eval) ,$(comma) ,$(7))]"; echo "control_rule: off"; \
     echo "constants: {scan_en: 0}"; echo "hints: ['in/stages']"; \
-    echo "threads: $(EQCHECK_THREADS)"; echo "budget_wall_s: $(EQCHECK_WALL)"; \
+    echo "threads: $(EQUIVALENCE_THREADS)"; echo "budget_wall_s: $(EQCHECK_WALL)"; \
     echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $$dir/job.yaml; \
   cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1
 comma := ,
+
+# The targets under the tool's name
+.PHONY: eqcheck-part eqcheck-top
+eqcheck-part: equivalence-part
+eqcheck-top: equivalence-top
