@@ -11,6 +11,7 @@ include $(FLOW)/checks/checks.mk
 .PHONY: all synth-part floorplan-part place-part timing-part views-part cts-part route-part gds-part \
         synth-top floorplan-top place-top timing-top cts-top route-top gds-top clean-part clean-top FORCE
 all: timing-part timing-top
+.DEFAULT_GOAL := all
 
 # CONSTRAINTS
 # The flow SDC of a level times every mode at once; the placed timing is
@@ -62,7 +63,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.hash
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
 	$$(call synthesize,$(1),$(FILE_LIST_$(1)),$(FLOW_SDC_$(1)),$(2),$(3),$(BUILD)/$(1)/synth) || \
 	  { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log || true
+	$$(call synth_clock_notes,$(BUILD)/$(1)/synth/synth.log)
 	tclsh $(FLOW)/unit_counts.tcl $(BUILD)/$(1)/synth/$(1).v > $(BUILD)/$(1)/synth/units.txt
 	cat $(BUILD)/$(1)/synth/units.txt
 	touch $$@
@@ -363,8 +364,8 @@ gate-selftest: $(BUILD)/ctu_part/final.done
 	  --eval 'gate-case: ; $$(call flow_gate,ctu_part,$(ROOT)/tests/cases/flow_gate_bad,$(ROOT)/tests/cases/flow_gate_bad/route_drc.rpt,$(BUILD)/ctu_part/gate_selftest.log,$(ROOT)/tests/cases/flow_gate_bad)' gate-case
 	grep '^FAIL' $(BUILD)/ctu_part/gate_selftest.log | awk '{print $$2}' | sort | diff - $(ROOT)/tests/cases/flow_gate_bad/failures
 
-eqcheck-part: $(BUILD)/ctu_part/final.done
-	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/eqcheck)
+equivalence-part: $(BUILD)/ctu_part/final.done
+	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/equivalence)
 
 PART_VIEWS := $(BUILD)/ctu_part/views
 $(eval $(call view_rules,ctu_part,$(MACRO_LIBS),1,,$(kit_libs_all_ss) $(MACRO_LIBS)))
@@ -407,8 +408,8 @@ final-timing-top: $(BUILD)/ctu_top/final_timing.done
 gate-top: $(BUILD)/ctu_top/final_timing.done
 	$(call flow_gate,ctu_top,$(BUILD)/ctu_top/final_timing,$(call route_drc,ctu_top),$(BUILD)/ctu_top/gate.log)
 
-eqcheck-top: $(BUILD)/ctu_top/final.done
-	$(call equivalence,ctu_top,$(BUILD)/ctu_top/final/ctu_top.v,$(FILE_LIST_ctu_top),$(kit_libs_all_ss),ctu_part,$(BUILD)/ctu_top/synth/stages,core_clk ring_clk scan_clk,$(BUILD)/ctu_top/eqcheck)
+equivalence-top: $(BUILD)/ctu_top/final.done
+	$(call equivalence,ctu_top,$(BUILD)/ctu_top/final/ctu_top.v,$(FILE_LIST_ctu_top),$(kit_libs_all_ss),ctu_part,$(BUILD)/ctu_top/synth/stages,core_clk ring_clk scan_clk,$(BUILD)/ctu_top/equivalence)
 
 clean-part:
 	rm -rf $(BUILD)/ctu_part
@@ -433,12 +434,12 @@ SIGNOFF_JOBS ?= 4
 CI_CORES := $(shell nproc)
 ci_threads = $(shell echo $$(( $(1) < $(CI_CORES) ? $(1) : $(CI_CORES) )))
 CI_SETTINGS = PNR_THREADS=$(call ci_threads,6) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
-  EQCHECK_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
+  EQUIVALENCE_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
 ci_make = $(MAKE) --no-print-directory -j1
 
 .PHONY: ci ci-lanes ci-bench ci-rtl ci-models ci-part-flow ci-part-checks ci-top-synth ci-top-place ci-top-early \
         ci-top-route ci-top-gate ci-top-checks check-floorplan check-floorplan-case model \
-        eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest eqcheck-part eqcheck-top
+        eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest equivalence-part equivalence-top
 
 ci:
 	$(MAKE) --no-print-directory --keep-going -j8 --output-sync=line $(CI_SETTINGS) ci-lanes
@@ -467,7 +468,7 @@ ci-part-flow:
 ci-part-checks: ci-part-flow ci-models
 	signoff run signoff/ctu_part.toml --early $(BUILD)/ctu_part/ctu_part_placed.def --out $(SIGNOFF_OUT)/ci_part_early -j $(SIGNOFF_JOBS)
 	$(ci_make) timing-part gate-selftest gate-part
-	$(ci_make) eqcheck-part vt-share-part scan-part
+	$(ci_make) equivalence-part vt-share-part scan-part
 
 # TOP
 # Synthesis needs no partition views, the floorplan does.
@@ -487,7 +488,7 @@ ci-top-gate: ci-top-route
 	$(ci_make) gate-top
 
 ci-top-checks: ci-top-route ci-part-checks
-	$(ci_make) eqcheck-top check-floorplan vt-share-top scan-top
+	$(ci_make) equivalence-top check-floorplan vt-share-top scan-top
 
 # HAND-OFF AND SIGN-OFF
 # views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
