@@ -426,7 +426,8 @@ SIGNOFF_JOBS ?= 4
 # flow beside the top's synthesis, and the partition's checks and each
 # level's early sign-off beside the top's flow. Each lane runs its targets in
 # a make of its own with -j1, because the stock flow breaks when two stages
-# of one level run at once.
+# of one level run at once. A lane stops at its first failure, while the
+# others go on.
 # Thread counts are fixed so that runs repeat, and only capped by the
 # machine's cores. The busiest stretch, the top's layout beside the bench
 # subsets, the partition's checks and the top's early sign-off, takes
@@ -435,7 +436,7 @@ CI_CORES := $(shell nproc)
 ci_threads = $(shell echo $$(( $(1) < $(CI_CORES) ? $(1) : $(CI_CORES) )))
 CI_SETTINGS = PNR_THREADS=$(call ci_threads,6) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
   EQUIVALENCE_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
-ci_make = $(MAKE) --no-print-directory -j1
+ci_make = $(MAKE) --no-print-directory -j1 --no-keep-going
 
 .PHONY: ci ci-lanes ci-bench ci-rtl ci-models ci-part-flow ci-part-checks ci-top-synth ci-top-place ci-top-early \
         ci-top-route ci-top-gate ci-top-checks check-floorplan check-floorplan-case model \
