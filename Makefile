@@ -90,6 +90,10 @@ endef
 # A report session only reads the database, so the modes run side by side,
 # each on this many threads.
 TIMING_THREADS ?= 2
+# $(call report_modes,LEVEL,REPORT_DIR,LOG_STEM[,FLOW_SETTINGS,ENVIRONMENT])
+report_modes = status=0; jobs=; $(foreach m,$(MODES),{ MODE=$(m) MODE_SDC=$(call mode_sdc,$(1),$(m)) REPORT_DIR=$(2) $(5) \
+  $(call orfs,$(1),$(4) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=$(3)_$(m) run) > /dev/null; } & jobs="$$jobs $$!";) \
+  for job in $$jobs; do wait $$job || status=1; done; exit $$status
 
 # PLACEMENT
 # The flow's placement, then its timing repair on the placed cells; the
@@ -116,9 +120,7 @@ $(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/place.done FORCE
 $(BUILD)/$(1)/timing.done: private PNR_THREADS = $(TIMING_THREADS)
 $(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/timing.hash
 	rm -rf $(BUILD)/$(1)/timing && mkdir -p $(BUILD)/$(1)/timing
-	status=0; jobs=; $$(foreach m,$(MODES),{ MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/timing \
-	  $$(call pnr_script,$(1),$(FLOW)/report_modes.tcl,3_9_timing_$$(m)); } & jobs="$$$$jobs $$$$!";) \
-	  for job in $$$$jobs; do wait $$$$job || status=1; done; exit $$$$status
+	$$(call report_modes,$(1),$(BUILD)/$(1)/timing,3_9_timing)
 	cat $(BUILD)/$(1)/timing/summary_*.txt
 	touch $$@
 endef
@@ -249,10 +251,7 @@ $(BUILD)/$(1)/final_timing.hash: $(BUILD)/$(1)/final.done FORCE
 $(BUILD)/$(1)/final_timing.done: private PNR_THREADS = $(TIMING_THREADS)
 $(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final_timing.hash
 	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
-	status=0; jobs=; $$(foreach m,$(MODES),{ MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing \
-	  TIMING_SOURCE=6_final $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl \
-	  RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null; } & jobs="$$$$jobs $$$$!";) \
-	  for job in $$$$jobs; do wait $$$$job || status=1; done; exit $$$$status
+	$$(call report_modes,$(1),$(BUILD)/$(1)/final_timing,7_9_timing,FLOW_VARIANT=$(last_stage_$(1)),TIMING_SOURCE=6_final)
 	cat $(BUILD)/$(1)/final_timing/summary_*.txt
 	touch $$@
 endef
@@ -493,9 +492,9 @@ ci-top-checks: ci-top-route ci-part-checks
 
 # HAND-OFF AND SIGN-OFF
 # views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
-# its last database. signoff: every level to GDS,
-# the sign-off command on each level (one whole run at a time), the second
-# configuration of each level for BIST-mode power and drop, and the own checks.
+# its last database. signoff: every level to GDS, the sign-off command on
+# each level (one whole run at a time), the second configuration of each
+# level for BIST-mode power and drop, and the own checks.
 .PHONY: views views-part views-top handoff-part handoff-top signoff
 views: views-part handoff-part views-top handoff-top
 
