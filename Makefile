@@ -471,7 +471,8 @@ ci-part-checks: ci-part-flow ci-models
 	$(ci_make) equivalence-part vt-share-part scan-part
 
 # TOP
-# Synthesis needs no partition views, the floorplan does.
+# Synthesis needs no partition views, the floorplan does. The early
+# sign-off and the floorplan check need only the placed layouts.
 ci-top-synth:
 	$(ci_make) synth-top
 
@@ -480,6 +481,7 @@ ci-top-place: ci-part-flow ci-top-synth
 
 ci-top-early: ci-top-place
 	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
+	$(ci_make) check-floorplan
 
 ci-top-route: ci-top-place
 	$(ci_make) $(BUILD)/ctu_top/final.done
@@ -488,7 +490,7 @@ ci-top-gate: ci-top-route
 	$(ci_make) gate-top
 
 ci-top-checks: ci-top-route ci-part-checks
-	$(ci_make) equivalence-top check-floorplan vt-share-top scan-top
+	$(ci_make) equivalence-top vt-share-top scan-top
 
 # HAND-OFF AND SIGN-OFF
 # views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
