@@ -11,6 +11,7 @@ include $(FLOW)/checks/checks.mk
 .PHONY: all synth-part floorplan-part place-part timing-part views-part cts-part route-part gds-part \
         synth-top floorplan-top place-top timing-top cts-top route-top gds-top clean-part clean-top FORCE
 all: timing-part timing-top
+.DEFAULT_GOAL := all
 
 # CONSTRAINTS
 # The flow SDC of a level times every mode at once; the placed timing is
@@ -19,6 +20,7 @@ FLOW_SDC_ctu_part = $(ROOT)/constraints/ctu_part/flow.sdc
 FLOW_SDC_ctu_top = $(ROOT)/constraints/ctu_top/flow.sdc
 MODES := func bist shift
 mode_sdc = $(ROOT)/constraints/$(1)/$(2).sdc
+mode_inputs = $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(call level_sdc,$(1)) $(FLOW)/report_modes.tcl
 # The flow SDC and every file that it sources
 level_sdc = $(FLOW_SDC_$(1)) $(ROOT)/constraints/margins.sdc $(ROOT)/constraints/crossings.sdc \
   $(filter-out %/func.sdc %/bist.sdc %/shift.sdc %/flow.sdc,$(wildcard $(ROOT)/constraints/$(1)/*.sdc))
@@ -32,12 +34,17 @@ sources = $(FILE_LIST_$(1)) $(foreach file,$(shell sed -e 's/[#].*//' -e '/^[[:s
 # CONTENT STAMPS
 # A stage's .hash file is rewritten only when the hash of its inputs' content
 # changes, so a rebuilt input with the same content redoes nothing.
+# The lines run under make -n too, so that a dry run shows only the stages
+# whose inputs really changed. A missing file hashes as its name, and each
+# call writes a file of its own first, since CI checks the same stages from
+# several makes at once.
 # $(call stamp,FILES,SETTINGS)
 define stamp
-	@mkdir -p $(@D)
-	@cat $(1) > $@.all
-	@{ sha256sum < $@.all; echo '$(2)'; } > $@.new && rm $@.all
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+	+@mkdir -p $(@D)
+	+@new=$$(mktemp $@.XXXXXX) && \
+	  for file in $(1); do if [ -f $$file ]; then cat $$file; else echo "missing $$file"; fi; done | sha256sum > $$new && \
+	  echo '$(2)' >> $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(notdir $@) changed"; fi
 endef
 
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -56,7 +63,7 @@ $(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.hash
 	rm -rf $(BUILD)/$(1)/synth && mkdir -p $(BUILD)/$(1)/synth
 	$$(call synthesize,$(1),$(FILE_LIST_$(1)),$(FLOW_SDC_$(1)),$(2),$(3),$(BUILD)/$(1)/synth) || \
 	  { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(BUILD)/$(1)/synth/synth.log || true
+	$$(call synth_clock_notes,$(BUILD)/$(1)/synth/synth.log)
 	tclsh $(FLOW)/unit_counts.tcl $(BUILD)/$(1)/synth/$(1).v > $(BUILD)/$(1)/synth/units.txt
 	cat $(BUILD)/$(1)/synth/units.txt
 	touch $$@
@@ -79,6 +86,15 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
 	touch $$@
 endef
 
+# TIMING BY MODE
+# A report session only reads the database, so the modes run side by side,
+# each on this many threads.
+TIMING_THREADS ?= 2
+# $(call report_modes,LEVEL,REPORT_DIR,LOG_STEM[,FLOW_SETTINGS,ENVIRONMENT])
+report_modes = status=0; jobs=; $(foreach m,$(MODES),{ MODE=$(m) MODE_SDC=$(call mode_sdc,$(1),$(m)) REPORT_DIR=$(2) $(5) \
+  $(call orfs,$(1),$(4) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=$(3)_$(m) run) > /dev/null; } & jobs="$$jobs $$!";) \
+  for job in $$jobs; do wait $$job || status=1; done; exit $$status
+
 # PLACEMENT
 # The flow's placement, then its timing repair on the placed cells; the
 # repaired database stands as 3_place.odb for the later stages.
@@ -98,10 +114,13 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
 $(RUNS)/$(1)_placed.png: $(BUILD)/$(1)/place.done $(FLOW)/picture.tcl
 	$$(call picture,$(BUILD)/$(1)/$(1)_placed.def,$$@,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1)),$(BUILD)/$(1)/picture.log)
 
-$(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/place.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m)))
-	mkdir -p $(BUILD)/$(1)/timing
-	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/timing \
-	  $$(call pnr_script,$(1),$(FLOW)/report_modes.tcl,3_9_timing_$$(m)) &&) true
+$(BUILD)/$(1)/timing.hash: $(BUILD)/$(1)/place.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/place.hash $$(call mode_inputs,$(1)),)
+
+$(BUILD)/$(1)/timing.done: private PNR_THREADS = $(TIMING_THREADS)
+$(BUILD)/$(1)/timing.done: $(BUILD)/$(1)/timing.hash
+	rm -rf $(BUILD)/$(1)/timing && mkdir -p $(BUILD)/$(1)/timing
+	$$(call report_modes,$(1),$(BUILD)/$(1)/timing,3_9_timing)
 	cat $(BUILD)/$(1)/timing/summary_*.txt
 	touch $$@
 endef
@@ -110,7 +129,7 @@ endef
 # Settings of the stages from the tree on stand in the level's route.mk, so
 # that a change there redoes neither the floorplan nor the placement.
 # $(call cts_rules,LEVEL,PREREQUISITES)
-cts_inputs = $(FLOW)/cts_pre.tcl $(FLOW)/cts_post.tcl $(FLOW)/route.mk $(FLOW)/$(1)/route.mk $(call level_sdc,$(1))
+cts_inputs = $(FLOW)/cts_pre.tcl $(FLOW)/cts_post.tcl $(FLOW)/partition_clocks.tcl $(FLOW)/route.mk $(FLOW)/$(1)/route.mk $(call level_sdc,$(1))
 define cts_rules
 $(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.done $(2) FORCE
 	$$(call stamp,$(BUILD)/$(1)/place.hash $$(call cts_inputs,$(1)) $(3),)
@@ -126,8 +145,12 @@ endef
 # Global routing writes the congestion report and stops on overflow; the
 # router's DRC report is read by the flow gate.
 # $(call route_rules,LEVEL)
+route_inputs = $(FLOW)/keep_route.tcl $(wildcard $(FLOW)/$(1)/route_layers.tcl)
 define route_rules
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/cts.done $(wildcard $(FLOW)/$(1)/route_layers.tcl)
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/cts.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/cts.hash $$(call route_inputs,$(1)),)
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
 	$$(call orfs,$(1),do-route) > $(BUILD)/$(1)/route.log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/route.log; exit 1; }
@@ -140,9 +163,13 @@ endef
 # FINAL DATABASE AND GDS
 # Fill, the final database, DEF, netlist and parasitics, then the GDS with the
 # blocks' own GDS merged in.
-# $(call gds_rules,LEVEL,PREREQUISITES)
+# $(call gds_rules,LEVEL,PREREQUISITES,INPUT_FILES)
+gds_inputs = $(wildcard $(FLOW)/$(1)/final_rc.tcl)
 define gds_rules
-$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/route.done $(2)
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/route.done $(2) FORCE
+	$$(call stamp,$(BUILD)/$(1)/route.hash $$(call gds_inputs,$(1)) $(3),)
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.hash
 	rm -f $(call results,$(1))/6_*
 	$$(call orfs,$(1),do-finish do-gds) > $(BUILD)/$(1)/gds.log 2>&1 || \
 	  { tail -30 $(BUILD)/$(1)/gds.log; exit 1; }
@@ -157,7 +184,10 @@ endef
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/eco
 # $(call eco_rules,LEVEL)
 define eco_rules
-$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/gds.done $(FLOW)/eco.tcl $(PNR_ROUTED_REPAIR)
+$(BUILD)/$(1)/eco.hash: $(BUILD)/$(1)/gds.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/gds.hash $(FLOW)/eco.tcl $$(PNR_ROUTED_REPAIR),)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.hash
 	rm -rf $(call eco_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/eco $(BUILD)/$(1)/reports/asap7/$(1)/eco \
 	  $(BUILD)/$(1)/reports/asap7/$(1)/base/eco_*
 	ECO_RESULTS_DIR=$(call eco_results,$(1)) $$(call orfs,$(1),RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run) \
@@ -176,11 +206,14 @@ endef
 # and writes the fill stage of the slew variant. The target keeps 40 ps of
 # the 320 ps limit in hand for the sign-off extraction; the segment and the
 # buffer give about 200 ps at the slow corner on the spine's M5.
-SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=10
+SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=20
 slew_results = $(BUILD)/$(1)/results/asap7/$(1)/slew
 # $(call slew_rules,LEVEL)
 define slew_rules
-$(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/eco.done $(FLOW)/slew_eco.tcl
+$(BUILD)/$(1)/slew.hash: $(BUILD)/$(1)/eco.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/eco.hash $(FLOW)/slew_eco.tcl $(FLOW)/partition_clocks.tcl,$$(SLEW_ECO_SETTINGS))
+
+$(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/slew.hash
 	rm -rf $(call slew_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/slew $(BUILD)/$(1)/reports/asap7/$(1)/slew \
 	  $(BUILD)/$(1)/reports/asap7/$(1)/eco/slew_eco_*
 	$(SLEW_ECO_SETTINGS) SLEW_ECO_RESULTS_DIR=$(call slew_results,$(1)) \
@@ -198,7 +231,10 @@ last_stage_ctu_top = slew
 last_results = $(BUILD)/$(1)/results/asap7/$(1)/$(last_stage_$(1))
 # $(call final_rules,LEVEL)
 define final_rules
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/$(last_stage_$(1)).done
+$(BUILD)/$(1)/final.hash: $(BUILD)/$(1)/$(last_stage_$(1)).done FORCE
+	$$(call stamp,$(BUILD)/$(1)/$(last_stage_$(1)).hash,)
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/final.hash
 	rm -rf $(BUILD)/$(1)/final && mkdir -p $(BUILD)/$(1)/final
 	$$(foreach type,odb def v spef gds,cp $(call last_results,$(1))/6_final.$$(type) $(BUILD)/$(1)/final/$(1).$$(type) &&) true
 	cp $(call last_results,$(1))/6_1_fill.sdc $(BUILD)/$(1)/final/$(1).sdc
@@ -209,10 +245,13 @@ endef
 # Each mode with its own SDC, on the extracted parasitics at both corners.
 # $(call final_timing_rules,LEVEL)
 define final_timing_rules
-$(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final.done $(foreach m,$(MODES),$(call mode_sdc,$(1),$(m))) $(FLOW)/report_modes.tcl
+$(BUILD)/$(1)/final_timing.hash: $(BUILD)/$(1)/final.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.hash $$(call mode_inputs,$(1)),)
+
+$(BUILD)/$(1)/final_timing.done: private PNR_THREADS = $(TIMING_THREADS)
+$(BUILD)/$(1)/final_timing.done: $(BUILD)/$(1)/final_timing.hash
 	rm -rf $(BUILD)/$(1)/final_timing && mkdir -p $(BUILD)/$(1)/final_timing
-	$$(foreach m,$(MODES),MODE=$$(m) MODE_SDC=$$(call mode_sdc,$(1),$$(m)) REPORT_DIR=$(BUILD)/$(1)/final_timing TIMING_SOURCE=6_final \
-	  $$(call orfs,$(1),FLOW_VARIANT=$(last_stage_$(1)) RUN_SCRIPT=$(FLOW)/report_modes.tcl RUN_LOG_NAME_STEM=7_9_timing_$$(m) run) > /dev/null &&) true
+	$$(call report_modes,$(1),$(BUILD)/$(1)/final_timing,7_9_timing,FLOW_VARIANT=$(last_stage_$(1)),TIMING_SOURCE=6_final)
 	cat $(BUILD)/$(1)/final_timing/summary_*.txt
 	touch $$@
 endef
@@ -241,6 +280,53 @@ kit_libs_all = $(foreach vt,$(KIT_VT_TAGS),\
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 kit_libs_all_ss = $(call kit_libs_all,SS)
+
+# HAND-OFF VIEWS
+# Each level's views stand in build/LEVEL/views. The timing views come from
+# the last routed database with its extracted parasitics: a Liberty file for
+# each corner, each in a session of its own, and the abstract. The top's flow
+# reads the partition's.
+VIEW_CORNERS := slow typical fast
+views_dir = $(BUILD)/$(1)/views
+# $(call view_rules,LEVEL,TYPICAL_LIBS,OPEN_BAND,INPUT_FILES,READ_LIBS)
+define view_rules
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/final.done $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final/$(1).def $(FLOW)/views.tcl $$(call mode_inputs,$(1)) $(4),$(2) $(3))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.hash
+	mkdir -p $(call views_dir,$(1))
+	$$(foreach c,$(VIEW_CORNERS),VIEW_CORNER=$$(c) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_SPEF=$(BUILD)/$(1)/final/$(1).spef VIEW_SDC=$(call mode_sdc,$(1),func) VIEW_TYPICAL_LIBS='$(2)' VIEW_OPEN_BAND=$(3) \
+	  $$(call pnr_script,$(1),$(FLOW)/views.tcl,7_9_views_$$(c)) &&) true
+	touch $$@
+
+# The rest of the hand-off: GDS and netlist as the flow wrote them, the
+# parasitics extracted once for each corner, and each mode's SDC written out
+# with its budgets resolved on the final database. The SDC must hold no
+# source line or procedure and must read back cleanly in a plain timer, with
+# the slow cells and every block view that it names.
+$(BUILD)/$(1)/handoff.hash: $(BUILD)/$(1)/final.done $(4) FORCE
+	$$(call stamp,$(BUILD)/$(1)/final.hash $(FLOW)/write_spef.tcl $(FLOW)/write_sdc.tcl $(FLOW)/checks/read_sdc.tcl \
+	  $$(call mode_inputs,$(1)) $(4),$(2) $(5))
+
+$(BUILD)/$(1)/handoff.done: $(BUILD)/$(1)/handoff.hash
+	mkdir -p $(call views_dir,$(1))
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(call views_dir,$(1))
+	$$(foreach c,$(VIEW_CORNERS),VIEW_CORNER=$$(c) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_TYPICAL_LIBS='$(2)' $$(call pnr_script,$(1),$(FLOW)/write_spef.tcl,7_9_spef_$$(c)) &&) true
+	$$(foreach m,$(MODES),VIEW_MODE=$$(m) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
+	  VIEW_SPEF=$(BUILD)/$(1)/final/$(1).spef VIEW_SDC=$(call mode_sdc,$(1),$$(m)) \
+	  $$(call pnr_script,$(1),$(FLOW)/write_sdc.tcl,7_9_sdc_$$(m)) &&) true
+	$$(foreach m,$(MODES),$$(call sdc_readback,$(1),$$(m),$(5)) &&) true
+	touch $$@
+endef
+
+STA ?= sta
+# $(call sdc_readback,LEVEL,MODE,LIBS)
+sdc_readback = ! grep -n -E '^[[:space:]]*source|mean_arrival|mean_clock_arrival' $(call views_dir,$(1))/$(1)_$(2).sdc && \
+  READ_LIBS='$(3)' READ_NETLIST=$(BUILD)/$(1)/final/$(1).v READ_TOP=$(1) READ_SDC=$(call views_dir,$(1))/$(1)_$(2).sdc \
+  $(STA) -no_init -no_splash -exit $(FLOW)/checks/read_sdc.tcl > $(call views_dir,$(1))/$(1)_$(2)_sdc.log 2>&1 && \
+  ! sed -n '/^READ SDC/,$$p' $(call views_dir,$(1))/$(1)_$(2)_sdc.log | grep -E '^(Warning|Error)'
 
 # PARTITION
 PART_LIBS = $(KIT_SLOW_LIBS) $(MACRO_LIBS)
@@ -277,33 +363,22 @@ gate-selftest: $(BUILD)/ctu_part/final.done
 	  --eval 'gate-case: ; $$(call flow_gate,ctu_part,$(ROOT)/tests/cases/flow_gate_bad,$(ROOT)/tests/cases/flow_gate_bad/route_drc.rpt,$(BUILD)/ctu_part/gate_selftest.log,$(ROOT)/tests/cases/flow_gate_bad)' gate-case
 	grep '^FAIL' $(BUILD)/ctu_part/gate_selftest.log | awk '{print $$2}' | sort | diff - $(ROOT)/tests/cases/flow_gate_bad/failures
 
-eqcheck-part: $(BUILD)/ctu_part/final.done
-	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/eqcheck)
+equivalence-part: $(BUILD)/ctu_part/final.done
+	$(call equivalence,ctu_part,$(BUILD)/ctu_part/final/ctu_part.v,$(FILE_LIST_ctu_part),$(kit_libs_all_ss) $(MACRO_LIBS),,$(BUILD)/ctu_part/synth/stages,core_clk ring_clk,$(BUILD)/ctu_part/equivalence)
 
-# PARTITION VIEWS
-# Abstract LEF and one Liberty a corner (slow, typical, fast), each corner in a
-# session of its own, from the partition's last routed database with its
-# extracted parasitics.
 PART_VIEWS := $(BUILD)/ctu_part/views
-$(BUILD)/ctu_part/views.hash: $(BUILD)/ctu_part/final.done FORCE
-	$(call stamp,$(BUILD)/ctu_part/final/ctu_part.def $(FLOW)/views.tcl $(call mode_sdc,ctu_part,func),)
-
-$(BUILD)/ctu_part/views.done: $(BUILD)/ctu_part/views.hash
-	mkdir -p $(PART_VIEWS)
-	$(foreach c,slow typical fast,VIEW_CORNER=$(c) VIEW_DIR=$(PART_VIEWS) VIEW_DB=$(BUILD)/ctu_part/final/ctu_part.odb \
-	  VIEW_SPEF=$(BUILD)/ctu_part/final/ctu_part.spef VIEW_SDC=$(call mode_sdc,ctu_part,func) \
-	  $(call pnr_script,ctu_part,$(FLOW)/views.tcl,7_9_views_$(c)) &&) true
-	touch $@
+$(eval $(call view_rules,ctu_part,$(MACRO_LIBS),1,,$(kit_libs_all_ss) $(MACRO_LIBS)))
 
 views-part: $(BUILD)/ctu_part/views.done
+handoff-part: $(BUILD)/ctu_part/handoff.done
 
 # TOP
 # The partition is a black box in synthesis and a hard block in layout.
 TOP_LIBS = $(KIT_SLOW_LIBS)
 BLOCK_LEFS_ctu_top = $(PART_VIEWS)/ctu_part.lef
 $(eval $(call synth_rules,ctu_top,$(TOP_LIBS),ctu_part))
-PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib \
-  $(PART_VIEWS)/ctu_part_slow_clocks.txt
+PART_VIEW_LIBS = $(PART_VIEWS)/ctu_part_slow.lib $(PART_VIEWS)/ctu_part_fast.lib
+PART_VIEW_FILES = $(PART_VIEWS)/ctu_part.lef $(PART_VIEW_LIBS) $(PART_VIEWS)/ctu_part_slow_clocks.txt
 $(eval $(call floorplan_rules,ctu_top,$(BUILD)/ctu_part/views.done,$(PART_VIEW_FILES) $(PNR_SETTINGS_ctu_top)))
 $(eval $(call place_rules,ctu_top))
 
@@ -314,7 +389,7 @@ timing-top: $(BUILD)/ctu_top/timing.done
 
 $(eval $(call cts_rules,ctu_top,,$(PART_VIEW_FILES)))
 $(eval $(call route_rules,ctu_top))
-$(eval $(call gds_rules,ctu_top,$(BUILD)/ctu_part/final.done))
+$(eval $(call gds_rules,ctu_top,$(BUILD)/ctu_part/final.done,$(BUILD)/ctu_part/final.hash))
 cts-top: $(BUILD)/ctu_top/cts.done
 route-top: $(BUILD)/ctu_top/route.done
 gds-top: $(BUILD)/ctu_top/gds.done
@@ -323,13 +398,17 @@ $(eval $(call slew_rules,ctu_top))
 $(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
 eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png
+$(eval $(call view_rules,ctu_top,$(PART_VIEWS)/ctu_part_typical.lib,0,$(PART_VIEWS)/ctu_part_slow.lib \
+  $(PART_VIEWS)/ctu_part_typical.lib $(PART_VIEWS)/ctu_part_fast.lib,$(kit_libs_all_ss) $(PART_VIEW_LIBS)))
+views-top: $(BUILD)/ctu_top/views.done
+handoff-top: $(BUILD)/ctu_top/handoff.done
 final-timing-top: $(BUILD)/ctu_top/final_timing.done
 
 gate-top: $(BUILD)/ctu_top/final_timing.done
 	$(call flow_gate,ctu_top,$(BUILD)/ctu_top/final_timing,$(call route_drc,ctu_top),$(BUILD)/ctu_top/gate.log)
 
-eqcheck-top: $(BUILD)/ctu_top/final.done
-	$(call equivalence,ctu_top,$(BUILD)/ctu_top/final/ctu_top.v,$(FILE_LIST_ctu_top),$(kit_libs_all_ss),ctu_part,$(BUILD)/ctu_top/synth/stages,core_clk ring_clk scan_clk,$(BUILD)/ctu_top/eqcheck)
+equivalence-top: $(BUILD)/ctu_top/final.done
+	$(call equivalence,ctu_top,$(BUILD)/ctu_top/final/ctu_top.v,$(FILE_LIST_ctu_top),$(kit_libs_all_ss),ctu_part,$(BUILD)/ctu_top/synth/stages,core_clk ring_clk scan_clk,$(BUILD)/ctu_top/equivalence)
 
 clean-part:
 	rm -rf $(BUILD)/ctu_part
@@ -339,44 +418,96 @@ clean-top:
 # CONTINUOUS INTEGRATION
 # Each signoff run gets its own folder, since a run empties its folder first.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_BIST_JOBS ?= 2
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-bench ci-flow ci-early ci-checks check-floorplan check-floorplan-case model \
-        eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest eqcheck-part eqcheck-top
+# Independent parts run side by side, in lanes that start as soon as their
+# inputs exist: the sign-off bench subsets, the RTL checks, the partition's
+# flow beside the top's synthesis, and the partition's checks and each
+# level's early sign-off beside the top's flow. Each lane runs its targets in
+# a make of its own with -j1, because the stock flow breaks when two stages
+# of one level run at once. A lane stops at its first failure, while the
+# others go on.
+# Thread counts are fixed so that runs repeat, and only capped by the
+# machine's cores. The busiest stretch, the top's layout beside the bench
+# subsets, the partition's checks and the top's early sign-off, takes
+# 6 + 3 + 4 + 3 threads.
+CI_CORES := $(shell nproc)
+ci_threads = $(shell echo $$(( $(1) < $(CI_CORES) ? $(1) : $(CI_CORES) )))
+CI_SETTINGS = PNR_THREADS=$(call ci_threads,6) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
+  EQUIVALENCE_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
+ci_make = $(MAKE) --no-print-directory -j1 --no-keep-going
 
-ci: ci-bench ci-flow ci-early ci-checks
+.PHONY: ci ci-lanes ci-bench ci-rtl ci-models ci-part-flow ci-part-checks ci-top-synth ci-top-place ci-top-early \
+        ci-top-route ci-top-gate ci-top-checks check-floorplan check-floorplan-case model \
+        eco-part eco-top final-timing-part final-timing-top gate-part gate-top gate-selftest equivalence-part equivalence-top
 
+ci:
+	$(MAKE) --no-print-directory --keep-going -j8 --output-sync=line $(CI_SETTINGS) ci-lanes
+
+ci-lanes: ci-bench ci-rtl ci-part-checks ci-top-early ci-top-gate ci-top-checks
+
+# BENCH SUBSETS
 ci-bench:
-	signoff run signoff/ctu_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_part_bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/ctu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_part_bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/ctu_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_bench -j $(SIGNOFF_JOBS)
 
-# Both levels through detailed routing, the ECO round and GDS, then the flow
-# gate and the equivalence of each level's last netlist with its RTL.
-ci-flow: timing-part timing-top
-	$(MAKE) gate-selftest gate-part gate-top
-	$(MAKE) eqcheck-part eqcheck-top
+# RTL AND CASE CHECKS
+ci-models:
+	$(ci_make) $(SIM_CELLS)
 
-ci-early: ci-flow
+ci-rtl: ci-models
+	$(ci_make) check-floorplan-case vt-share-selftest xcheck-part xcheck-top
+
+# PARTITION
+# The flow through detailed routing, the ECO round, GDS and the views that
+# the top reads, then the early sign-off on the placed layout, the flow gate,
+# equivalence of the last netlist, and the own checks on it.
+ci-part-flow:
+	$(ci_make) views-part
+
+ci-part-checks: ci-part-flow ci-models
 	signoff run signoff/ctu_part.toml --early $(BUILD)/ctu_part/ctu_part_placed.def --out $(SIGNOFF_OUT)/ci_part_early -j $(SIGNOFF_JOBS)
-	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
+	$(ci_make) timing-part gate-selftest gate-part
+	$(ci_make) equivalence-part vt-share-part scan-part
 
-ci-checks: ci-flow
-	$(MAKE) check-floorplan check-floorplan-case vt-share-part vt-share-top vt-share-selftest xcheck-part xcheck-top scan-part scan-top
+# TOP
+# Synthesis needs no partition views, the floorplan does. The early
+# sign-off and the floorplan check need only the placed layouts.
+ci-top-synth:
+	$(ci_make) synth-top
+
+ci-top-place: ci-part-flow ci-top-synth
+	$(ci_make) timing-top
+
+ci-top-early: ci-top-place
+	signoff run signoff/ctu_top.toml --early $(BUILD)/ctu_top/ctu_top_placed.def --out $(SIGNOFF_OUT)/ci_top_early -j $(SIGNOFF_JOBS)
+	$(ci_make) check-floorplan
+
+ci-top-route: ci-top-place
+	$(ci_make) $(BUILD)/ctu_top/final.done
+
+ci-top-gate: ci-top-route
+	$(ci_make) gate-top
+
+ci-top-checks: ci-top-route ci-part-checks
+	$(ci_make) equivalence-top vt-share-top scan-top
 
 # HAND-OFF AND SIGN-OFF
-# views: each level's GDS, netlist, parasitics, DEF and SDC from its last
-# database, and the partition's LEF and Liberty. signoff: every level to GDS,
-# the sign-off command on each level (one whole run at a time), the second
-# configuration of each level for BIST-mode power and drop, and the own checks.
-.PHONY: views signoff
-views: $(BUILD)/ctu_part/final.done $(BUILD)/ctu_part/views.done $(BUILD)/ctu_top/final.done
+# views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
+# its last database. signoff: every level to GDS, the sign-off command on
+# each level (one whole run at a time), the second configuration of each
+# level for BIST-mode power and drop, and the own checks.
+.PHONY: views views-part views-top handoff-part handoff-top signoff
+views: views-part handoff-part views-top handoff-top
 
 signoff: views
-	-signoff run signoff/ctu_part.toml --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS)
+	-signoff run signoff/ctu_part.toml --record --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS)
 	-signoff run signoff/ctu_part_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_part_bist -j $(SIGNOFF_JOBS)
-	-signoff run signoff/ctu_top.toml --out $(SIGNOFF_OUT)/ctu_top -j $(SIGNOFF_JOBS)
-	-signoff run signoff/ctu_top_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_top_bist -j $(SIGNOFF_JOBS)
-	$(MAKE) ci-checks flat-timing
+	-signoff run signoff/ctu_top_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_top_bist -j $(SIGNOFF_BIST_JOBS) & \
+	  signoff run signoff/ctu_top.toml --record --out $(SIGNOFF_OUT)/ctu_top -j $(SIGNOFF_JOBS); wait
+	-$(MAKE) --no-print-directory --keep-going check-floorplan check-floorplan-case vt-share-part vt-share-top \
+	  vt-share-selftest xcheck-part xcheck-top scan-part scan-top scan-selftest gate-selftest gate-part gate-top flat-timing
 	for level in ctu_part ctu_top; do \
 	  $(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
 	    $$level $(SIGNOFF_OUT)/$$level/report.json; done
