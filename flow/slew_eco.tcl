@@ -81,10 +81,10 @@ if {[info exists ::env(PARTITION_CLOCKS)]} {
   source $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
 
-  # Hold on the trimmed trees, to the ECO round's margin. At 0 and 10 ps
-  # this repair left engine inputs 6 to 11 ps short at FF in the modes' own
-  # timing, whose reference register differs from this session's. Cells that
-  # it adds or resizes move in legalization, and their nets are routed again.
+  # Hold on the trimmed trees. At the ECO round's 20 ps this repair changed
+  # 19,500 cells and cost 10 ps of setup; at 10 ps it changed 5,100. Cells
+  # that it adds or resizes move in legalization, and their nets are routed
+  # again.
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
