@@ -158,8 +158,10 @@ Second review
      - serious
      - A pool at each ingress lets any update whose partition has a free slot
        leave first.
-     - top bench ``+test=random`` (3,632 per 1,000 cycles with random
-       partitions, under 3,980; open)
+     - top bench ``+test=even``, this item's case with exactly even load
+       (4,000 per 1,000 cycles against 3,980); random partitions in the
+       first window of ``+test=reorder`` give 3,632, under the bound of
+       about 3,854 that the plan derives for this buffering (open)
 
 Changes found in layout
 -----------------------
