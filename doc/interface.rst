@@ -43,6 +43,14 @@ Port                                Dir   Width                             Cloc
 ``scan_en`` and ``scan_mode`` are held low in functional use and in memory
 BIST. Chain ``8*p + c`` is chain ``c`` of partition ``p``.
 
+The delays of the clocked ports count from the clock's arrival at the
+register nearest the mean arrival at the top's own registers, at each
+corner, as the block's timing reads it with the partitions as hard blocks.
+The top delivers each partition's clock so that the mean arrival at the
+partition's registers equals the top's, within the bound for port registers
+(30 ps), so timing the two levels flat, where the mean counts every
+register, picks a reference at the same arrival.
+
 Update
 ------
 
