@@ -158,6 +158,9 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 
 $(RUNS)/$(1)_routed.png: $(BUILD)/$(1)/final.done $(FLOW)/picture.tcl
 	$$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1)),$(BUILD)/$(1)/picture.log)
+
+$(RUNS)/$(1)_routed_grid.png: $(BUILD)/$(1)/final.done $(FLOW)/picture.tcl
+	PICTURE_GRID=1 $$(call picture,$(BUILD)/$(1)/final/$(1).def,$$@,$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1)),$(BUILD)/$(1)/picture_grid.log)
 endef
 
 # FINAL DATABASE AND GDS
@@ -349,7 +352,7 @@ gds-part: $(BUILD)/ctu_part/gds.done
 $(eval $(call eco_rules,ctu_part))
 $(eval $(call final_rules,ctu_part))
 $(eval $(call final_timing_rules,ctu_part))
-eco-part: $(BUILD)/ctu_part/final.done $(RUNS)/ctu_part_routed.png
+eco-part: $(BUILD)/ctu_part/final.done $(RUNS)/ctu_part_routed.png $(RUNS)/ctu_part_routed_grid.png
 final-timing-part: $(BUILD)/ctu_part/final_timing.done
 
 gate-part: $(BUILD)/ctu_part/final_timing.done
@@ -397,7 +400,7 @@ $(eval $(call eco_rules,ctu_top))
 $(eval $(call slew_rules,ctu_top))
 $(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
-eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png
+eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png $(RUNS)/ctu_top_routed_grid.png
 $(eval $(call view_rules,ctu_top,$(PART_VIEWS)/ctu_part_typical.lib,0,$(PART_VIEWS)/ctu_part_slow.lib \
   $(PART_VIEWS)/ctu_part_typical.lib $(PART_VIEWS)/ctu_part_fast.lib,$(kit_libs_all_ss) $(PART_VIEW_LIBS)))
 views-top: $(BUILD)/ctu_top/views.done

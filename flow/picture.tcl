@@ -3,13 +3,16 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros, pins, the M6 straps and the routing blockages, about 700
-# pixels high.
+# Cells, macros, pins and the routing blockages, about 700 pixels high. The
+# supply grid shows only where asked.
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dy]] / 700.0}]
+set grid [expr {[info exists ::env(PICTURE_GRID)] && $::env(PICTURE_GRID)}]
 save_image -resolution $resolution \
   -display_option {{Misc/Detailed view} true} \
   -display_option {{Misc/Instances/names} false} \
+  -display_option [list Nets/Power [expr {$grid ? "true" : "false"}]] \
+  -display_option [list Nets/Ground [expr {$grid ? "true" : "false"}]] \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/M5 false} \
