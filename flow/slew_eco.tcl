@@ -80,32 +80,6 @@ if {[info exists ::env(PARTITION_CLOCKS)]} {
   set touched $clock_nets
   source $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
-
-  # Hold on the trimmed trees. At the ECO round's 20 ps this repair changed
-  # 19,500 cells and cost 10 ps of setup; at 10 ps it changed 5,100. Cells
-  # that it adds or resizes move in legalization, and their nets are routed
-  # again.
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -hold -hold_margin $::env(SLEW_ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
-  set repaired 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    dict set movable $name 1
-    incr repaired
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend touched_nets $net
-      }
-    }
-  }
-  utl::info FLW 969 "Hold repair on the trimmed trees added or resized $repaired cells"
 }
 
 proc center {pin} {
@@ -236,6 +210,36 @@ dict for {name slew} $nets {
   utl::info FLW 965 [format "%s: %.0f ps, %.0f um to the far load; %d repeater(s)" $name $slew $far_distance $count]
 }
 utl::info FLW 966 "The slew ECO added $added repeaters and sized $resized drivers on [llength [lsort -unique $touched]] nets"
+
+# HOLD
+# The trim moves the ring trees by some 27 ps, and a repeater beside a hold
+# delay cell speeds its path up, so hold is repaired after both. At the ECO
+# round's 20 ps this repair changed 19,500 cells and cost 10 ps of setup; at
+# 10 ps it changed 5,100. Cells that it adds or resizes move in
+# legalization, and their nets are routed again.
+if {[info exists ::env(PARTITION_CLOCKS)]} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -hold -hold_margin $::env(SLEW_ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again
+  set repaired 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    dict set movable $name 1
+    incr repaired
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched_nets $net
+      }
+    }
+  }
+  utl::info FLW 969 "Hold repair after the trim and the slew repairs added or resized $repaired cells"
+}
 
 # LEGALIZATION
 # Cells that were placed before stay where they are.
