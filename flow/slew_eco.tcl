@@ -215,8 +215,9 @@ utl::info FLW 966 "The slew ECO added $added repeaters and sized $resized driver
 # The trim moves the ring trees by some 27 ps, and a repeater beside a hold
 # delay cell speeds its path up, so hold is repaired after both. At the ECO
 # round's 20 ps this repair changed 19,500 cells and cost 10 ps of setup; at
-# 10 ps it changed 5,100. Cells that it adds or resizes move in
-# legalization, and their nets are routed again.
+# 10 ps it padded one engine input 6 ps past its setup; 5 ps met both.
+# Cells that it adds or resizes move in legalization, and their nets are
+# routed again.
 if {[info exists ::env(PARTITION_CLOCKS)]} {
   set masters {}
   foreach inst [$block getInsts] {
