@@ -191,6 +191,12 @@ register clocked at 777.4 ps at SS. The ingress register that catches the
 engine input is clocked at 925.6 ps, 148 ps later, and the input paths'
 hold buffers (143.6 ps with the port) do not cover that.
 
+The top's flow now follows the rule. After its tree is built, each
+partition clock pin gets a chain of clock buffers until the pin's arrival
+plus the partition's mean register insertion meets the mean at the top's
+registers, and the last stage trims the chains on the extracted wires.
+@ARRIVAL_INT@
+
 Port budgets and flat slack
 ---------------------------
 
@@ -414,36 +420,34 @@ hold-back rule                             not checked by the block          the
 Hand-off views
 --------------
 
-``make views`` builds the views from the last database of each level. Its
-outputs stand under ``build/`` and are never committed.
+``make views`` builds the views of both levels from each level's last
+database, under ``build/<level>/views/``. They are never committed. The
+figures in them come from the runs named in the README's sign-off section.
 
-==============================  ===========  ====================  ============  ==============================================
-View                            Level        Corner                Mode          Output under ``build/``
-==============================  ===========  ====================  ============  ==============================================
-GDS                             both         none                  none          ``<level>/final/<level>.gds``, the top's with
-                                                                                 the partition merged in
-LEF abstract, M6 band open      ctu_part     none                  none          ``ctu_part/views/ctu_part.lef``
-Liberty timing view             ctu_part     SS, TT, FF            ``func``      ``ctu_part/views/ctu_part_<corner>.lib``
-                                                                                 (slow, typical, fast), estimates
-register clock arrivals         ctu_part     SS, TT, FF            ``func``      ``ctu_part/views/ctu_part_<corner>_clocks.txt``
-final netlist                   both         none                  none          ``<level>/final/<level>.v``
-SPEF                            both         one file for SS, TT   none          ``<level>/final/<level>.spef``
-                                             and FF
-DEF                             both         none                  none          ``<level>/final/<level>.def``
-SDC, values resolved            both         none                  flow          ``<level>/final/<level>.sdc``
-==============================  ===========  ====================  ============  ==============================================
+==============================  ===========  ====================  ==============  ==============================================
+View                            Level        Corner                Mode            File under ``build/<level>/views/``
+==============================  ===========  ====================  ==============  ==============================================
+GDS                             both         none                  none            ``<level>.gds``, the top's with the
+                                                                                   partition merged in
+LEF abstract                    both         none                  none            ``<level>.lef``; the partition's leaves the
+                                                                                   M6 band open
+Liberty timing view             both         SS, TT, FF            ``func``        ``<level>_<corner>.lib`` (slow, typical,
+                                                                                   fast), one corner a session, estimates
+register clock arrivals         both         SS, TT, FF            ``func``        ``<level>_<corner>_clocks.txt``
+final netlist                   both         none                  none            ``<level>.v``
+SPEF                            both         SS, TT, FF            none            ``<level>_<corner>.spef``, one extraction
+                                                                                   a corner
+SDC, values resolved            both         none                  func, bist,     ``<level>_<mode>.sdc``, written on the final
+                                                                   shift           database, read back in a plain timer
+==============================  ===========  ====================  ==============  ==============================================
 
 Notes on these views:
 
-- The Liberty views are written from the ``func`` constraints. Every path
-  through an SRAM in them rests on the macros' typical-only model, so the
-  partition's arcs are estimates.
-- The kit has one set of RC rules for the slow and the fast corner, so one
-  SPEF serves every corner.
-- The SDC that ``make views`` writes is the flow's constraints, with all
-  three clocks and every reference register resolved. It is not one SDC for
-  each of ``func``, ``bist`` and ``shift``. The mode files stand in
-  ``constraints/``, and their reference registers are resolved only when a
-  timing tool reads them on the routed layout.
-- ``make views`` writes no LEF or Liberty view of ``ctu_top``. A chip that
-  places the block needs both, and they are not yet built.
+- The Liberty views are written from the ``func`` constraints without the
+  driving cells. Every path through an SRAM in them rests on the macros'
+  typical-only model, so those arcs are estimates.
+- The kit has one set of RC rules, so the three SPEF files differ only in
+  the last digits.
+- Each mode's SDC is written out with its reference registers resolved and
+  holds no ``source`` line or helper procedure; ``make views`` fails if one
+  does not read back cleanly.
