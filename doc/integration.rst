@@ -195,7 +195,13 @@ The top's flow now follows the rule. After its tree is built, each
 partition clock pin gets a chain of clock buffers until the pin's arrival
 plus the partition's mean register insertion meets the mean at the top's
 registers, and the last stage trims the chains on the extracted wires.
-@ARRIVAL_INT@
+On the layout of commit a21ce72, flat timing on the flow's extraction gave
+the partitions' registers against the top's as follows, all within the
+30 ps bound for port registers: ``core_clk`` -3.1 to +23.9 ps at SS and
+-0.1 to +22.6 ps at FF, ``ring_clk`` -10.9 to +24.3 ps at SS and -0.8 to
++18.7 ps at FF, ``scan_clk`` in ``shift`` -5.1 to +21.4 ps at SS and -1.3
+to +20.7 ps at FF. The top's own registers arrive at 964 ps at SS and
+598 ps at FF on ``core_clk`` (means).
 
 Port budgets and flat slack
 ---------------------------
