@@ -162,8 +162,10 @@ Setup at the top
 Flat timing on that layout passes in every mode and corner: setup +1.2 ps
 at SS and hold +6.8 ps at FF overall, and across a partition boundary setup
 +196.4 ps and hold +28.0 ps (``func``, FF), against -20.9 ps of input hold
-before. The reference register of the port budgets is now a top register
-flat as well (``g_update_lane`` stage registers).
+before. Flat, the core ports' reference register is now a top register
+(``g_ingress[7]`` ``lane_payload[81]`` at SS), and the ring ports' is a
+partition's ring register, whose arrival lies within the bound of the
+top's, so the flat check keeps the sign-off's own reference.
 
 The worst top path of commit 4b7c545 (+2.3 ps) ran from
 ``g_ingress[6]`` ``lane_payload[185]`` to ``g_update_lane[6]``'s first row
