@@ -284,9 +284,10 @@ Minimum delays are 0 everywhere: the other level may change a port at the
 clock edge, and each level meets its own hold.
 
 Beside each budget stands the worst flat slack of a path through a port of
-the group, in ps, from flat timing of both levels (``make flat-timing`` on
-the sign-off outputs of commit 4b7c545, with the boundary tables that it
-writes). ``func`` and ``bist`` give the same figures. The integration notes
+the group, in ps, from flat timing of both levels on the layouts of commit
+a21ce72 with the flow's own extraction (the boundary tables that it writes
+list the twenty worst paths of each check). ``func`` and ``bist`` give the
+same figures. The integration notes
 give the slack of each port group and side.
 
 .. list-table::
@@ -305,39 +306,39 @@ give the slack of each port group and side.
      - ``func``, ``bist``
      - 840 ps
      - 0.30 ns, 0
-     - +120.5
-     - +478.9
-     - +70.9
-     - +17.9
+     - +196.4
+     - +522.4
+     - +70.8
+     - +28.0
    * - ``ring_*``, ``ring_rst_n``, scan chain 7
      - ``func``, ``bist``
      - 5.0 ns
      - 3.0 ns, 0
-     - +1,380.6
-     - +2,160.9
-     - +123.9
-     - +58.2
+     - +1,325.8
+     - +2,135.6
+     - +109.6
+     - +49.8
    * - every data port
      - ``shift``
      - 10.0 ns
      - 6.0 ns, 0
-     - +4,188.9
-     - +5,075.7
-     - +80.0
-     - +24.3
+     - +4,224.5
+     - +5,050.2
+     - +92.1
+     - +31.7
 
 Every path across a partition port meets in flat timing.
 
 At the top the port budgets are the specification's: 380 ps each way on the
 engine ports, 2.0 ns on the ring ports and 4.0 ns on the scan ports in shift.
-Flat, the engine inputs miss hold by 20.9 ps at SS and 14.5 ps at FF in
-``func`` and ``bist``. The partitions' registers are clocked 73 to 104 ps
-ahead of the top's at SS, because the trees of that commit balanced each
-partition pin on the ``max_clock_tree_path`` arc. Flat, the register nearest
-the mean arrival, from which the input budgets count, is therefore a
-partition register, 148 ps ahead of the ingress registers that catch the
-engine inputs. ``scan_in[100]`` also misses hold in ``shift``, by 12.7 ps at
-FF, with no cause recorded yet.
+On the layouts of commit 4b7c545 the engine inputs missed hold flat by
+20.9 ps at SS and 14.5 ps at FF, because the trees of that commit balanced
+each partition pin on the ``max_clock_tree_path`` arc and clocked the
+partitions' registers 73 to 104 ps ahead of the top's. With each
+partition's clock delivered by its register insertion, flat timing passes
+in every mode and corner (setup +1.2 ps at SS, hold +6.8 ps at FF), and the
+core ports' reference register is a top register flat too. The record is
+``runs/top_clock_arrival.rst``.
 
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset
 synchronizers, and their paths are bounded by a maximum delay with hold
