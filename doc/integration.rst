@@ -394,21 +394,16 @@ Open items and what is not checked
 =========================================  ================================  ==================================================
 Item                                       Figure                            Reason
 =========================================  ================================  ==================================================
-flat hold on the engine inputs, ``func``   -20.9 ps at SS, -14.5 ps at FF    the partitions' clocks arrive early (see the
-and ``bist``                                                                 clock delivery rule), so the inputs' budget
-                                                                             counts from a partition register
-flat hold on ``scan_in[100]``, ``shift``   -12.7 ps at FF                    no cause is recorded yet. The path enters one
-                                                                             of the top's own chains
-surviving mutants at the top               2 (partition idle term without    the top's bench never turns either into a
-                                           the window stage's valid, park    difference at a port, and neither has a better
-                                           store allocate inverted at        test yet
-                                           flush)
+surviving mutant at the top                1 (park store allocate inverted   equivalent at the top's ports; the bench check
+                                           where an entry takes its flush    that kills it reaches inside the design, which
+                                           flag)                             the sign-off refuses
 throughput, random partitions              3,632 per 1,000 cycles, no        finite buffers before the partitions,
                                            locked limit                      see the plan, section Throughput and
                                                                              latency (design review R6)
 throughput, one arrival in ten early       3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
                                            locked limit                      R5)
-CI duration                                126 minutes against 30            the top's ECO round
+CI duration                                about 54 minutes, estimated,      the top's flow, most of it the ECO round
+                                           against an aim of 30
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
 sign-off                                                                     Liberty views, and flat timing is the project's
                                                                              own check
