@@ -199,3 +199,23 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - signoff_ctu_part.txt, signoff_ctu_top.txt
+   * - top run 1 (partition clock chains, spine nets cut at 115 um)
+     - ctu_top
+     - slew stage; flow final report
+     - +7.7
+     - 0
+     - -79.9 (engine inputs)
+     - none
+     - 0
+     - 340,338 um2 die
+     - top_clock_arrival.rst
+   * - top run 2 (no gating checks on the clock muxes, ECO on timing alone, trim at the slew stage, hold to 5 ps)
+     - ctu_top
+     - slew stage; flow final report; flat
+     - +9.5
+     - 0
+     - +6.8
+     - none
+     - 0
+     - 340,338 um2 die
+     - top_clock_arrival.rst
