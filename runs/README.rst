@@ -202,7 +202,7 @@ estimated wires; routed runs are timed on the final report's extraction.
    * - top run 1 (partition clock chains, spine nets cut at 115 um)
      - ctu_top
      - slew stage; flow final report
-     - +7.7
+     - +5.7
      - 0
      - -79.9 (engine inputs)
      - none
