@@ -115,7 +115,7 @@ Results:
 - The flow's final timing with the mode SDCs (``make gate-top``): setup
   +7.4 ps at SS and hold +9.4 ps at FF in func and bist; shift +305.6 ps
   setup. The flow gate passes with nothing pending.
-- Equivalence of the final netlist with the RTL (``make eqcheck-top``):
+- Equivalence of the final netlist with the RTL (``make equivalence-top``):
   equivalent.
 - Own checks on the final layout: SLVT 10.04% of 130,191 cells; 104 scan
   chains, the longest 973 flops, all flushed in 1,037 shifts; the
@@ -173,7 +173,7 @@ Results:
 - The flow's final timing with the mode SDCs (``make gate-top``): setup
   +7.7 ps at SS and hold +6.6 ps at FF in func and bist; shift +305.7 ps
   setup. The flow gate passes with nothing pending.
-- Equivalence of the final netlist with the RTL (``make eqcheck-top``):
+- Equivalence of the final netlist with the RTL (``make equivalence-top``):
   equivalent.
 - Own checks on the final layout: SLVT 10.03% of 130,359 cells; 104 scan
   chains, the longest 973 flops, all flushed in 1,037 shifts; the
