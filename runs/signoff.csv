@@ -8,7 +8,7 @@ ctu_part,exceptions,7
 ctu_part,hold_slack_ns,0.009958
 ctu_part,max_delays_ns,0.84
 ctu_part,period_ns,0.84
-ctu_part,power_mw,21.3745
+ctu_part,power_mw,21.1901
 ctu_part,setup_slack_ns,0.02086
 ctu_part,synth_cells,29585
 ctu_part,timed_endpoints,47217
