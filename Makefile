@@ -209,7 +209,7 @@ endef
 # and writes the fill stage of the slew variant. The target keeps 40 ps of
 # the 320 ps limit in hand for the sign-off extraction; the segment and the
 # buffer give about 200 ps at the slow corner on the spine's M5.
-SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=5 SLEW_ECO_SETUP_MARGIN=15
+SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=5
 slew_results = $(BUILD)/$(1)/results/asap7/$(1)/slew
 # $(call slew_rules,LEVEL)
 define slew_rules

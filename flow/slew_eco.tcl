@@ -291,35 +291,6 @@ set left [slew_nets $target]
 utl::info FLW 967 [format "After the slew ECO: %d nets with a pin over %.0f ps, setup %.1f ps, hold %.1f ps" \
   [dict size $left] $target [worst_slack -max] [worst_slack -min]]
 
-# SETUP
-# The sign-off's extraction read some of the flow's worst setup paths 10 ps
-# worse than the flow's own. On the routed stage's own extraction, cells on
-# paths under SLEW_ECO_SETUP_MARGIN take the fastest threshold voltage of
-# their size, which keeps their footprint, so no cell moves and no wire
-# changes.
-set swapped 0
-foreach end [find_timing_paths -path_delay max -slack_max $::env(SLEW_ECO_SETUP_MARGIN) \
-  -group_path_count 2000 -endpoint_path_count 1] {
-  foreach point [get_property $end points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
-    if {$cell eq ""} {
-      continue
-    }
-    set master [get_property $cell ref_name]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
-      continue
-    }
-    set fast [get_lib_cells -quiet */${base}SL]
-    if {$fast eq "" || [string match *xp* $master] || [string match *x1p* $master]} {
-      continue
-    }
-    replace_cell $cell [lindex $fast 0]
-    incr swapped
-  }
-}
-utl::info FLW 970 [format "Setup: %d cells on paths under %s ps took the fastest threshold voltage; setup %.1f ps, hold %.1f ps" \
-  $swapped $::env(SLEW_ECO_SETUP_MARGIN) [worst_slack -max] [worst_slack -min]]
-
 # The constraints pass on as the ECO round wrote them; the target above is
 # this stage's own and does not go with them.
 write_db $out_dir/6_1_fill.odb
