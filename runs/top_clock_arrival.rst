@@ -176,8 +176,40 @@ No change was made for it: placing the ingress against its lane does not
 remove the skew of the gated branch, and the run left no time for a test.
 The new layouts' worst setup paths are listed in the sign-off excerpt.
 
+Setup at sign-off
+-----------------
+
+The top's sign-off of commit a21ce72 read one endpoint 0.57 ps short at
+SS in ``func`` and ``bist`` (1 of 79,152):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.000574 ns (at least 0), g_credit_lane[6].u_lane.g_row[1].g_stage.stage[4]$_DFF_P_/QN to part_vrd_credit[38]$_DFF_P_/D
+
+The flow's own extraction gave +9.5 ps at its worst endpoint. The path
+holds two hold delay cells (HB1xp67, 113 ps) between the credit lane's row
+stage and the top's credit register, and five RVT buffers. Two changes to
+the slew stage were tried on a rebuilt copy of the layout, each swapping
+cells on setup paths to SLVT on the stage's own extraction, where the swap
+keeps every footprint:
+
+======================  ============  ==========================  ===================================
+Margin                  Cells         Flow's extraction           Sign-off ``--only slack``
+======================  ============  ==========================  ===================================
+15 ps                   89            setup +15.6, hold +3.4 ps   the same -0.57 ps: the path was
+                                                                  not among the flow's paths under
+                                                                  15 ps
+30 ps, hold kept 20 ps  5,645         setup +23.3, hold -13.0 ps  not run
+======================  ============  ==========================  ===================================
+
+Neither was kept, and the flow is that of commit a21ce72. The miss stands
+in ``signoff/pending``. The next step is an ECO read on the sign-off's own
+parasitics, which the flow stage cannot read, or a swap limited to paths
+without hold delay cells.
+
 Not done or not checked
 -----------------------
 
 - The shorter tree above.
-- A change for the worst setup path above.
+- A change for the worst setup path of commit 4b7c545 above.
+- A whole sign-off run after a fix for the 0.57 ps miss.
