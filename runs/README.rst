@@ -219,3 +219,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0
      - 340,338 um2 die
      - top_clock_arrival.rst
+   * - sign-off of both levels (commit a21ce72, make signoff; fresh-clone rebuild byte-identical)
+     - both
+     - partition SIGNOFF PASS; top slack FAIL, routing group unfinished at landing
+     - +20.9 partition, -0.57 top (one endpoint)
+     - -0.6 top
+     - +10.0 partition, +6.4 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - signoff_ctu_part.txt, signoff_ctu_top.txt, top_clock_arrival.rst
