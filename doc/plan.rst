@@ -335,9 +335,11 @@ On the layouts of commit 4b7c545 the engine inputs missed hold flat by
 20.9 ps at SS and 14.5 ps at FF, because the trees of that commit balanced
 each partition pin on the ``max_clock_tree_path`` arc and clocked the
 partitions' registers 73 to 104 ps ahead of the top's. With each
-partition's clock delivered by its register insertion, flat timing passes
-in every mode and corner (setup +1.2 ps at SS, hold +6.8 ps at FF), and the
-core ports' reference register is a top register flat too. The record is
+partition's clock delivered by its register insertion, flat timing on the
+flow's extraction passes in every mode and corner (setup +1.2 ps at SS,
+hold +6.8 ps at FF). On the sign-off's parasitics of the same layouts hold
+passes, and setup at SS misses by up to 4.8 ps on four engine inputs and
+one credit path, which stands open. The record is
 ``runs/top_clock_arrival.rst``.
 
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset

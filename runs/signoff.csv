@@ -14,20 +14,21 @@ ctu_part,synth_cells,29585
 ctu_part,timed_endpoints,47217
 ctu_part,wire_length_um,444487
 ctu_top,bench_bist_cycles,3025
+ctu_top,bench_even_updates_per_1000_cycles,4000
 ctu_top,bench_random_updates_per_kcycle,3632
 ctu_top,bench_reorder_updates_per_kcycle,3611
 ctu_top,bench_updates_per_kcycle,4000
 ctu_top,bench_verdict_latency_cycles,19
-ctu_top,cell_area_um2,22894.1
+ctu_top,cell_area_um2,23147.6
 ctu_top,core_area_um2,340338
 ctu_top,die_area_um2,340338
 ctu_top,excepted_endpoints,936
 ctu_top,exceptions,10
-ctu_top,hold_slack_ns,0.006599
+ctu_top,hold_slack_ns,0.00639
 ctu_top,max_delays_ns,2.52
 ctu_top,period_ns,0.84
-ctu_top,power_mw,217.4
-ctu_top,setup_slack_ns,0.002276
+ctu_top,power_mw,216.846
+ctu_top,setup_slack_ns,-0.000574
 ctu_top,synth_cells,73807
 ctu_top,timed_endpoints,238879
-ctu_top,wire_length_um,3.37131e+06
+ctu_top,wire_length_um,3.40965e+06
