@@ -6,7 +6,7 @@ CHECKS = $(BUILD)/checks
 check_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
 .PHONY: xcheck-part xcheck-top xcheck-part-netlist xcheck-top-netlist xcheck-part-bad xcheck-part-netlist-bad \
-        scan-part scan-top scan-selftest flat-timing flat-timing-placed clock-arrivals
+        scan-part scan-top scan-selftest flat-timing flat-timing-mean flat-timing-placed clock-arrivals
 
 # $(call simulate,TOP,ARGUMENTS,LOG) compiles and runs at once, in four states.
 # It exits 1 on $error or a failed assertion.
@@ -147,6 +147,11 @@ FLAT_NETLIST_ctu_top ?= $(BUILD)/signoff/ctu_top/layout/final.v
 FLAT_NETLIST_ctu_part ?= $(BUILD)/signoff/ctu_part/layout/final.v
 flat_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 FLAT_CLOCKS ?= propagated
+# The port budgets count from the top's own reference register: its resolved
+# constraints in the views name that register for every budget, so the flat
+# check reads those. The mode's source constraints would measure the mean over
+# both levels' registers, the partitions' among them.
+flat_sdc = $(call views_dir,ctu_top)/ctu_top_$(1).sdc
 # Timing repair also places SLVT cells, which synthesis leaves out.
 flat_libs = $(call kit_libs,$(1)) $(MACRO_LIBS) \
   $(foreach library,$(call kit_libs,$(1)),$(if $(findstring _LVT_,$(library)),$(subst _LVT_,_SLVT_,$(library))))
@@ -154,7 +159,7 @@ flat_libs = $(call kit_libs,$(1)) $(MACRO_LIBS) \
 # $(call flat_session,MODE,CORNER,TOP SPEF,PARTITION SPEF,OUT[,SCRIPT])
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(call flat_libs,$(2))' \
   FLAT_TOP_NETLIST=$(FLAT_NETLIST_ctu_top) FLAT_PART_NETLIST=$(FLAT_NETLIST_ctu_part) \
-  FLAT_TOP_SPEF=$(3) FLAT_PART_SPEF=$(4) FLAT_SDC=$(ROOT)/constraints/ctu_top/$(1).sdc \
+  FLAT_TOP_SPEF=$(3) FLAT_PART_SPEF=$(4) FLAT_SDC=$(call flat_sdc,$(1)) \
   FLAT_CONSTRAINTS=$(ROOT)/constraints FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(5) \
   $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/$(or $(6),flat_timing).tcl > $(5)/$(1)_$(2).log 2>&1
 
@@ -174,6 +179,12 @@ flat_top_spef = $(call flat_spef,ctu_top,$(1))
 flat_part_spef = $(call flat_spef,ctu_part,$(1))
 flat-timing:
 	$(call flat_all,$(FLAT_DIR)/final,flat_top_spef,flat_part_spef)
+
+# The same with the source constraints, whose budgets count from the mean
+# over both levels' registers
+flat-timing-mean: flat_sdc = $(ROOT)/constraints/ctu_top/$(1).sdc
+flat-timing-mean:
+	$(call flat_all,$(FLAT_DIR)/mean,flat_top_spef,flat_part_spef)
 
 # Insertion delay and skew of every tree, at both corners, without the
 # timing reports
@@ -197,5 +208,6 @@ flat_placed_part = $(FLAT_PLACED_DIR)/ctu_part.spef
 flat-timing-placed: FLAT_NETLIST_ctu_top = $(CHECK_NETLIST_ctu_top)
 flat-timing-placed: FLAT_NETLIST_ctu_part = $(CHECK_NETLIST_ctu_part)
 flat-timing-placed: FLAT_CLOCKS = ideal
+flat-timing-placed: flat_sdc = $(ROOT)/constraints/ctu_top/$(1).sdc
 flat-timing-placed: $(FLAT_PLACED_DIR)/ctu_top.spef $(FLAT_PLACED_DIR)/ctu_part.spef
 	$(call flat_all,$(FLAT_PLACED_DIR)/timing,flat_placed_top,flat_placed_part)
