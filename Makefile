@@ -227,10 +227,45 @@ $(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/slew.hash
 	touch $$@
 endef
 
+# CLOSING STAGE
+# The top's last stage. The open extractor reads the slew stage's DEF into
+# one SPEF, and a scripted stage on the routed database gives the
+# combinational cells on each setup path under the margin at the slow corner
+# the fastest threshold voltage of their size, where hold allows. No cell
+# moves and no wire changes; the stage writes the fill stage of the close
+# variant, whose final report and GDS follow. The margin covers the
+# difference between that SPEF and the sign-off's own reading of the final
+# layout, which is the same extractor on the same wires.
+CLOSE_SETTINGS = CLOSE_SETUP_MARGIN=10 CLOSE_HOLD_MARGIN=5
+OPEN_EXTRACTOR ?= openroad
+OPEN_RC_TABLE = $(KIT_DIR)/setRC.tcl
+OPEN_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
+close_results = $(BUILD)/$(1)/results/asap7/$(1)/close
+# $(call close_rules,LEVEL)
+define close_rules
+$(BUILD)/$(1)/close.hash: $(BUILD)/$(1)/slew.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/slew.hash $(FLOW)/close_eco.tcl $(FLOW)/extract_open.tcl,$$(CLOSE_SETTINGS))
+
+$(BUILD)/$(1)/close.done: $(BUILD)/$(1)/close.hash
+	rm -rf $(call close_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/close $(BUILD)/$(1)/reports/asap7/$(1)/close \
+	  $(BUILD)/$(1)/reports/asap7/$(1)/slew/close_*
+	mkdir -p $(call close_results,$(1))
+	OPEN_LEFS='$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1))' OPEN_DEF=$(call slew_results,$(1))/6_final.def \
+	  OPEN_RC_TABLE=$(OPEN_RC_TABLE) OPEN_RC_RULES=$(OPEN_RC_RULES) OPEN_SPEF=$(call close_results,$(1))/open.spef \
+	  $(OPEN_EXTRACTOR) -no_init -threads $(PNR_THREADS) -exit $(FLOW)/extract_open.tcl > $(BUILD)/$(1)/close.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/close.log; exit 1; }
+	$(CLOSE_SETTINGS) CLOSE_SPEF=$(call close_results,$(1))/open.spef CLOSE_RESULTS_DIR=$(call close_results,$(1)) \
+	  $$(call orfs,$(1),FLOW_VARIANT=slew RUN_SCRIPT=$(FLOW)/close_eco.tcl RUN_LOG_NAME_STEM=7_3_close run) \
+	  >> $(BUILD)/$(1)/close.log 2>&1 || { tail -30 $(BUILD)/$(1)/close.log; exit 1; }
+	$$(call orfs,$(1),FLOW_VARIANT=close do-6_report do-gds) >> $(BUILD)/$(1)/close.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/close.log; exit 1; }
+	touch $$@
+endef
+
 # The level's hand-off files come from its last database: the ECO round's at
-# the partition, the slew stage's at the top.
+# the partition, the closing stage's at the top.
 last_stage_ctu_part = eco
-last_stage_ctu_top = slew
+last_stage_ctu_top = close
 last_results = $(BUILD)/$(1)/results/asap7/$(1)/$(last_stage_$(1))
 # $(call final_rules,LEVEL)
 define final_rules
@@ -306,8 +341,9 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.hash
 # The rest of the hand-off: GDS and netlist as the flow wrote them, the
 # parasitics extracted once for each corner, and each mode's SDC written out
 # with its budgets resolved on the final database. The SDC must hold no
-# source line or procedure and must read back cleanly in a plain timer, with
-# the slow cells and every block view that it names.
+# source line, procedure or corner's library name, and must read back cleanly
+# in a plain timer, with the slow cells and with the fast ones, and every
+# block view that it names.
 $(BUILD)/$(1)/handoff.hash: $(BUILD)/$(1)/final.done $(4) FORCE
 	$$(call stamp,$(BUILD)/$(1)/final.hash $(FLOW)/write_spef.tcl $(FLOW)/write_sdc.tcl $(FLOW)/checks/read_sdc.tcl \
 	  $$(call mode_inputs,$(1)) $(4),$(2) $(5))
@@ -320,16 +356,17 @@ $(BUILD)/$(1)/handoff.done: $(BUILD)/$(1)/handoff.hash
 	$$(foreach m,$(MODES),VIEW_MODE=$$(m) VIEW_DIR=$(call views_dir,$(1)) VIEW_DB=$(BUILD)/$(1)/final/$(1).odb \
 	  VIEW_SPEF=$(BUILD)/$(1)/final/$(1).spef VIEW_SDC=$(call mode_sdc,$(1),$$(m)) \
 	  $$(call pnr_script,$(1),$(FLOW)/write_sdc.tcl,7_9_sdc_$$(m)) &&) true
-	$$(foreach m,$(MODES),$$(call sdc_readback,$(1),$$(m),$(5)) &&) true
+	$$(foreach m,$(MODES),$$(call sdc_readback,$(1),$$(m),$(5),) && $$(call sdc_readback,$(1),$$(m),$$(subst _SS_,_FF_,$(5)),_fast) &&) true
 	touch $$@
 endef
 
 STA ?= sta
-# $(call sdc_readback,LEVEL,MODE,LIBS)
-sdc_readback = ! grep -n -E '^[[:space:]]*source|mean_arrival|mean_clock_arrival' $(call views_dir,$(1))/$(1)_$(2).sdc && \
+# $(call sdc_readback,LEVEL,MODE,LIBS,LOG SUFFIX) reads it once with the slow
+# cells and once with the fast ones, which must both serve.
+sdc_readback = ! grep -n -E '^[[:space:]]*source|mean_arrival|mean_clock_arrival|-library' $(call views_dir,$(1))/$(1)_$(2).sdc && \
   READ_LIBS='$(3)' READ_NETLIST=$(BUILD)/$(1)/final/$(1).v READ_TOP=$(1) READ_SDC=$(call views_dir,$(1))/$(1)_$(2).sdc \
-  $(STA) -no_init -no_splash -exit $(FLOW)/checks/read_sdc.tcl > $(call views_dir,$(1))/$(1)_$(2)_sdc.log 2>&1 && \
-  ! sed -n '/^READ SDC/,$$p' $(call views_dir,$(1))/$(1)_$(2)_sdc.log | grep -E '^(Warning|Error)'
+  $(STA) -no_init -no_splash -exit $(FLOW)/checks/read_sdc.tcl > $(call views_dir,$(1))/$(1)_$(2)$(4)_sdc.log 2>&1 && \
+  ! sed -n '/^READ SDC/,$$p' $(call views_dir,$(1))/$(1)_$(2)$(4)_sdc.log | grep -E '^(Warning|Error)'
 
 # PARTITION
 PART_LIBS = $(KIT_SLOW_LIBS) $(MACRO_LIBS)
@@ -398,6 +435,7 @@ route-top: $(BUILD)/ctu_top/route.done
 gds-top: $(BUILD)/ctu_top/gds.done
 $(eval $(call eco_rules,ctu_top))
 $(eval $(call slew_rules,ctu_top))
+$(eval $(call close_rules,ctu_top))
 $(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
 eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png $(RUNS)/ctu_top_routed_grid.png

@@ -47,9 +47,15 @@ The delays of the clocked ports count from the clock's arrival at the
 register nearest the mean arrival at the top's own registers, at each
 corner, as the block's timing reads it with the partitions as hard blocks.
 The top delivers each partition's clock so that the mean arrival at the
-partition's registers equals the top's, within the bound for port registers
-(30 ps), so timing the two levels flat, where the mean counts every
-register, picks a reference at the same arrival.
+partition's registers lies within the bound for port registers (30 ps) of
+the top's, but not on it: the partitions' registers are clocked 0 to 24 ps
+after the top's at SS. Timed flat, the source constraints would take the
+mean over both levels' registers and so a later reference, which shortens
+every input budget by up to that much. The budgets are the top's, so flat
+timing takes the top's reference: it reads the top's constraints as the
+hand-off views resolve them, which name the reference register of every
+budget (for the core ports a top register, ``g_ingress[3]``
+``entry_payload_q[99]`` on the layout of commit a21ce72).
 
 Update
 ------

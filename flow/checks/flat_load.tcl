@@ -36,8 +36,10 @@ foreach partition $partition_cells {
 # top's derate on the partition's timing view finds no such cell here, and
 # does nothing. The constraints run in this scope, so the settings of this
 # script are taken after them.
-# With the trees built, the port budgets count from the registers' mean
-# clock arrival, which the SDC measures as it is read.
+# With the trees built, the port budgets count from the reference register
+# that the constraints name. The top's resolved constraints from its views
+# name the top's own reference, as its timing alone chose it; the source
+# constraints would measure the mean here, over both levels' registers.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
