@@ -49,6 +49,47 @@ foreach {check delay} {setup max hold min} {
 }
 close $table
 
+# PORT GROUPS
+# The worst path through each group of partition pins, over all eight
+# copies, with the side that launches it. A group that no path of a check
+# crosses, such as a false path, reads "none".
+set port_groups {
+  upd        {upd_valid upd_data* upd_sig* upd_set* upd_engine*}
+  vrd_credit {vrd_credit*}
+  upd_credit {upd_credit}
+  vrd        {vrd_valid vrd_data* vrd_engine*}
+  ring_in    {ring_in_valid ring_in_data*}
+  ring_out   {ring_out_valid ring_out_data*}
+  scan_in    {scan_in*}
+  scan_out   {scan_out*}
+}
+set table [open ${prefix}_ports.txt w]
+puts $table [format "%-5s %-4s %-10s %-5s %9s  %-18s %s" mode corner ports check slack_ps from_side \
+  "startpoint -> endpoint"]
+dict for {group patterns} $port_groups {
+  set pins {}
+  foreach partition $partition_cells {
+    foreach pattern $patterns {
+      lappend pins {*}[get_pins -quiet "[literal [get_full_name $partition]]/$pattern"]
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "no partition pin in port group $group"
+  }
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      puts $table [format "%-5s %-4s %-10s %-5s %9s" $mode $corner $group $check none]
+      continue
+    }
+    set end [lindex $ends 0]
+    puts $table [format "%-5s %-4s %-10s %-5s %9.1f  %-18s %s -> %s" $mode $corner $group $check \
+      [sta::time_sta_ui [$end slack]] [side [$end startpoint] $partition_cells] \
+      [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+  }
+}
+close $table
+
 # VERDICT
 # A mode and corner pass with both slacks known and not negative.
 set setup [worst max]
