@@ -284,11 +284,11 @@ Minimum delays are 0 everywhere: the other level may change a port at the
 clock edge, and each level meets its own hold.
 
 Beside each budget stands the worst flat slack of a path through a port of
-the group, in ps, from flat timing of both levels on the layouts of commit
-a21ce72 with the flow's own extraction (the boundary tables that it writes
-list the twenty worst paths of each check). ``func`` and ``bist`` give the
-same figures. The integration notes
-give the slack of each port group and side.
+the group, in ps, from flat timing of both levels on the sign-off outputs of
+the top's layout of commit e2b8da8 and the partition's of commit a21ce72
+(the port tables that ``make flat-timing`` writes, worst over the groups of
+each row). ``func`` and ``bist`` give the same figures. The integration
+notes give the slack of each port group and side.
 
 .. list-table::
    :header-rows: 1
@@ -306,26 +306,26 @@ give the slack of each port group and side.
      - ``func``, ``bist``
      - 840 ps
      - 0.30 ns, 0
-     - +196.4
-     - +522.4
-     - +70.8
-     - +28.0
+     - +212.2
+     - +524.0
+     - +72.8
+     - +27.7
    * - ``ring_*``, ``ring_rst_n``, scan chain 7
      - ``func``, ``bist``
      - 5.0 ns
      - 3.0 ns, 0
-     - +1,325.8
-     - +2,135.6
-     - +109.6
-     - +49.8
+     - +1,340.6
+     - +2,121.2
+     - +151.5
+     - +60.9
    * - every data port
      - ``shift``
      - 10.0 ns
      - 6.0 ns, 0
-     - +4,224.5
-     - +5,050.2
-     - +92.1
-     - +31.7
+     - +4,203.4
+     - +5,031.0
+     - +81.4
+     - +25.6
 
 Every path across a partition port meets in flat timing.
 
@@ -338,9 +338,16 @@ partitions' registers 73 to 104 ps ahead of the top's. With each
 partition's clock delivered by its register insertion, flat timing on the
 flow's extraction passes in every mode and corner (setup +1.2 ps at SS,
 hold +6.8 ps at FF). On the sign-off's parasitics of the same layouts hold
-passes, and setup at SS misses by up to 4.8 ps on four engine inputs and
-one credit path, which stands open. The record is
-``runs/top_clock_arrival.rst``.
+passed, and setup at SS missed by up to 4.8 ps on four engine inputs and
+one credit path (``runs/top_clock_arrival.rst``). The input misses came
+from the flat reading of the budgets, which counted from the mean over both
+levels' registers; flat timing now takes the top's own reference
+registers, as the top's timing does. The credit path was a skew inside the
+top, which the top's closing stage met. On the sign-off outputs of the
+top's layout of commit e2b8da8 flat timing passes in every mode and corner:
+setup +9.5 ps at SS in ``func`` and ``bist`` (+3.6 ps with the flat mean
+as reference), hold +21.5 ps at SS and +6.4 ps at FF. The record is
+``runs/top_closing.rst``.
 
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset
 synchronizers, and their paths are bounded by a maximum delay with hold
