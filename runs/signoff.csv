@@ -27,8 +27,8 @@ ctu_top,exceptions,10
 ctu_top,hold_slack_ns,0.00639
 ctu_top,max_delays_ns,2.52
 ctu_top,period_ns,0.84
-ctu_top,power_mw,216.846
-ctu_top,setup_slack_ns,-0.000574
+ctu_top,power_mw,216.852
+ctu_top,setup_slack_ns,0.010806
 ctu_top,synth_cells,73807
 ctu_top,timed_endpoints,238879
 ctu_top,wire_length_um,3.40965e+06
