@@ -10,11 +10,12 @@ team that places the block in a chip. The ports and registers are specified
 in the interface specification, and the budgets and floorplan are derived in
 the plan.
 
-Every figure below names the run that made it. Unless a row says otherwise,
-that is the sign-off run of each level on commit 4b7c545 (``signoff run
+Every figure below names the run that made it. Where a passage names no
+run, it is the sign-off run of each level on commit 4b7c545 (``signoff run
 --record``), or flat timing of both levels on the outputs of those runs
-(``make flat-timing``, recorded in ``runs/flat_timing.txt``). Figures marked
-as estimates rest on the SRAM macros' typical-only model.
+(``make flat-timing``). The latest flat timing is recorded in
+``runs/flat_timing.txt``. Figures marked as estimates rest on the SRAM
+macros' typical-only model.
 
 Floorplan
 ---------
@@ -110,18 +111,19 @@ top 2%, since their drops add. Every figure in this table is an estimate.
 ==========  =====  ===================  ==================  ====================  ======================
 Level       Share  Drop, ``func``       Power, ``func``     Drop, ``bist``        Power, ``bist``
 ==========  =====  ===================  ==================  ====================  ======================
-ctu_part    1%     0.55% VDD,           21.4 mW             0.55% VDD,            47.8 mW
+ctu_part    1%     0.55% VDD,           21.2 mW             0.55% VDD,            47.5 mW
                    0.52% VSS                                0.52% VSS
-ctu_top     2%     0.80% VDD,           217.4 mW            1.26% VDD,            400.9 mW, of which
-                   0.91% VSS                                1.41% VSS             382.5 mW in the
+ctu_top     2%     0.90% VDD,           216.9 mW            1.26% VDD,            401.3 mW, of which
+                   0.96% VSS                                1.41% VSS             382.5 mW in the
                                                                                   partitions
 ==========  =====  ===================  ==================  ====================  ======================
 
-The ``func`` figures come from the sign-off runs of commit 4b7c545, with
+The ``func`` figures come from the sign-off runs of commits e2b8da8
+(partition) and f3944d0 (top), with
 the activity of the partition bench's ``+test=basic`` run and the top
 bench's ``+test=workload`` run. The ``bist`` figures come from the BIST-mode
-configurations (power and drop only, ``+test=bist``) on the same layouts and
-commit. Power is taken at the
+configurations (power and drop only, ``+test=bist``) on the same layouts,
+run on commit e2b8da8. Power is taken at the
 typical corner. The top counts each partition at its own run's power.
 
 Clocks
@@ -147,16 +149,16 @@ Tree                                SS                      TT                  
 ==================================  ======================  ======================  ======================
 partition core, from its pin        214.1 (202.0, 230.6)    163.8 (154.0, 176.5)    134.6 (125.7, 146.3)
 partition ring, from its pin        91.7 (89.8, 92.6)       71.4 (70.7, 72.3)       59.7 (58.9, 60.8)
-top core, from the top's pin        885.8 (847.8, 922.3)    not run                 570.6 (541.4, 602.3)
-top ring, from the top's pin        723.0 (720.8, 724.8)    not run                 463.0 (461.8, 463.8)
-top scan, ``shift``                 941.5 (896.6, 978.4)    not run                 605.4 (566.3, 637.5)
+top core, from the top's pin        1001.6 (967.4, 1026.6)  not run                 632.0 (607.9, 650.8)
+top ring, from the top's pin        753.5 (751.4, 755.3)    not run                 478.2 (477.2, 479.1)
+top scan, ``shift``                 1050.1 (978.2, 1075.8)  not run                 664.2 (611.9, 683.6)
 ==================================  ======================  ======================  ======================
 
 The partition's rows are the figures that its views step writes for each
 clock and corner (``build/ctu_part/views/ctu_part_<corner>_clocks.txt``,
 ``make views`` on the partition's routed layout). The top's rows come from
 the clock arrival report of the flat sessions (``make clock-arrivals`` on
-the sign-off outputs of commit 4b7c545). The partition's SRAM clock pins are
+the sign-off outputs of the top's layout of commit e2b8da8). The partition's SRAM clock pins are
 its latest sinks. In that report they stand 68.7 ps after the partition's
 registers at SS and 32.7 ps after them at FF.
 
@@ -201,7 +203,12 @@ the partitions' registers against the top's as follows, all within the
 -0.1 to +22.6 ps at FF, ``ring_clk`` -10.9 to +24.3 ps at SS and -0.8 to
 +18.7 ps at FF, ``scan_clk`` in ``shift`` -5.1 to +21.4 ps at SS and -1.3
 to +20.7 ps at FF. The top's own registers arrive at 964 ps at SS and
-598 ps at FF on ``core_clk`` (means).
+598 ps at FF on ``core_clk`` (means). On the sign-off's parasitics of the
+top's layout of commit e2b8da8, whose closing stage changed no clock cell:
+``core_clk`` +1.1 to +24.4 ps at SS and +3.0 to +22.6 ps at FF,
+``ring_clk`` -11.7 to +22.5 and -1.5 to +18.7 ps, ``scan_clk`` -1.1 to
++21.7 and +1.6 to +20.6 ps, with the top's registers at 1,001.6 ps at SS
+and 632.0 ps at FF.
 
 Port budgets and flat slack
 ---------------------------
@@ -250,24 +257,26 @@ Outside ``shift`` the scan data ports of the top carry nothing. Their setup
 is a false path there and their hold is checked.
 
 Flat timing crosses every partition port as one register-to-register path.
-The slack below is the worst such path of each port group, in ps, with the
-side that launches it. ``func`` and ``bist`` give the same figures. Where a
-group is not among the twenty worst paths of its check and clock in the
-boundary tables that ``make flat-timing`` writes, the slack is given as at
-least the twentieth.
+The slack below is the worst path through each port group over all eight
+copies, in ps, with the side that launches it, from the port tables that
+``make flat-timing`` writes (``<mode>_<corner>_ports.txt``), on the
+sign-off outputs of commit e2b8da8 at the top and a21ce72 at the partition.
+``func`` and ``bist`` give the same figures.
 
 ``func`` and ``bist``:
 
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``upd_*``                      top (arbiter)         +120.5       +478.9       >= +86.7   >= +23.8
-``vrd_credit``                 top                   >= +227.2    +521.4       >= +86.7   >= +23.8
-``upd_credit``                 partition             >= +227.2    >= +527.3    >= +86.7   >= +23.8
-``vrd_*``                      partition             +222.3       >= +527.3    +70.9      +17.9
-``ring_in_*``                  top or partition p-1  >= +1,521.1  >= +2,223.7  +152.7     +65.2
-``ring_out_*``                 partition 7           +1,380.6     +2,160.9     >= +174.1  >= +74.4
-``scan_in`` (chain 7)          top pin               false        false        +123.9     +58.2
+``upd_*``                      top (arbiter)         +212.2       +542.6       +132.3     +39.2
+``vrd_credit``                 top                   +254.9       +524.0       +117.5     +43.6
+``upd_credit``                 partition             +258.3       +541.7       +249.0     +117.7
+``vrd_*``                      partition             +226.0       +540.1       +72.8      +29.5
+``ring_in_*``                  partition p-1 (setup) +2,905.0     +3,910.8     +151.5     +60.9
+                               or top (hold)
+``ring_out_*``                 partition             +1,340.6     +2,121.2     +478.9     +240.2
+``scan_in``                    top pin               false        false        +86.6      +27.7
+``scan_out``                   partition             false        false        +203.1     +104.7
 =============================  ====================  ===========  ===========  =========  =========
 
 ``shift``:
@@ -275,18 +284,25 @@ Partition ports                Launched by           Setup SS     Setup FF     H
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``scan_in``                    top pin               +4,387.8     +5,164.6     +80.0      +42.8
-``scan_out``                   partition             +4,188.9     +5,075.7     +128.0     +72.6
-``vrd_*``                      partition             >= +4,454.4  >= +5,176.1  +80.2      +24.3
-``ring_out_*``                 partition 7           +4,353.0     +5,123.5     >= +196.0  >= +83.4
+``scan_in``                    top pin               +4,288.2     +5,115.7     +81.4      +25.6
+``scan_out``                   partition             +4,203.4     +5,031.0     +120.7     +28.9
+``vrd_*``                      partition             +9,593.4     +9,786.4     +165.2     +70.0
+``ring_out_*``                 partition             +4,357.7     +5,140.5     +868.8     +438.8
 =============================  ====================  ===========  ===========  =========  =========
 
-The other port groups in ``shift`` have at least +4,454.4 ps setup and
-+196.0 ps hold at SS, and +5,176.1 and +83.4 ps at FF.
+In ``shift`` no timed path crosses ``upd_*``, ``vrd_credit``,
+``upd_credit`` or ``ring_in_*``: their capturing flops hold ``scan_en`` at
+1, so their data inputs are deselected and the flat check takes out those
+checks (the proof is in ``flow/checks/flat_load.tcl``).
 
-At the top's own ports flat timing fails on hold, as listed under open
-items below. Its setup is met with +2.3 ps at SS in ``func`` and ``bist``,
-the level's worst path.
+Flat timing passes in every mode and corner on those outputs: setup
++9.5 ps at SS in ``func`` and ``bist`` (+42.8 ps in ``shift``), hold
++21.5 ps at SS and +6.4 ps at FF. The budgets count from the top's own
+reference registers, as the top's timing alone does (interface
+specification, section Top ports). With the source constraints, whose flat mean
+counts the partitions' registers, setup at SS is +3.6 ps
+(``make flat-timing-mean``). The top's own sign-off reads +10.8 ps of setup
+at SS, its worst path.
 
 Reset, start-up and the ring
 ----------------------------
@@ -394,16 +410,17 @@ Open items and what is not checked
 =========================================  ================================  ==================================================
 Item                                       Figure                            Reason
 =========================================  ================================  ==================================================
-surviving mutant at the top                1 (park store allocate inverted   equivalent at the top's ports; the bench check
-                                           where an entry takes its flush    that kills it reaches inside the design, which
-                                           flag)                             the sign-off refuses
+surviving mutant at the top                1 (park store allocate inverted   no difference found at the top's ports (argued,
+                                           where an entry takes its flush    not proven); the bench check that kills it
+                                           flag)                             reaches inside the design, which the sign-off
+                                                                             refuses
 throughput, random partitions              3,632 per 1,000 cycles, no        finite buffers before the partitions,
                                            locked limit                      see the plan, section Throughput and
                                                                              latency (design review R6)
 throughput, one arrival in ten early       3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
                                            locked limit                      R5)
-CI duration                                about 54 minutes, estimated,      the top's flow, most of it the ECO round
-                                           against an aim of 30
+CI duration                                1,725 s on commit 93c9267         not timed since the top's closing stage
+                                           (aim 30 minutes)                  (4 minutes in the working build) was added
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
 sign-off                                                                     Liberty views, and flat timing is the project's
                                                                              own check
@@ -450,5 +467,12 @@ Notes on these views:
 - The kit has one set of RC rules, so the three SPEF files differ only in
   the last digits.
 - Each mode's SDC is written out with its reference registers resolved and
-  holds no ``source`` line or helper procedure; ``make views`` fails if one
-  does not read back cleanly.
+  holds no ``source`` line, helper procedure or corner's library name;
+  ``make views`` fails if one does not read back cleanly with the slow
+  cells and with the fast ones. Until commit e2b8da8 the writer named the
+  slow library in every driving cell, and the SDC did not read at FF.
+- Each Liberty view and each SPEF is written in a session of its own with
+  only its corner's libraries loaded. In the views of the partition's
+  layout of commit a21ce72, clock to ``vrd_credit`` reads 353 ps (slow),
+  253 ps (typical) and 195 ps (fast) at the table's first entry, so the
+  fast view does not carry slow delays.

@@ -221,7 +221,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - top_clock_arrival.rst
    * - sign-off of both levels (commit a21ce72, make signoff; fresh-clone rebuild byte-identical)
      - both
-     - partition SIGNOFF PASS; top slack FAIL, routing group unfinished at landing
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on slack alone (28 of 29 groups passed)
      - +20.9 partition, -0.57 top (one endpoint)
      - -0.6 top
      - +10.0 partition, +6.4 top
@@ -229,3 +229,33 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - signoff_ctu_part.txt, signoff_ctu_top.txt, top_clock_arrival.rst
+   * - top closing stage (flow of commit e2b8da8 on the layout of a21ce72)
+     - ctu_top
+     - closing stage: 118 cells to SLVT, no cell moved
+     - -0.7 to +10.0 on the open extractor's parasitics (flow's constraints)
+     - 0
+     - +6.4, unchanged
+     - none
+     - unchanged (no wire changed)
+     - 340,338 um2 die
+     - top_closing.rst
+   * - flat timing on the top's reference (sign-off outputs of a21ce72, then e2b8da8)
+     - both
+     - flat, every mode at SS and FF
+     - -0.7 on a21ce72; +9.5 on e2b8da8 (+3.6 with the flat mean)
+     - n/a
+     - +6.4
+     - n/a
+     - n/a
+     - n/a
+     - top_closing.rst, flat_timing.txt
+   * - sign-off of both levels (ctu_part on commit e2b8da8, ctu_top on f3944d0)
+     - both
+     - partition SIGNOFF PASS; top SIGNOFF PASS (29 groups)
+     - +20.9 partition, +10.8 top
+     - 0
+     - +10.0 partition, +6.4 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - signoff_ctu_part.txt, signoff_ctu_top.txt, top_closing.rst
