@@ -259,3 +259,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - signoff_ctu_part.txt, signoff_ctu_top.txt, top_closing.rst
+   * - release runs (ctu_part on commit 90ac979, ctu_top on c52cce5, --release)
+     - both
+     - SIGNOFF PASS at both levels, nothing open; record figures within bounds
+     - +20.9 partition, +10.8 top
+     - 0
+     - +10.0 partition, +6.4 top
+     - none
+     - drc deck clean
+     - 32,551 and 340,338 um2 die
+     - signoff_release.txt
