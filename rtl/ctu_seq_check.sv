@@ -86,6 +86,7 @@ module ctu_seq_check (
 
   logic             any_free;
   logic [1:0]       free_way;
+  logic             in_order;
   logic             opening;
   logic             early;
 
@@ -108,11 +109,18 @@ module ctu_seq_check (
   logic [255:0]     occupancy_set;
   logic [255:0]     occupancy_clear;
   logic [255:0]     seen;
+  logic             tick;
+  logic             checking;
+  logic             check_pending;   // a tick came during the check
+  logic             check_end;
   logic             visit;
+  logic             visit_wait;
+  logic             visit_step;
   logic [7:0]       visit_index;
   logic             visit_due;
   logic             visit_freed;
   logic             pending_freed;
+  logic             offer;
 
   // PARKING ENTRY BASES IN THE READ STAGE
   // Entry (s + 64*w + a mod 64) for each way w: one 64-entry group per way.
@@ -218,21 +226,26 @@ module ctu_seq_check (
     end
   end
 
-  assign opening = arrival == '0 && syn && !ack;
-  assign early   = arrival[14:6] == '0 && arrival != '0;
+  // Arrival numbers go on across the connections of one 5-tuple, so a SYN
+  // with ACK clear opens a flow at any number: on a miss, and on a flow in
+  // state NONE, which holds only updates that overtook their SYN.
+  assign opening  = syn && !ack;
+  assign early    = arrival[14:6] == '0 && arrival != '0;
+  assign in_order = view.in_order || (opening && state.tcp == ST_NONE);
 
   // OUTCOME CLASSES
   // An eviction that finds bit N set leaves N alone, because that arrival is
   // a drain on its way back. A parked arrival whose entry is already free is
   // being expired, so it is not drained a second time.
   assign is_update   = seq_op.valid && seq_op.kind == KIND_UPDATE;
-  assign apply       = is_update && seq_hit && view.in_order;
-  assign park_hit    = is_update && seq_hit && view.ahead_near && !view.own_parked && !seq_occupied[seq_way];
-  assign retry_hit   = is_update && seq_hit && !view.in_order && !view.stale && !park_hit;
+  assign apply       = is_update && seq_hit && in_order;
+  assign park_hit    = is_update && seq_hit && !in_order && view.ahead_near && !view.own_parked &&
+                       !seq_occupied[seq_way];
+  assign retry_hit   = is_update && seq_hit && !in_order && !view.stale && !park_hit;
   assign create      = is_update && !seq_hit && opening && any_free;
-  assign provisional = is_update && !seq_hit && early && any_free && !seq_occupied[free_way];
+  assign provisional = is_update && !seq_hit && !opening && early && any_free && !seq_occupied[free_way];
   assign full_miss   = is_update && !seq_hit && (opening || early) && !any_free;
-  assign retry_miss  = is_update && !seq_hit && early && any_free && seq_occupied[free_way];
+  assign retry_miss  = is_update && !seq_hit && !opening && early && any_free && seq_occupied[free_way];
   assign evict       = seq_op.valid && seq_op.kind == KIND_EVICT && seq_valid;
   assign evict_move  = evict && seq_evict_found && !seq_evict_hold;
   assign evict_drain = evict_move && occupancy[seq_evict_index];
@@ -275,34 +288,59 @@ module ctu_seq_check (
   end
 
   // PARKING AGE
-  // In the first 256 cycles after a timer tick entry i is visited in cycle i,
-  // so every entry sees ticks exactly one period apart. An entry occupied at
-  // a visit is seen, and one still occupied and seen at the next visit is
-  // due. A due entry waits for the next visit while another expiry is
-  // pending.
-  assign visit       = timer_count[23:8] == '0;
-  assign visit_index = timer_count[7:0];
+  // A check starts at each timer tick and visits the entries in order, one a
+  // cycle. An entry occupied at a visit is seen, and one still occupied and
+  // seen at the next visit is due and is offered as an expiry. While another
+  // expiry waits for admission the check stays at a due entry, so every entry
+  // that falls due at a check is offered before the check ends. A tick during
+  // a check starts the next one as soon as it ends.
+  assign tick        = timer_count == '0;
+  assign visit       = checking;
   assign visit_due   = visit && occupancy[visit_index] && seen[visit_index];
+  assign visit_wait  = visit_due && !visit_freed && allow_expire && expire_valid;
+  assign visit_step  = visit && !visit_wait;
+  assign check_end   = visit_step && visit_index == 8'd255;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking      <= 1'b0;
+      check_pending <= 1'b0;
+      visit_index   <= '0;
+    end else begin
+      if (visit_step) begin
+        visit_index <= visit_index + 8'd1;
+      end
+      if (check_end) begin
+        checking      <= check_pending || tick;
+        check_pending <= 1'b0;
+      end else if (tick) begin
+        checking      <= 1'b1;
+        check_pending <= checking;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen <= '0;
     end else begin
       seen <= seen & ~occupancy_clear;
-      if (visit) begin
+      if (visit_step) begin
         seen[visit_index] <= occupancy[visit_index] && !visit_freed;
       end
     end
   end
 
   // An entry freed by a drain, a probe or the BIST flush is never offered,
-  // and a pending expiry whose entry is freed is withdrawn.
+  // and a pending expiry whose entry is freed is withdrawn. A due entry met
+  // while admission is closed stays seen, and is due again at the next check.
   assign visit_freed   = (drain_request && drain_index == visit_index) ||
                          (probe && probe_index == visit_index) ||
                          (flush_clear && flush_index == visit_index);
   assign pending_freed = (drain_request && drain_index == expire_index) ||
                          (probe && probe_index == expire_index) ||
                          (flush_clear && flush_index == expire_index);
+  assign offer         = visit_due && !visit_freed && allow_expire && !expire_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,7 +348,7 @@ module ctu_seq_check (
       expire_index <= '0;
     end else if (!allow_expire || expire_taken || (expire_valid && pending_freed)) begin
       expire_valid <= 1'b0;
-    end else if (!expire_valid && visit_due && !visit_freed) begin
+    end else if (offer) begin
       expire_valid <= 1'b1;
       expire_index <= visit_index;
     end
@@ -400,7 +438,7 @@ module ctu_seq_check (
       win.outcome <= seq_valid && state.tcp != ST_NONE ? OUT_RETRY : OUT_NO_FLOW;
     end else if (seq_op.kind == KIND_FLUSH || retry_hit || retry_miss) begin
       win.outcome <= OUT_RETRY;
-    end else if (is_update && seq_hit && view.stale) begin
+    end else if (is_update && seq_hit && !in_order && view.stale) begin
       win.outcome <= OUT_STALE;
     end else if (full_miss) begin
       win.outcome <= OUT_TABLE_FULL;

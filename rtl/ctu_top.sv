@@ -118,8 +118,11 @@ module ctu_top
   // The north synchronizer feeds one timed reset register, which feeds a
   // register for each row and each partition. Every engine port has its own
   // synchronizer so that ready and the verdict strobe fall at once when the
-  // reset asserts.
+  // reset asserts. Two stages ahead of the timed register keep the logic
+  // behind the ports out of reset until the fifth core edge after the north
+  // synchronizer clears, so that ready has fallen at every port by then.
   logic                core_rst_sync_n;
+  logic [1:0]          core_rst_hold_q;
   logic                core_rst_q;
   logic [ROWS-1:0]     row_rst_q;
   logic [NUM_PARTITIONS-1:0] part_core_rst_q;
@@ -132,7 +135,8 @@ module ctu_top
   );
 
   always_ff @(posedge core_tree_clk) begin
-    core_rst_q <= core_rst_sync_n;
+    core_rst_hold_q <= {core_rst_hold_q[0], core_rst_sync_n};
+    core_rst_q <= core_rst_hold_q[1];
     row_rst_q <= {ROWS{core_rst_q}};
     part_core_rst_q <= {NUM_PARTITIONS{core_rst_q}};
   end
