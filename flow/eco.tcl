@@ -38,12 +38,9 @@ proc open_band {} {
 
 set eco_dir $::env(ECO_RESULTS_DIR)
 file mkdir $eco_dir
-if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+set repair [expr {$setup_before < 0 || $hold_before < 0 || $slew_before > 0}]
+if {!$repair} {
   utl::info FLW 951 "Nothing to repair, the routed database stands as it is"
-  open_band
-  write_db $eco_dir/6_1_fill.odb
-  write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
-  return
 }
 
 # REPAIR
@@ -66,40 +63,44 @@ proc pin_places {} {
   return $places
 }
 
-remove_fillers
-if {[info exists ::env(PNR_ROUTED_REPAIR_TCL)] && $::env(PNR_ROUTED_REPAIR_TCL) ne ""} {
-  source $::env(PNR_ROUTED_REPAIR_TCL)
-} else {
-  set before [pin_places]
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
-  detailed_placement
-  set after [pin_places]
+if {$repair} {
+  remove_fillers
+  if {[info exists ::env(PNR_ROUTED_REPAIR_TCL)] && $::env(PNR_ROUTED_REPAIR_TCL) ne ""} {
+    source $::env(PNR_ROUTED_REPAIR_TCL)
+  } else {
+    set before [pin_places]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
+    detailed_placement
+    set after [pin_places]
 
-  set block [ord::get_db_block]
-  set touched 0
-  dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
+    set block [ord::get_db_block]
+    set touched 0
+    dict for {name pins} $after {
+      if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+      }
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
     }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr touched
+    utl::info FLW 952 "Rerouting $touched nets whose pins changed or moved"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
+      -droute_end_iter 64 -verbose 1
   }
-  utl::info FLW 952 "Rerouting $touched nets whose pins changed or moved"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $eco_dir/maze.log \
-    -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
 
 open_band
-drt::check_drc -output_file $::env(REPORTS_DIR)/eco_route_drc.rpt
+if {$repair} {
+  drt::check_drc -output_file $::env(REPORTS_DIR)/eco_route_drc.rpt
+}
 
 # WRITE
 write_db $eco_dir/6_1_fill.odb
