@@ -514,14 +514,17 @@ package ctu_ref_pkg;
       answer(id, engine, u, sig, outcome, f.state, drained);
     endfunction
 
+    // A SYN without ACK opens a flow at any arrival number, because arrival
+    // numbers go on across the connections of a reused key.
     function void admit(input int id, input int engine, input update_t u, input int set, input logic [15:0] sig);
       int w;
+      bit opening = u.flags[1] && !u.flags[4];
       settle(set);
       w = find(set, u.key);
       if (w >= 0) begin
         flow_way f = ways[set][w];
         logic [14:0] ahead = u.arrival - f.next;
-        if (ahead == 0)
+        if (ahead == 0 || (opening && f.state == NONE))
           apply(set, w, id, engine, u, sig, 0);
         else if (ahead < 64 && !f.parked[int'(u.arrival) % 64])
           park(set, w, id, engine, u);
@@ -532,7 +535,7 @@ package ctu_ref_pkg;
         return;
       end
       w = free_way(set);
-      if (u.arrival == 0 && u.flags[1] && !u.flags[4]) begin
+      if (opening) begin
         if (w < 0) begin
           answer(id, engine, u, sig, TABLE_FULL, NONE, 0);
         end else begin
