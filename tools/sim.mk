@@ -97,6 +97,41 @@ xcheck-part-netlist-bad: $(SIM_CELLS) $(CHECK_NETLIST_ctu_part)
 	$(call fails,$(call xcheck,ctu_part,netlist,+x_reset=ring,ctu_part_netlist_bad),\
 	  $(XCHECK_DIR)/ctu_part_netlist_bad.log,unknown ring valid)
 
+# PARTITION BENCHES AND RING RESET
+# The partition's bench for reused keys and for the expiry of a run of
+# parked updates, which sign-off runs as an extra bench, one run at a time.
+# The ring reset check holds the top's ring reset synchronizer over one edge,
+# so it reaches inside the design and is not a sign-off bench.
+BENCH_DIR = $(CHECKS)/bench
+RING_RESET_DIR = $(CHECKS)/ring_reset
+PART_BENCH_FILES = -f rtl/ctu_part.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
+  tb/ctu_part_cases_tb.sv
+
+# $(call part_bench,PLUSARGS,LOG)
+part_bench = $(call simulate,ctu_part_cases_tb,$(SIM_MODELS) $(PART_BENCH_FILES) $(1),$(2))
+
+# $(call expiry_run,PARKED,TIMEOUT)
+expiry_log = $(BENCH_DIR)/expiry_$(1)_$(2).log
+expiry_run = $(call passes,$(call part_bench,+test=expiry +parked=$(1) +timeout=$(2),$(call expiry_log,$(1),$(2))),\
+  $(call expiry_log,$(1),$(2)),^BENCH PASS) && grep '^FIGURE' $(call expiry_log,$(1),$(2))
+
+.PHONY: bench-reuse bench-expiry ring-reset-late
+
+bench-reuse: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call passes,$(call part_bench,+test=reuse,$(BENCH_DIR)/reuse.log),$(BENCH_DIR)/reuse.log,^BENCH PASS)
+
+bench-expiry: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call expiry_run,21,256)
+	$(call expiry_run,25,512)
+	$(call expiry_run,10,256)
+
+ring-reset-late: $(SIM_CELLS)
+	mkdir -p $(RING_RESET_DIR)
+	$(call passes,$(call simulate,ring_reset_late_tb,$(SIM_MODELS) -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_tb_clocks.sv \
+	  tests/ring_reset/ring_reset_late_tb.sv,$(RING_RESET_DIR)/ring_reset_late.log),$(RING_RESET_DIR)/ring_reset_late.log,^RING RESET PASS)
+
 # SCAN SHIFT
 # The chains are traced in the netlist, and a bench written from the trace
 # shifts a pattern through all of them at once.
@@ -211,3 +246,37 @@ flat-timing-placed: FLAT_CLOCKS = ideal
 flat-timing-placed: flat_sdc = $(ROOT)/constraints/ctu_top/$(1).sdc
 flat-timing-placed: $(FLAT_PLACED_DIR)/ctu_top.spef $(FLAT_PLACED_DIR)/ctu_part.spef
 	$(call flat_all,$(FLAT_PLACED_DIR)/timing,flat_placed_top,flat_placed_part)
+
+# RESET ASSERTION AT THE ENGINE PORTS
+# Ready and the verdict strobe fall through each port's own synchronizer
+# clear, and must be low before the edge at which the logic behind the port
+# takes its reset. The top is timed alone with the partition's timing view,
+# since every path of the check lies in the top, and one corner a session.
+# The inputs default to the sign-off run's, as for flat timing; a % in the
+# SPEF name stands for the corner.
+RESET_PORT_DIR = $(CHECKS)/reset_ports
+# Core periods from the first edge that samples the north synchronizer's
+# output to the edge that resets the logic behind the ports: two hold stages,
+# the timed reset register and the row register, which the ingress samples.
+RESET_PORT_PERIODS ?= 4
+# Ready and the verdict strobe fall within this time of core_rst_n falling.
+RESET_PORT_BOUND_PS ?= 2000
+RESET_PORT_NETLIST ?= $(FLAT_NETLIST_ctu_top)
+RESET_PORT_SPEF ?= $(call flat_spef,ctu_top,%)
+RESET_PORT_VIEWS ?= $(PART_VIEWS)
+reset_port_view = $(RESET_PORT_VIEWS)/ctu_part_$(if $(filter FF,$(1)),fast,slow).lib
+
+# $(call reset_port_session,CORNER)
+reset_port_session = RESET_PORT_CORNER=$(1) RESET_PORT_LIBS='$(call flat_libs,$(1)) $(call reset_port_view,$(1))' \
+  RESET_PORT_NETLIST=$(RESET_PORT_NETLIST) RESET_PORT_SPEF=$(subst %,$(1),$(RESET_PORT_SPEF)) \
+  RESET_PORT_SDC=$(ROOT)/constraints/ctu_top/func.sdc RESET_PORT_PERIODS=$(RESET_PORT_PERIODS) \
+  RESET_PORT_BOUND=$(RESET_PORT_BOUND_PS) RESET_PORT_OUT=$(RESET_PORT_DIR)/$(1) \
+  $(LAYPNR) -no_init -threads $(CHECK_THREADS) -exit $(ROOT)/flow/checks/reset_ports.tcl > $(RESET_PORT_DIR)/$(1).log 2>&1
+
+.PHONY: reset-ports
+reset-ports:
+	rm -rf $(RESET_PORT_DIR) && mkdir -p $(RESET_PORT_DIR)
+	@status=0; \
+	$(foreach c,$(FLAT_CORNERS),{ $(call reset_port_session,$(c)) && grep -q '^RESET PORTS PASS$$' $(RESET_PORT_DIR)/$(c).log; } || status=1; \
+	  grep -E '^(Error|$(c) )' $(RESET_PORT_DIR)/$(c).log || echo "$(c): no result, see $(RESET_PORT_DIR)/$(c).log";) \
+	if [ $$status -eq 0 ]; then echo "RESET PORTS PASS"; else echo "RESET PORTS FAIL"; exit 1; fi
