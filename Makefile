@@ -542,16 +542,35 @@ ci-top-checks: ci-top-route ci-part-checks
 .PHONY: views views-part views-top handoff-part handoff-top signoff
 views: views-part handoff-part views-top handoff-top
 
+# The own checks that a sign-off run needs besides the command's verdicts.
+OWN_CHECKS = check-floorplan check-floorplan-case vt-share-part vt-share-top vt-share-selftest xcheck-part xcheck-top \
+  scan-part scan-top scan-selftest gate-selftest gate-part gate-top flat-timing reset-ports ring-reset-late
+
+# A whole run passes on SIGNOFF PASS alone. A run of some checks passes when
+# every check that it ran passed.
+signoff_verdict = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  whole = sys.argv[2] == "whole"; \
+  ok = report["verdict"] == "PASS" if whole else all(c["status"] == "pass" for c in report["checks"].values()); \
+  sys.exit(0 if ok and report["checks"] else 1)' $(SIGNOFF_OUT)/$(1)/report.json $(2)
+
+# Every run and check goes on after a failure; the target fails at the end if
+# any did, with one verdict line each.
 signoff: views
-	-signoff run signoff/ctu_part.toml --record --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS)
-	-signoff run signoff/ctu_part_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_part_bist -j $(SIGNOFF_JOBS)
-	-signoff run signoff/ctu_top_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_top_bist -j $(SIGNOFF_BIST_JOBS) & \
-	  signoff run signoff/ctu_top.toml --record --out $(SIGNOFF_OUT)/ctu_top -j $(SIGNOFF_JOBS); wait
-	-$(MAKE) --no-print-directory --keep-going check-floorplan check-floorplan-case vt-share-part vt-share-top \
-	  vt-share-selftest xcheck-part xcheck-top scan-part scan-top scan-selftest gate-selftest gate-part gate-top flat-timing
-	for level in ctu_part ctu_top; do \
-	  $(PYTHON) -c 'import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))["verdict"])' \
-	    $$level $(SIGNOFF_OUT)/$$level/report.json; done
+	@mkdir -p $(SIGNOFF_OUT)/own; failed=; \
+	verdict() { if [ "$$2" -eq 0 ]; then echo "VERDICT $$1 PASS"; else echo "VERDICT $$1 FAIL"; failed="$$failed $$1"; fi; }; \
+	signoff run signoff/ctu_part.toml --record --out $(SIGNOFF_OUT)/ctu_part -j $(SIGNOFF_JOBS); \
+	$(call signoff_verdict,ctu_part,whole); verdict ctu_part $$?; \
+	signoff run signoff/ctu_part_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_part_bist -j $(SIGNOFF_JOBS); \
+	$(call signoff_verdict,ctu_part_bist,some); verdict ctu_part_bist $$?; \
+	signoff run signoff/ctu_top_bist.toml --only power,ir --out $(SIGNOFF_OUT)/ctu_top_bist -j $(SIGNOFF_BIST_JOBS) & bist=$$!; \
+	signoff run signoff/ctu_top.toml --record --out $(SIGNOFF_OUT)/ctu_top -j $(SIGNOFF_JOBS); \
+	$(call signoff_verdict,ctu_top,whole); verdict ctu_top $$?; \
+	wait $$bist; $(call signoff_verdict,ctu_top_bist,some); verdict ctu_top_bist $$?; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/own/$$check.log 2>&1; verdict $$check $$?; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF TARGET FAIL:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF TARGET PASS"
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit $(FLOW)/checks/check_floorplan.tcl
