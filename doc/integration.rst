@@ -344,7 +344,8 @@ Reset of each domain alone:
 
 - ``core_rst_n`` alone drops every update in flight without a verdict and
   returns tables, counters, traffic enable, seed and BIST state to their
-  reset values. ``eng<k>_upd_ready`` falls within two core cycles. Ring
+  reset values. ``eng<k>_upd_ready`` and ``eng<k>_vrd_valid`` fall at once,
+  within the bound of the interface specification (section Resets). Ring
   frames in flight are kept. A ring request to a node whose core side is in
   reset gets error code 1, and may still get it up to four ring cycles after
   the reset ends. Start-up then repeats from step 2.
@@ -365,8 +366,9 @@ Memory BIST:
 #. Read each partition's ``STATUS`` until bit 2 (done) is set. Bit 3 shows a
    failure and bits 17:4 the failing macros: key ways 0 to 3, state ways 0 to
    3, bitmap ways 0 to 3, then the parked store's low and high words.
-#. The partition clears its table again. Wait for node 0 ``STATUS`` bit 1
-   and enable traffic as at start-up.
+#. The partition clears its table again. Traffic may be enabled once done is
+   set; updates then wait in the partition's input queue until the sweep
+   ends.
 
 In the top bench's ``+test=bist`` run every partition showed done 3,025
 cycles after the first start write (3,108 in the run with a stuck bit),
@@ -379,8 +381,9 @@ An engine matches a verdict to its update by arrival number and signature
 (key hash bits 15..0), and two keys can share a signature. An engine must
 therefore hold back an update whose arrival number and signature equal those
 of one of its own outstanding updates until that update's verdict has
-arrived. It may send other updates meanwhile. The block does not check this
-rule.
+arrived. When the outstanding twin is parked, the wait lasts until it drains
+or expires. It may send other updates meanwhile. The block does not check
+this rule.
 
 Scan
 ----

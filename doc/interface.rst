@@ -83,9 +83,12 @@ shift that the segment offered. The value 15 means that the segment carried no
 window-scale option. Values 0 to 14 are shifts. When SYN is clear these bits
 are ordinary flags and are ignored.
 
-Arrival numbers count each flow's packets as the chip received them, from 0.
-The engine sends exactly one update for every arrival number, also for a
-packet that it drops. Arrival numbers are compared modulo 2^15.
+Arrival numbers count the packets of each key as the chip received them,
+from 0 for its first connection, and go on across later connections that
+reuse the key: a new connection's SYN carries the number after the last
+packet of the connection before it. The engine sends exactly one update for
+every arrival number, also for a packet that it drops. Arrival numbers are
+compared modulo 2^15.
 
 Verdict
 -------
@@ -96,7 +99,7 @@ Bits         Width   Field
 14:0         15      arrival number of the update
 30:15        16      flow signature, bits 15..0 of the key hash
 34:31        4       outcome
-38:35        4       TCP state of the flow after the update (0 where there is no flow)
+38:35        4       TCP state of the flow after the update (0 after a miss that creates nothing)
 39           1       drained: the update had been parked
 ===========  ======  ==============================================================
 
@@ -120,19 +123,21 @@ An engine matches a verdict to its packet by arrival number and signature. Two
 outstanding updates of one engine can carry the same pair when their keys'
 hashes agree in bits 15..0. The engine must hold back an update whose arrival
 number and signature equal those of one of its own outstanding updates until
-that verdict has arrived, and may send other updates meanwhile. The block does
-not check this rule.
+that verdict has arrived, and may send other updates meanwhile. When the
+outstanding twin is parked, the wait lasts until it drains or expires. The
+block does not check this rule.
 
 Engine ports
 ------------
 
 An update is taken at a rising edge of ``core_clk`` at which both
-``eng<k>_upd_valid`` and ``eng<k>_upd_ready`` are high. ``eng<k>_upd_ready``
-is low in every cycle in which ``core_rst_n`` is low, and low from reset until
-both of these hold: every partition has finished its clearing sweep, and the
-traffic-enable bit of the top's control register has been written to 1. It
-falls when that bit is written to 0, and it may fall at any time for flow
-control.
+``eng<k>_upd_valid`` and ``eng<k>_upd_ready`` are high. An engine may
+withdraw or change an update that has not been taken. ``eng<k>_upd_ready``
+falls when ``core_rst_n`` asserts (section Resets gives the bound), and is low
+from reset until both of these hold: every partition has finished its
+clearing sweep, and the traffic-enable bit of the top's control register has
+been written to 1. It falls when that bit is written to 0, and it may fall at
+any time for flow control.
 
 Every taken update gets exactly one verdict on ``eng<k>_vrd_valid`` of the same
 engine port ``k``, unless a core reset intervenes. A parked update's verdict
@@ -170,8 +175,9 @@ Let ``N`` be the flow's next expected arrival number and ``a`` the update's
 arrival number, and let ``ahead = (a - N) mod 2^15``.
 
 Hit (the set holds a valid way with this key)
-  * ``ahead = 0``: in order. The update is applied as described under TCP
-    state and window, and ``N`` becomes ``a + 1``.
+  * ``ahead = 0``, or a SYN with ACK clear on a flow in state NONE: in order.
+    The update is applied as described under TCP state and window, and ``N``
+    becomes ``a + 1``.
   * ``1 <= ahead <= 63``: the update parks, unless its parking entry is taken
     by another flow or its bitmap bit is already set; then the outcome is
     retry.
@@ -179,12 +185,13 @@ Hit (the set holds a valid way with this key)
   * ``ahead >= 16384``: stale.
 
 Miss (no valid way of the set holds this key)
-  * ``a = 0`` with SYN set and ACK clear: the flow is created in a free way
-    (outcome created). With no free way, the outcome is table full.
-  * ``1 <= a <= 63``: a provisional flow is made in a free way, in state NONE
-    with ``N = 0``, and the update parks there. With no free way the outcome
-    is table full. If its parking entry is taken the outcome is retry and no
-    way is taken.
+  * SYN set and ACK clear, at any arrival number: the flow is created in a
+    free way (outcome created), and ``N`` becomes ``a + 1``. With no free way,
+    the outcome is table full.
+  * any other update with ``1 <= a <= 63``: a provisional flow is made in a
+    free way, in state NONE with ``N = 0``, and the update parks there. With
+    no free way the outcome is table full. If its parking entry is taken the
+    outcome is retry and no way is taken.
   * otherwise: no flow.
 
 A way is free when its key is not valid, or when its state is NONE or CLOSED
@@ -192,10 +199,17 @@ and nothing is parked on it. The lowest-numbered free way is taken. A free way
 that still holds a key keeps answering for that key until it is taken.
 
 The provisional flow covers an update that overtakes its flow's first update.
-When arrival 0 then comes as a SYN, it creates the flow in that way, and the
-parked updates drain behind it. When arrival 0 is not a SYN, it is answered
-with no flow, and each parked update drains in turn and is answered with no
-flow as well.
+When the SYN then comes, at any arrival number, it creates the flow in that
+way, and the parked updates drain behind it. When arrival 0 comes and is not
+a SYN, it is answered with no flow, and each parked update drains in turn and
+is answered with no flow as well.
+
+A new connection on a reused key finds one of two tables. While the closed
+flow still holds its way, the SYN is in order there and row 1 creates the
+flow, and updates that overtake the SYN park on the closed flow and drain
+behind it. Once the way has been taken by another key, the SYN is a miss and
+creates the flow in a free way, and an update that overtakes it makes a
+provisional flow, or gets no flow when its arrival number is 64 or more.
 
 Parking and drain
 -----------------
@@ -218,18 +232,25 @@ and its verdict has drained set and goes to the engine that sent it, with its
 full signature.
 
 Parked-update timeout. A partition timer ticks every ``TIMEOUT`` core cycles
-(a register, 65,536 after reset), and each parking entry is checked once in
-the 256 cycles after a tick. An update that is still parked at two successive
-checks of its entry expires: it is answered with no flow if its flow is in
-state NONE, and with retry otherwise, with drained set in both cases, and its
-parking entry and bitmap bit are freed. ``N`` does not change. Expiries are
-answered one at a time, so when several entries fall due together, one may
-wait for the next check. Expiries count in ``EXPIRED`` and not in
-``DRAINED``. This reclaims
-provisional flows whose arrival 0 never comes (its update was answered before
-the provisional flow was made, the set was full, or the way was taken by
-another key), and gives an answer to every parked update within two timer
-periods of a lost arrival.
+(a register, 65,536 after reset). Each tick starts a check, which visits the
+parking entries in order, one a cycle. An update that is still parked at two
+successive checks of its entry is due, and expires: it is answered with no
+flow if its flow is in state NONE, and with retry otherwise, with drained set
+in both cases, and its parking entry and bitmap bit are freed. ``N`` does
+not change. Expiries count in ``EXPIRED`` and not in ``DRAINED``. This
+reclaims provisional flows whose SYN never comes (it was answered before the
+provisional flow was made, the set was full, or the way was taken by another
+key), and answers the updates parked behind a lost arrival.
+
+Due updates expire one at a time, in entry order, ahead of queued updates
+and behind drained updates and evictions, and each takes a verdict slot of
+its engine. The check stays at a due entry while the expiry before it waits
+for admission, so a check lasts 256 cycles and about six more for each due
+entry, and a tick that comes during a check starts the next check when it
+ends. While no drained update or eviction waits and the engines' verdict
+slots come back, every parked update is answered within
+``2 * TIMEOUT + 256 + 8 * D`` cycles of being taken, where ``D`` is the
+number of updates parked in the partition.
 
 Creation and provisional allocation write the way's whole state word and
 bitmap, so nothing of an earlier flow in that way survives.
@@ -295,7 +316,7 @@ window ``W`` and acknowledgment ``A``:
 * Row 4: ``scale[d]`` = the offered shift, ``maxwin[d] = W``,
   ``edge[d] = A + W``, and ``edge[o] = seq + 1 + maxwin[o]``.
 * Rows 3 and 5 to 9, when ACK is set: let ``E = A + (W << s)`` with ``s = 0``
-  if SYN is set and ``sc(d)`` otherwise. In states SYN_SENT and SYN_RECV,
+  if SYN is set and ``sc(d)`` otherwise. When ``S`` is SYN_SENT or SYN_RECV,
   ``edge[d] = E``. In the other states, ``edge[d] = E`` when
   ``(E - edge[d]) mod 2^32 < 2^31``, so the edge never moves back. In all these
   rows ``maxwin[d] = max(maxwin[d], W)``.
@@ -355,6 +376,10 @@ at its port to the cycle in which ``vrd_valid`` is high. The top's counts from
 the edge that takes the update to the cycle in which ``eng<k>_vrd_valid`` is
 high.
 
+An engine has at most one update on its way to each partition, so it sends
+one partition at most one update every six to seven cycles, by the rows
+between them (0.167 and 0.143 updates a cycle).
+
 Partition ports
 ---------------
 
@@ -404,7 +429,11 @@ Register ring
 
 The ring runs from ``ring_in`` through the top's node and each partition's
 node in turn, partition 0 first, and back through the top to ``ring_out``.
-Each node adds one ring cycle. A frame is 48 bits:
+Each node adds one ring cycle, and the top delays ``ring_in`` by three ring
+cycles ahead of its node. A frame therefore takes ``NUM_PARTITIONS + 4`` ring
+cycles from ``ring_in`` to ``ring_out`` (12 with eight partitions), and the
+top's node takes a frame three ring cycles after ``ring_in`` samples it. A
+frame is 48 bits:
 
 =======  ======  ===================================================
 Bits     Width   Field
@@ -423,8 +452,9 @@ address, in a later ring cycle in which no frame arrives at it. A controller
 that sends a frame in every ring cycle gets the responses once it pauses. The
 node takes a frame in every ring cycle, and performs its requests in order.
 
-Errors with code 2 or 3 are the exception: they replace the refused request
-in its own ring cycle, so a refusal needs no storage in the node.
+Errors with code 2, and the top's refusal of a partition BIST start (code 3),
+replace the refused request in its own ring cycle. Every other error comes in
+a later ring cycle, like a response.
 
 A response to a read carries the register's value, and to a write the value
 written. A read of a write-only register returns 0. An error carries a code
@@ -451,7 +481,7 @@ Address  Name            Access  Reset       Meaning
 =======  ==============  ======  ==========  ========================================================
 0x000    ``ID``          R       0x43540000  bits 3:0 give ``NUM_PARTITIONS``
                                  + count
-0x001    ``CTRL``        RW      0           bit 0 traffic enable
+0x001    ``CTRL``        RW      0           bit 0 traffic enable; bits 31:1 read as 0
 0x002    ``SEED``        RW      0xFFFFFFFF  hash seed; a write is refused unless traffic is disabled
                                              and no update has been taken since the core reset
 0x003    ``STATUS``      R       see text    bit 0 traffic enabled, bit 1 every partition has ended
@@ -462,7 +492,9 @@ Address  Name            Access  Reset       Meaning
 =======  ==============  ======  ==========  ========================================================
 
 The top's node also refuses, with code 3, a write to a partition's ``CTRL``
-register that sets the BIST start bit while traffic is enabled.
+register that sets the BIST start bit while traffic is enabled, as last
+performed when the frame passes the top's node (a start sent before the
+``CTRL`` write's response may meet either value).
 
 Partition registers (node ``1 + p``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,15 +509,18 @@ Address  Name            Access  Reset       Meaning
                                              sweep or BIST runs, or while the input queue, the
                                              pipeline, the drain buffer or the verdict queue
                                              holds an update
-0x002    ``STATUS``      R       0           bit 0 sweep ended, bit 1 BIST running, bit 2 BIST done,
-                                             bit 3 BIST failed, bits 17:4 failing macros
+0x002    ``STATUS``      R       0           bit 0 sweep ended (1 through BIST until the sweep after
+                                             it starts), bit 1 BIST running, bit 2 BIST done, bit 3
+                                             BIST failed, bits 17:4 failing macros
 0x003    ``EVICT``       W       none        bits 7:0 set, bits 9:8 way; refused (code 3) while an
                                              eviction is still pending
 0x004    ``TIMEOUT``     RW      65536       parked-update timer period in core cycles, 256 to
-                                             2^24 - 1; other values are refused (code 3)
+                                             2^24 - 1; other values are refused (code 3); a write
+                                             applies to the period under way
 0x010    ``APPLIED``     R       0           snapshot counters, one for each outcome in code order:
   to                                         applied, out of window, created, no flow, table full,
-0x016                                        stale, retry
+0x016                                        stale, retry, counting every verdict by its outcome,
+                                             drained, expired and flushed ones included
 0x017    ``PARKED``      R       0           snapshot: updates parked
 0x018    ``DRAINED``     R       0           snapshot: updates drained
 0x019    ``EXPIRED``     R       0           snapshot: parked updates that expired
@@ -504,21 +539,34 @@ together, for at least four cycles of their clock.
 Core reset alone
   Every update in flight is dropped without a verdict, and the tables,
   counters, configuration (traffic enable, seed) and BIST state return to
-  their reset values. ``eng<k>_upd_ready`` falls within two core cycles of
-  the reset asserting, before the logic behind the port is in reset, and
-  stays low until the sweeps end and traffic is enabled again. A ring request
-  to a node whose core side is in reset gets error code 1. Ring frames in
-  flight are kept.
+  their reset values. ``eng<k>_upd_ready`` and ``eng<k>_vrd_valid`` fall
+  within 2.0 ns of ``core_rst_n`` falling, through the reset synchronizer
+  beside each port, and ready stays low until the sweeps end and traffic is
+  enabled again. The logic behind the ports takes its reset at the fifth
+  rising edge of ``core_clk`` after the reset reaches the top's north
+  synchronizer, which is more than 380 ps after both have fallen. Ready falls
+  at a time unrelated to ``core_clk``: an update that an engine sees taken in
+  that cycle is an update in flight at the reset. A ring request to a node
+  whose core side is in reset gets error code 1, and so does a request still
+  queued in a node when its core reset asserts. Ring frames in flight are
+  kept.
 
 Ring reset alone
   Ring frames in flight and requests queued in the nodes are dropped. A
   request already passed to the core side may still take effect, but its
-  response is dropped. Configuration, counters, tables and traffic are not
-  touched.
+  response is dropped. ``ring_out`` may carry frames for up to four ring
+  cycles after ``ring_rst_n`` falls. Configuration, counters, tables and
+  traffic are not touched.
 
-After each reset ends, the first access is served normally: an update offered
-in the first cycle in which ``eng<k>_upd_ready`` is high is taken, and a ring
-frame sent in the first ring cycle after ``ring_rst_n`` rises is taken. A node
+After each reset ends, the first access is served normally. An update
+offered in the first cycle in which ``eng<k>_upd_ready`` is high is taken.
+The block samples ``ring_in`` at every rising edge of ``ring_clk``, and a
+frame sampled while ``ring_rst_n`` is low is dropped. From the second edge
+after ``ring_rst_n`` rises every frame is taken, so a frame sent in the first
+ring cycle after the release is taken. A frame sampled at the first edge
+after the release is taken as well, unless the release came within the
+recovery time of the top's ring reset synchronizer before that edge; then it
+is dropped without an error. A node
 learns of its core side's reset through a synchronizer, so a request that
 reaches it within four ring cycles after ``core_rst_n`` rises may still get
 error code 1.

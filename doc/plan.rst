@@ -379,10 +379,13 @@ Resets are asserted asynchronously at the top's pins and released through
 the top's synchronizers. They reach the partitions and the top's own flops as
 registered, timed signals, and every datapath flop has a synchronous reset,
 so every flop can take a scan flop. Only the synchronizers have asynchronous
-resets, and they stay out of the chains. ``eng<k>_upd_ready`` falls within two core
-cycles of ``core_rst_n`` asserting, through the synchronizer beside its
-port, and so before the logic behind the port takes its synchronous reset at
-the third core edge.
+resets, and they stay out of the chains. ``eng<k>_upd_ready`` and
+``eng<k>_vrd_valid`` fall through the synchronizer beside each port. Two
+stages between the north synchronizer and the timed reset register hold the
+logic behind the ports out of reset until the fifth core edge after the north
+synchronizer clears, which leaves the path from the pin through the farthest
+port's synchronizer to its pins more than three core periods less the
+engine's 380 ps. The layout's reset check times that path at both corners.
 
 Power
 -----
