@@ -498,7 +498,7 @@ ci-models:
 	$(ci_make) $(SIM_CELLS)
 
 ci-rtl: ci-models
-	$(ci_make) check-floorplan-case vt-share-selftest xcheck-part xcheck-top
+	$(ci_make) check-floorplan-case vt-share-selftest xcheck-part xcheck-top ring-reset-late
 
 # PARTITION
 # The flow through detailed routing, the ECO round, GDS and the views that
@@ -533,6 +533,7 @@ ci-top-gate: ci-top-route
 
 ci-top-checks: ci-top-route ci-part-checks
 	$(ci_make) equivalence-top vt-share-top scan-top
+	$(ci_make) reset-ports RESET_PORT_NETLIST=$(BUILD)/ctu_top/final/ctu_top.v RESET_PORT_SPEF=$(BUILD)/ctu_top/final/ctu_top.spef
 
 # HAND-OFF AND SIGN-OFF
 # views: each level's GDS, LEF, Liberty, netlist, parasitics and SDC from
