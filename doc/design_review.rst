@@ -3,9 +3,10 @@ Design review
 
 We track two sets of findings against the plan here: D1 to D13 from the
 plan's own review, and R1 to R6, a second set of cases found later by
-reading the plan and the requirements. Each row gives the failing case, its
-severity, the fix or the reason for none, and the test or run that covers
-it.
+reading the plan and the requirements. L1 to L8 are changes that layout
+forced, and F1 to F5 faults found in release 1.1. Each row gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it.
 
 First review
 ------------
@@ -199,8 +200,8 @@ review of the plan starts from it.
      - The raw core reset reached the bottom row's engine synchronizers in
        1.41 ns, over the one-period bound.
      - minor
-     - Bound of two core periods, which still drops ready before the logic
-       behind the port takes its reset.
+     - Bound of two core periods at the synchronizers' clears. That bound
+       alone did not keep ready ahead of the logic's reset (F4).
      - top placed timing; sign-off constrained and exceptions at the top
    * - L4
      - The seed's hash term crossed 900 um to the bottom rows in one cycle.
@@ -241,3 +242,56 @@ review of the plan starts from it.
        reroutes only the changed nets.
      - sign-off electrical at the top passes with no pin over the limit
        (commit 4b7c545); top routing record
+
+Faults found in release 1.1
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Key K closes at arrival 70 and another key's SYN takes its way. K's
+       new connection sends its SYN at 71: a miss, which created only at
+       arrival 0, so the connection got no flow.
+     - serious
+     - Arrival numbers go on across connections of a key. A SYN with ACK
+       clear creates on a miss at any number and is in order on a flow in
+       state NONE. An update at 64 or more that overtakes the SYN after
+       the key left the table still gets no flow (open).
+     - partition extra bench ``+test=reuse``
+   * - F2
+     - 21 updates park behind a lost arrival at TIMEOUT 256; the last is
+       answered 1,503 cycles after it parked, since the check passed due
+       entries by while an expiry waited.
+     - minor
+     - The check stays at a due entry until the expiry ahead is admitted.
+     - partition extra bench ``+test=expiry`` (553 cycles, bound 936)
+   * - F3
+     - ``ring_rst_n`` rises inside the synchronizer's recovery time before
+       the edge that samples the first frame, which then meets the top's
+       node in reset and is dropped.
+     - minor
+     - None in the RTL: one more delay stage takes a frame sampled while
+       the reset is low, which the top bench's ring reset run refuses. The
+       specification states which frames around the release are taken.
+     - ``make ring-reset-late``; top bench ``+test=ring_reset``
+   * - F4
+     - The bottom row's ready fell 1,880 ps after ``core_rst_n`` at SS,
+       later than 380 ps before the third core edge, at which the ingress
+       took its reset.
+     - serious
+     - Two stages after the north synchronizer move that reset to the fifth
+       edge; the path through each port's clear is timed to the pins.
+     - ``make reset-ports`` at SS and FF
+   * - F5
+     - ``make signoff`` ended with status 0 whatever failed.
+     - minor
+     - Every run and check runs to the end, with a verdict line each, and
+       the target fails if any failed.
+     - the sign-off run of ``make signoff``
