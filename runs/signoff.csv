@@ -1,34 +1,34 @@
 name,figure,value
 ctu_part,bench_partition_latency_cycles,9
-ctu_part,cell_area_um2,5429.78
+ctu_part,cell_area_um2,5404.7
 ctu_part,core_area_um2,28529.7
 ctu_part,die_area_um2,32551
 ctu_part,excepted_endpoints,408
 ctu_part,exceptions,7
-ctu_part,hold_slack_ns,0.009958
+ctu_part,hold_slack_ns,0.009486
 ctu_part,max_delays_ns,0.84
 ctu_part,period_ns,0.84
-ctu_part,power_mw,21.1901
-ctu_part,setup_slack_ns,0.02086
-ctu_part,synth_cells,29585
-ctu_part,timed_endpoints,47217
-ctu_part,wire_length_um,444487
+ctu_part,power_mw,21.0582
+ctu_part,setup_slack_ns,0.065078
+ctu_part,synth_cells,29722
+ctu_part,timed_endpoints,47277
+ctu_part,wire_length_um,406477
 ctu_top,bench_bist_cycles,3025
 ctu_top,bench_even_updates_per_1000_cycles,4000
 ctu_top,bench_random_updates_per_kcycle,3632
 ctu_top,bench_reorder_updates_per_kcycle,3611
 ctu_top,bench_updates_per_kcycle,4000
 ctu_top,bench_verdict_latency_cycles,19
-ctu_top,cell_area_um2,23147.6
+ctu_top,cell_area_um2,22097
 ctu_top,core_area_um2,340338
 ctu_top,die_area_um2,340338
 ctu_top,excepted_endpoints,936
 ctu_top,exceptions,10
-ctu_top,hold_slack_ns,0.00639
+ctu_top,hold_slack_ns,0.004162
 ctu_top,max_delays_ns,2.52
 ctu_top,period_ns,0.84
-ctu_top,power_mw,216.852
-ctu_top,setup_slack_ns,0.010806
-ctu_top,synth_cells,73807
-ctu_top,timed_endpoints,238879
-ctu_top,wire_length_um,3.40965e+06
+ctu_top,power_mw,215.514
+ctu_top,setup_slack_ns,0.013859
+ctu_top,synth_cells,73598
+ctu_top,timed_endpoints,238891
+ctu_top,wire_length_um,3.30851e+06
