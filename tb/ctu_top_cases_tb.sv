@@ -1,0 +1,243 @@
+// Testbench of the top for the outcomes of the sequence stage in every partition.
+`timescale 1ns / 1ps
+
+module ctu_top_cases_tb;
+
+  import ctu_ref_pkg::*;
+
+  localparam int PARTITIONS = 8;
+  localparam real WATCHDOG_US = 60.0;
+
+  // CLOCKS
+  logic core_clk;
+  logic ring_clk;
+
+  ctu_tb_clocks clocks (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk)
+  );
+
+  // DUT
+  logic     core_rst_n = 1'b0;
+  logic     ring_rst_n = 1'b0;
+  logic     upd_valid[8];
+  logic     upd_ready[8];
+  update_t  upd_data[8];
+  logic     vrd_valid[8];
+  verdict_t vrd_data[8];
+  logic     ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic     ring_out_valid;
+  logic [47:0] ring_out_data;
+
+  ctu_top dut (
+    .core_clk      (core_clk),
+    .ring_clk      (ring_clk),
+    .scan_clk      (1'b0),
+    .core_rst_n    (core_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .eng0_upd_valid(upd_valid[0]),
+    .eng0_upd_ready(upd_ready[0]),
+    .eng0_upd_data (upd_data[0]),
+    .eng0_vrd_valid(vrd_valid[0]),
+    .eng0_vrd_data (vrd_data[0]),
+    .eng1_upd_valid(upd_valid[1]),
+    .eng1_upd_ready(upd_ready[1]),
+    .eng1_upd_data (upd_data[1]),
+    .eng1_vrd_valid(vrd_valid[1]),
+    .eng1_vrd_data (vrd_data[1]),
+    .eng2_upd_valid(upd_valid[2]),
+    .eng2_upd_ready(upd_ready[2]),
+    .eng2_upd_data (upd_data[2]),
+    .eng2_vrd_valid(vrd_valid[2]),
+    .eng2_vrd_data (vrd_data[2]),
+    .eng3_upd_valid(upd_valid[3]),
+    .eng3_upd_ready(upd_ready[3]),
+    .eng3_upd_data (upd_data[3]),
+    .eng3_vrd_valid(vrd_valid[3]),
+    .eng3_vrd_data (vrd_data[3]),
+    .eng4_upd_valid(upd_valid[4]),
+    .eng4_upd_ready(upd_ready[4]),
+    .eng4_upd_data (upd_data[4]),
+    .eng4_vrd_valid(vrd_valid[4]),
+    .eng4_vrd_data (vrd_data[4]),
+    .eng5_upd_valid(upd_valid[5]),
+    .eng5_upd_ready(upd_ready[5]),
+    .eng5_upd_data (upd_data[5]),
+    .eng5_vrd_valid(vrd_valid[5]),
+    .eng5_vrd_data (vrd_data[5]),
+    .eng6_upd_valid(upd_valid[6]),
+    .eng6_upd_ready(upd_ready[6]),
+    .eng6_upd_data (upd_data[6]),
+    .eng6_vrd_valid(vrd_valid[6]),
+    .eng6_vrd_data (vrd_data[6]),
+    .eng7_upd_valid(upd_valid[7]),
+    .eng7_upd_ready(upd_ready[7]),
+    .eng7_upd_data (upd_data[7]),
+    .eng7_vrd_valid(vrd_valid[7]),
+    .eng7_vrd_data (vrd_data[7]),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      ()
+  );
+
+  ctu_ring_master ring (
+    .clk      (ring_clk),
+    .out_valid(ring_in_valid),
+    .out_data (ring_in_data),
+    .in_valid (ring_out_valid),
+    .in_data  (ring_out_data)
+  );
+
+  ctu_tb_traffic traffic (
+    .clk(core_clk)
+  );
+
+  // BENCH STATE
+  bit checking;
+  bit enabled;
+
+  // ENGINE PORTS
+  // Each engine keeps offering its update until it is taken.
+  always @(posedge core_clk) begin
+    traffic.tick();
+    for (int e = 0; e < 8; e++) begin
+      if (checking && !enabled && upd_ready[e] === 1'b1)
+        traffic.fail($sformatf("engine %0d ready before traffic was enabled", e));
+      if (checking && core_rst_n && upd_valid[e] && upd_ready[e])
+        traffic.taken(e);
+      if (checking && core_rst_n && vrd_valid[e])
+        traffic.answered(e, vrd_data[e]);
+    end
+    for (int e = 0; e < 8; e++) begin
+      pending_t head;
+      if (traffic.ready_to_offer(e, head)) begin
+        upd_valid[e] <= 1'b1;
+        upd_data[e] <= head.upd;
+      end else begin
+        upd_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  // WATCHDOG
+  // Shorter than the clock module's own, since the whole run takes a few
+  // microseconds.
+  initial begin
+    #(WATCHDOG_US * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us", WATCHDOG_US);
+    $finish;
+  end
+
+  // POWER-ON AND TRAFFIC ENABLE
+  task automatic power_on();
+    repeat (8) @(negedge core_clk);
+    repeat (6) @(negedge ring_clk);
+    ring.forget();
+    ring_rst_n = 1'b1;
+    @(posedge core_clk);
+    #(clocks.core_period * 0.6);
+    core_rst_n = 1'b1;
+    checking = 1'b1;
+  endtask
+
+  task automatic enable_traffic();
+    int waited = 0;
+    ring.write_reg(0, TOP_CTRL, 32'h1);
+    enabled = 1'b1;
+    while (upd_ready[0] !== 1'b1) begin
+      @(posedge core_clk);
+      if (++waited > 2000) begin
+        traffic.fail("engine 0 never became ready");
+        return;
+      end
+    end
+  endtask
+
+  // UPDATES
+  function automatic update_t syn(input key_t key, input int arrival);
+    return make_update(key, arrival, 0, syn_flags(NO_SCALE, 0), 1, 0, 30000);
+  endfunction
+
+  function automatic update_t syn_ack(input key_t key, input int arrival);
+    return make_update(key, arrival, 1, syn_flags(NO_SCALE, 1), 1, 2, 30000);
+  endfunction
+
+  function automatic update_t data(input key_t key, input int arrival);
+    return make_update(key, arrival, 0, ACK, 2, 2, 30000);
+  endfunction
+
+  task automatic step(input int engine, input update_t u, input int outcome, input int state);
+    int id;
+    traffic.step(engine, u, outcome, state, 0, id);
+  endtask
+
+  // CASES OF ONE PARTITION
+  // Every outcome here is decided by the sequence stage, each key in a set
+  // of its own, and each case from another engine.
+  task automatic partition_cases(input int p);
+    int base = 32 * p;
+    key_t filled[4];
+
+    // Misses that create nothing
+    step(p % 8, data(traffic.key_at(p, base + 1), 100), NO_FLOW, NONE);
+    step((p + 1) % 8, syn_ack(traffic.key_at(p, base + 2), 0), NO_FLOW, NONE);
+
+    // The second arrival 0 breaks the engine's rule of one update for each
+    // arrival number on purpose: the number is consumed, so it is stale.
+    begin
+      key_t k = traffic.key_at(p, base + 3);
+      step((p + 2) % 8, syn(k, 0), CREATED, SYN_SENT);
+      step((p + 3) % 8, syn(k, 0), STALE, SYN_SENT);
+    end
+
+    // Four flows fill a set, and a fifth key's SYN finds no free way
+    for (int w = 0; w < 4; w++) begin
+      filled[w] = traffic.key_at(p, base + 4);
+      step((p + 4 + w) % 8, syn(filled[w], 0), CREATED, SYN_SENT);
+    end
+    step((p + 5) % 8, syn(traffic.key_at(p, base + 4), 0), TABLE_FULL, NONE);
+  endtask
+
+  // COUNTERS
+  task automatic check_counters();
+    ring.write_reg(0, TOP_SNAPSHOT, 32'h1);
+    ring.expect_reg(0, TOP_TAKEN, 32'(traffic.sb.taken_count));
+    ring.expect_reg(0, TOP_VERDICTS, 32'(traffic.sb.verdict_count));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring.write_reg(1 + p, PART_CTRL, 32'h2);
+      for (int o = 0; o < OUTCOMES; o++)
+        ring.expect_reg(1 + p, PART_COUNTERS + 10'(o), 32'(traffic.sb.outcome_count[p][o]));
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    string test;
+    checking = 1'b0;
+    enabled = 1'b0;
+    for (int e = 0; e < 8; e++) begin
+      upd_valid[e] = 1'b0;
+      upd_data[e] = '0;
+    end
+    test = "cases";
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(11));
+    traffic.sb = new(PARTITIONS, 200);
+    if (test != "cases")
+      traffic.fail($sformatf("no test %s", test));
+    power_on();
+    enable_traffic();
+    for (int p = 0; p < PARTITIONS; p++)
+      partition_cases(p);
+    check_counters();
+    ring.expect_none_left();
+    traffic.finish(ring.failures);
+  end
+
+endmodule
