@@ -127,6 +127,16 @@ bench-expiry: $(SIM_CELLS)
 	$(call expiry_run,25,512)
 	$(call expiry_run,10,256)
 
+# The top's bench for the outcomes of the sequence stage in every partition
+TOP_CASES_FILES = -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
+  tb/ctu_top_cases_tb.sv
+
+.PHONY: bench-top-cases
+bench-top-cases: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call passes,$(call simulate,ctu_top_cases_tb,$(SIM_MODELS) $(TOP_CASES_FILES) +test=cases,$(BENCH_DIR)/top_cases.log),\
+	  $(BENCH_DIR)/top_cases.log,^BENCH PASS)
+
 ring-reset-late: $(SIM_CELLS)
 	mkdir -p $(RING_RESET_DIR)
 	$(call passes,$(call simulate,ring_reset_late_tb,$(SIM_MODELS) -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_tb_clocks.sv \
