@@ -269,3 +269,33 @@ estimated wires; routed runs are timed on the final report's extraction.
      - drc deck clean
      - 32,551 and 340,338 um2 die
      - signoff_release.txt
+   * - new RTL, partition place with a due vector for expiries (RTL between 00da3c2 and its parent)
+     - ctu_part
+     - stopped at scan stitching: 7,011 core-domain scan flops over seven chains of 1,000
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 32,515 cells at synthesis
+     - reuse_expiry_resets.rst
+   * - both levels from synthesis on the RTL of commit 00da3c2 (make signoff on commit ee2edb7)
+     - both
+     - SIGN-OFF TARGET PASS: SIGNOFF PASS at both levels, BIST-mode runs, own checks, flat timing; fresh-clone rebuild byte-identical
+     - +65.1 partition, +13.9 top
+     - 0
+     - +9.5 partition, +4.2 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - reuse_expiry_resets.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
+   * - partition release run (commit 3078fe3, --release)
+     - ctu_part
+     - SIGNOFF PASS, nothing open; record figures within bounds
+     - +65.1
+     - 0
+     - +9.5
+     - none
+     - drc deck clean
+     - 32,551 um2 die
+     - signoff_release.txt
