@@ -202,6 +202,31 @@ module ctu_top_cases_tb;
       step((p + 4 + w) % 8, syn(filled[w], 0), CREATED, SYN_SENT);
     end
     step((p + 5) % 8, syn(traffic.key_at(p, base + 4), 0), TABLE_FULL, NONE);
+
+    parked_entry_case(p);
+  endtask
+
+  // ANOTHER SET'S PARKING ENTRY
+  // A flow in set base + 8 parks arrival 2 in entry base + 10. A late update
+  // that misses in set base + 5 maps to the same entry through way 0 and
+  // arrival 69, and must still get no flow, since only an early miss can
+  // retry on a taken entry.
+  task automatic parked_entry_case(input int p);
+    int base = 32 * p;
+    int parked;
+    key_t flow = traffic.key_at(p, base + 8);
+
+    step((p + 6) % 8, syn(flow, 0), CREATED, SYN_SENT);
+    traffic.send((p + 7) % 8, make_update(flow, 2, 0, ACK, 2, 3, 30000), parked);
+    traffic.wait_cycles(40);
+    traffic.expect_open(parked);
+
+    step(p % 8, data(traffic.key_at(p, base + 5), 69), NO_FLOW, NONE);
+
+    // Arrival 1 releases the parked update, so the partition ends quiet
+    step((p + 1) % 8, syn_ack(flow, 1), APPLIED, SYN_RECV);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, ESTABLISHED, 1);
   endtask
 
   // COUNTERS
