@@ -11,11 +11,10 @@ in the interface specification, and the budgets and floorplan are derived in
 the plan.
 
 Every figure below names the run that made it. Where a passage names no
-run, it is the sign-off run of each level on commit 4b7c545 (``signoff run
---record``), or flat timing of both levels on the outputs of those runs
-(``make flat-timing``). The latest flat timing is recorded in
-``runs/flat_timing.txt``. Figures marked as estimates rest on the SRAM
-macros' typical-only model.
+run, it is the sign-off run of ``make signoff`` on commit ee2edb7, or flat
+timing of both levels on the outputs of that run (``make flat-timing``).
+The latest flat timing is recorded in ``runs/flat_timing.txt``. Figures
+marked as estimates rest on the SRAM macros' typical-only model.
 
 Floorplan
 ---------
@@ -111,20 +110,23 @@ top 2%, since their drops add. Every figure in this table is an estimate.
 ==========  =====  ===================  ==================  ====================  ======================
 Level       Share  Drop, ``func``       Power, ``func``     Drop, ``bist``        Power, ``bist``
 ==========  =====  ===================  ==================  ====================  ======================
-ctu_part    1%     0.55% VDD,           21.2 mW             0.55% VDD,            47.5 mW
-                   0.52% VSS                                0.52% VSS
-ctu_top     2%     0.90% VDD,           216.9 mW            1.26% VDD,            401.3 mW, of which
-                   0.96% VSS                                1.41% VSS             382.5 mW in the
+ctu_part    1%     0.42% VDD,           21.06 mW            0.43% VDD,            47.4 mW
+                   0.44% VSS                                0.45% VSS
+ctu_top     2%     0.79% VDD,           215.5 mW            1.26% VDD,            402.3 mW, of which
+                   0.91% VSS                                1.41% VSS             382.5 mW in the
                                                                                   partitions
 ==========  =====  ===================  ==================  ====================  ======================
 
-The ``func`` figures come from the sign-off runs of commits e2b8da8
-(partition) and f3944d0 (top), with
-the activity of the partition bench's ``+test=basic`` run and the top
-bench's ``+test=workload`` run. The ``bist`` figures come from the BIST-mode
-configurations (power and drop only, ``+test=bist``) on the same layouts,
-run on commit e2b8da8. Power is taken at the
-typical corner. The top counts each partition at its own run's power.
+The ``func`` figures come from the sign-off run of ``make signoff`` on
+commit ee2edb7, with the activity of the partition bench's ``+test=basic``
+run and the top bench's ``+test=workload`` run. The ``bist`` figures come
+from the BIST-mode configurations (power and drop only, ``+test=bist``) on
+the same layouts in the same run. Power is taken at the typical corner. In
+``func`` the top counts each partition at the power of the partition's own
+run. In ``bist`` the top's configuration still counts each partition at
+47.81 mW, the figure that it took from an earlier partition run (commit
+7809e17), so its 382.5 mW in the partitions does not rest on this run's
+partition figure.
 
 Clocks
 ------
@@ -147,20 +149,21 @@ parentheses), in ps:
 ==================================  ======================  ======================  ======================
 Tree                                SS                      TT                      FF
 ==================================  ======================  ======================  ======================
-partition core, from its pin        214.1 (202.0, 230.6)    163.8 (154.0, 176.5)    134.6 (125.7, 146.3)
-partition ring, from its pin        91.7 (89.8, 92.6)       71.4 (70.7, 72.3)       59.7 (58.9, 60.8)
-top core, from the top's pin        1001.6 (967.4, 1026.6)  not run                 632.0 (607.9, 650.8)
-top ring, from the top's pin        753.5 (751.4, 755.3)    not run                 478.2 (477.2, 479.1)
-top scan, ``shift``                 1050.1 (978.2, 1075.8)  not run                 664.2 (611.9, 683.6)
+partition core, from its pin        208.5 (200.1, 218.5)    155.2 (147.7, 165.7)    124.8 (117.5, 135.4)
+partition ring, from its pin        93.8 (92.7, 94.5)       73.2 (72.0, 74.7)       61.2 (59.8, 63.0)
+top core, from the top's pin        907.3 (868.2, 940.9)    not run                 576.8 (549.5, 598.1)
+top ring, from the top's pin        728.3 (723.4, 737.0)    not run                 462.3 (460.9, 467.9)
+top scan, ``shift``                 959.6 (920.8, 993.5)    not run                 609.7 (578.5, 631.3)
 ==================================  ======================  ======================  ======================
 
 The partition's rows are the figures that its views step writes for each
 clock and corner (``build/ctu_part/views/ctu_part_<corner>_clocks.txt``,
-``make views`` on the partition's routed layout). The top's rows come from
-the clock arrival report of the flat sessions (``make clock-arrivals`` on
-the sign-off outputs of the top's layout of commit e2b8da8). The partition's SRAM clock pins are
-its latest sinks. In that report they stand 68.7 ps after the partition's
-registers at SS and 32.7 ps after them at FF.
+``make views`` on the partition's layout of commit ee2edb7). The top's rows
+come from the clock arrival report of the flat sessions (``make
+clock-arrivals`` on the sign-off outputs of the layouts of commit ee2edb7).
+The partition's SRAM clock pins are its latest sinks. In that report they
+stand 69.7 to 69.8 ps after the partition's registers at SS and 34.5 to
+34.6 ps after them at FF.
 
 Clock delivery rule
 ~~~~~~~~~~~~~~~~~~~
@@ -171,8 +174,8 @@ registers on both sides of a partition port see the same arrival. The port
 budgets of both levels count from that mean.
 
 Note that the timing view's ``max_clock_tree_path`` arc is not that figure.
-It is the partition's latest sink, the SRAM clock pins (292.5 ps at SS and
-175.0 ps at FF for ``core_clk`` at the table's lowest slew). A tree that
+It is the partition's latest sink, the SRAM clock pins (288.1 ps at SS and
+165.0 ps at FF for ``core_clk`` at the table's lowest slew). A tree that
 balances a partition pin on that arc delivers the clock about 70 ps too
 early at SS. The trees of commit 4b7c545 were built that way, and the clock
 arrival report shows the result:
@@ -186,7 +189,8 @@ ring_clk               2.4 ps early to 32.8 late  1.4 ps early to 26.2 late
 scan_clk, ``shift``    70.2 to 100.5 ps early     32.4 to 64.2 ps early
 =====================  =========================  =========================
 
-This is what made the flat check's input hold misses. Flat, the partitions'
+This is what made the flat check's input hold misses on the layouts of
+commit 4b7c545. Flat, the partitions'
 registers are most of all registers, so the register nearest the mean
 arrival, from which the engine inputs' budgets count, is a partition
 register clocked at 777.4 ps at SS. The ingress register that catches the
@@ -204,11 +208,10 @@ the partitions' registers against the top's as follows, all within the
 +18.7 ps at FF, ``scan_clk`` in ``shift`` -5.1 to +21.4 ps at SS and -1.3
 to +20.7 ps at FF. The top's own registers arrive at 964 ps at SS and
 598 ps at FF on ``core_clk`` (means). On the sign-off's parasitics of the
-top's layout of commit e2b8da8, whose closing stage changed no clock cell:
-``core_clk`` +1.1 to +24.4 ps at SS and +3.0 to +22.6 ps at FF,
-``ring_clk`` -11.7 to +22.5 and -1.5 to +18.7 ps, ``scan_clk`` -1.1 to
-+21.7 and +1.6 to +20.6 ps, with the top's registers at 1,001.6 ps at SS
-and 632.0 ps at FF.
+layouts of commit ee2edb7 the clock arrival report gives ``core_clk`` -3.7
+to +9.9 ps at SS and -6.2 to +8.1 ps at FF, ``ring_clk`` -1.1 to +9.0 and
++9.4 to +26.4 ps, and ``scan_clk`` -4.1 to +8.9 and -5.8 to +7.9 ps, with
+the top's registers at the means in the table above.
 
 Port budgets and flat slack
 ---------------------------
@@ -260,7 +263,7 @@ Flat timing crosses every partition port as one register-to-register path.
 The slack below is the worst path through each port group over all eight
 copies, in ps, with the side that launches it, from the port tables that
 ``make flat-timing`` writes (``<mode>_<corner>_ports.txt``), on the
-sign-off outputs of commit e2b8da8 at the top and a21ce72 at the partition.
+sign-off outputs of the layouts of commit ee2edb7.
 ``func`` and ``bist`` give the same figures.
 
 ``func`` and ``bist``:
@@ -268,15 +271,15 @@ sign-off outputs of commit e2b8da8 at the top and a21ce72 at the partition.
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``upd_*``                      top (arbiter)         +212.2       +542.6       +132.3     +39.2
-``vrd_credit``                 top                   +254.9       +524.0       +117.5     +43.6
-``upd_credit``                 partition             +258.3       +541.7       +249.0     +117.7
-``vrd_*``                      partition             +226.0       +540.1       +72.8      +29.5
-``ring_in_*``                  partition p-1 (setup) +2,905.0     +3,910.8     +151.5     +60.9
-                               or top (hold)
-``ring_out_*``                 partition             +1,340.6     +2,121.2     +478.9     +240.2
-``scan_in``                    top pin               false        false        +86.6      +27.7
-``scan_out``                   partition             false        false        +203.1     +104.7
+``upd_*``                      top (arbiter)         +302.4       +572.4       +146.8     +52.8
+``vrd_credit``                 top                   +284.5       +559.5       +122.7     +39.3
+``upd_credit``                 partition             +350.1       +591.4       +183.1     +80.8
+``vrd_*``                      partition             +327.1       +574.3       +76.4      +29.2
+``ring_in_*``                  partition p-1         +3,113.9     +3,931.3     +96.4      +35.3
+                               (setup), top (hold)
+``ring_out_*``                 partition             +1,439.7     +2,125.5     +369.7     +169.7
+``scan_in``                    top pin               false        false        +99.1      +32.7
+``scan_out``                   partition             false        false        +173.8     +84.8
 =============================  ====================  ===========  ===========  =========  =========
 
 ``shift``:
@@ -284,10 +287,10 @@ Partition ports                Launched by           Setup SS     Setup FF     H
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``scan_in``                    top pin               +4,288.2     +5,115.7     +81.4      +25.6
-``scan_out``                   partition             +4,203.4     +5,031.0     +120.7     +28.9
-``vrd_*``                      partition             +9,593.4     +9,786.4     +165.2     +70.0
-``ring_out_*``                 partition             +4,357.7     +5,140.5     +868.8     +438.8
+``scan_in``                    top pin               +4,316.5     +5,048.1     +88.9      +26.6
+``scan_out``                   partition             +4,429.1     +5,051.5     +169.3     +56.6
+``vrd_*``                      partition             +9,623.1     +9,789.4     +141.0     +62.7
+``ring_out_*``                 partition             +4,416.3     +5,119.7     +739.3     +385.6
 =============================  ====================  ===========  ===========  =========  =========
 
 In ``shift`` no timed path crosses ``upd_*``, ``vrd_credit``,
@@ -296,13 +299,14 @@ In ``shift`` no timed path crosses ``upd_*``, ``vrd_credit``,
 checks (the proof is in ``flow/checks/flat_load.tcl``).
 
 Flat timing passes in every mode and corner on those outputs: setup
-+9.5 ps at SS in ``func`` and ``bist`` (+42.8 ps in ``shift``), hold
-+21.5 ps at SS and +6.4 ps at FF. The budgets count from the top's own
++10.2 ps at SS in ``func`` and ``bist`` (+259.3 ps in ``shift``), hold
++21.4 ps at SS and +8.2 ps at FF. The budgets count from the top's own
 reference registers, as the top's timing alone does (interface
-specification, section Top ports). With the source constraints, whose flat mean
-counts the partitions' registers, setup at SS is +3.6 ps
-(``make flat-timing-mean``). The top's own sign-off reads +10.8 ps of setup
-at SS, its worst path.
+specification, section Top ports). With the source constraints, whose flat
+mean counts the partitions' registers, setup at SS was +3.6 ps on the top's
+layout of commit e2b8da8 (``make flat-timing-mean``), which was not run on
+the layouts of commit ee2edb7. The top's own sign-off reads +13.9 ps of
+setup at SS, its worst path.
 
 Reset, start-up and the ring
 ----------------------------
@@ -371,7 +375,7 @@ Memory BIST:
    ends.
 
 In the top bench's ``+test=bist`` run every partition showed done 3,025
-cycles after the first start write (3,108 in the run with a stuck bit),
+cycles after the first start write (3,114 in each run with a stuck bit),
 against the limit of 20,000.
 
 The engines' hold-back rule
@@ -396,7 +400,7 @@ chains                      104: chain ``8p + c`` is chain ``c`` of partition
                             103)
 pins                        ``scan_in[103:0]``, ``scan_out[103:0]``, north edge
 ring-clock chains           ``8p + 7`` and 103, the rest on the core tree
-longest chain               964 flops in a partition, 973 at the top
+longest chain               966 flops in a partition, 973 at the top
 shift clock                 ``scan_clk``, 10.0 ns, with ``scan_mode`` high
 shift enable                ``scan_en``
 lockup latches              none
@@ -420,10 +424,14 @@ surviving mutant at the top                1 (park store allocate inverted   no 
 throughput, random partitions              3,632 per 1,000 cycles, no        finite buffers before the partitions,
                                            locked limit                      see the plan, section Throughput and
                                                                              latency (design review R6)
-throughput, one arrival in ten early       3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
-                                           locked limit                      R5)
-CI duration                                1,725 s on commit 93c9267         not timed since the top's closing stage
-                                           (aim 30 minutes)                  (4 minutes in the working build) was added
+throughput, two arrivals of one flow a      3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
+visit, a fifth of the pairs reversed       locked limit                      R5)
+update at arrival 64 or more that          no flow                           a provisional flow would need the number of a SYN
+overtakes a new connection's SYN after                                       that has not come (interface specification,
+its key left the table                                                       Flow table)
+top's release run                          not run for release 1.2           the partition's passed; time
+CI duration                                1,312 s on the landing at commit  the checks added since take under a minute
+                                           f9f481b (aim 30 minutes)
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
 sign-off                                                                     Liberty views, and flat timing is the project's
                                                                              own check

@@ -285,10 +285,10 @@ clock edge, and each level meets its own hold.
 
 Beside each budget stands the worst flat slack of a path through a port of
 the group, in ps, from flat timing of both levels on the sign-off outputs of
-the top's layout of commit e2b8da8 and the partition's of commit a21ce72
-(the port tables that ``make flat-timing`` writes, worst over the groups of
-each row). ``func`` and ``bist`` give the same figures. The integration
-notes give the slack of each port group and side.
+the layouts of commit ee2edb7 (the port tables that ``make flat-timing``
+writes, worst over the groups of each row). ``func`` and ``bist`` give the
+same figures. The integration notes give the slack of each port group and
+side.
 
 .. list-table::
    :header-rows: 1
@@ -306,26 +306,26 @@ notes give the slack of each port group and side.
      - ``func``, ``bist``
      - 840 ps
      - 0.30 ns, 0
-     - +212.2
-     - +524.0
-     - +72.8
-     - +27.7
+     - +284.5
+     - +559.5
+     - +76.4
+     - +29.2
    * - ``ring_*``, ``ring_rst_n``, scan chain 7
      - ``func``, ``bist``
      - 5.0 ns
      - 3.0 ns, 0
-     - +1,340.6
-     - +2,121.2
-     - +151.5
-     - +60.9
+     - +1,439.7
+     - +2,125.5
+     - +96.4
+     - +35.3
    * - every data port
      - ``shift``
      - 10.0 ns
      - 6.0 ns, 0
-     - +4,203.4
-     - +5,031.0
-     - +81.4
-     - +25.6
+     - +4,316.5
+     - +5,048.1
+     - +88.9
+     - +26.6
 
 Every path across a partition port meets in flat timing.
 
@@ -336,18 +336,18 @@ On the layouts of commit 4b7c545 the engine inputs missed hold flat by
 each partition pin on the ``max_clock_tree_path`` arc and clocked the
 partitions' registers 73 to 104 ps ahead of the top's. With each
 partition's clock delivered by its register insertion, flat timing on the
-flow's extraction passes in every mode and corner (setup +1.2 ps at SS,
-hold +6.8 ps at FF). On the sign-off's parasitics of the same layouts hold
+flow's extraction of the layouts of commit a21ce72 passed in every mode and
+corner (setup +1.2 ps at SS, hold +6.8 ps at FF). On the sign-off's
+parasitics of the same layouts hold
 passed, and setup at SS missed by up to 4.8 ps on four engine inputs and
 one credit path (``runs/top_clock_arrival.rst``). The input misses came
 from the flat reading of the budgets, which counted from the mean over both
 levels' registers; flat timing now takes the top's own reference
 registers, as the top's timing does. The credit path was a skew inside the
-top, which the top's closing stage met. On the sign-off outputs of the
-top's layout of commit e2b8da8 flat timing passes in every mode and corner:
-setup +9.5 ps at SS in ``func`` and ``bist`` (+3.6 ps with the flat mean
-as reference), hold +21.5 ps at SS and +6.4 ps at FF. The record is
-``runs/top_closing.rst``.
+top, which the top's closing stage met (``runs/top_closing.rst``). On the
+sign-off outputs of the layouts of commit ee2edb7 flat timing passes in
+every mode and corner: setup +10.2 ps at SS in ``func`` and ``bist``, hold
++21.4 ps at SS and +8.2 ps at FF.
 
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset
 synchronizers, and their paths are bounded by a maximum delay with hold
@@ -417,9 +417,11 @@ straps land on the partitions' M6 pins. M5 and M7 both run north to south,
 so the M6 straps carry the spine's current between them. A first top grid
 without them fed the spine through the one M5 strap of each net that lay
 under an M7 strap, and its west edge dropped 4.3%. With them the top drops
-0.80% on VDD and 0.91% on VSS in ``func``, and 1.26% on VDD and 1.41% on
+0.79% on VDD and 0.91% on VSS in ``func``, and 1.26% on VDD and 1.41% on
 VSS in ``bist``, where the eight partitions draw 382.5 mW of the top's
-400.9 mW (the BIST-mode configurations on commit 4b7c545).
+402.3 mW (the sign-off run of ``make signoff`` on commit ee2edb7, whose
+BIST configuration still counts each partition at the 47.81 mW of an
+earlier partition run).
 
 Test
 ----
