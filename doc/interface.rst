@@ -175,41 +175,52 @@ Let ``N`` be the flow's next expected arrival number and ``a`` the update's
 arrival number, and let ``ahead = (a - N) mod 2^15``.
 
 Hit (the set holds a valid way with this key)
-  * ``ahead = 0``, or a SYN with ACK clear on a flow in state NONE: in order.
-    The update is applied as described under TCP state and window, and ``N``
-    becomes ``a + 1``.
+  * ``ahead = 0``: in order. The update is applied as described under TCP
+    state and window, and ``N`` becomes ``a + 1``.
+  * A SYN with ACK clear on a flow in state NONE whose bitmap bit
+    ``N mod 64`` is clear: in order at any arrival number, as above.
   * ``1 <= ahead <= 63``: the update parks, unless its parking entry is taken
     by another flow or its bitmap bit is already set; then the outcome is
     retry.
-  * ``64 <= ahead <= 16383``: retry (too far ahead).
+  * ``64 <= ahead <= 16383`` on a flow in state NONE with an empty bitmap:
+    the provisional flow starts again from this update, with ``N`` set as for
+    a miss below, and the update parks. If its parking entry is taken the
+    outcome is retry.
+  * any other ``64 <= ahead <= 16383``: retry (too far ahead).
   * ``ahead >= 16384``: stale.
 
 Miss (no valid way of the set holds this key)
   * SYN set and ACK clear, at any arrival number: the flow is created in a
     free way (outcome created), and ``N`` becomes ``a + 1``. With no free way,
     the outcome is table full.
-  * any other update with ``1 <= a <= 63``: a provisional flow is made in a
-    free way, in state NONE with ``N = 0``, and the update parks there. With
-    no free way the outcome is table full. If its parking entry is taken the
-    outcome is retry and no way is taken.
+  * any other update with ``a != 0``: a provisional flow is made in a free
+    way, in state NONE with ``N = 0`` when ``a <= 63`` and ``N = a - 63``
+    otherwise, and the update parks there. With no free way the outcome is
+    table full. If its parking entry is taken the outcome is retry and no way
+    is taken.
   * otherwise: no flow.
 
 A way is free when its key is not valid, or when its state is NONE or CLOSED
-and nothing is parked on it. The lowest-numbered free way is taken. A free way
+and its bitmap is empty. The lowest-numbered free way is taken. A free way
 that still holds a key keeps answering for that key until it is taken.
 
-The provisional flow covers an update that overtakes its flow's first update.
-When the SYN then comes, at any arrival number, it creates the flow in that
-way, and the parked updates drain behind it. When arrival 0 comes and is not
-a SYN, it is answered with no flow, and each parked update drains in turn and
-is answered with no flow as well.
+The provisional flow covers updates that overtake their flow's first update,
+up to 63 arrival numbers before the first of them to come. When the SYN then
+comes, it creates the flow in that way, and the parked updates behind it
+drain in turn. When arrival ``N`` comes and is not a SYN, it is answered with
+no flow, and each parked update drains in turn and is answered with no flow
+as well. A new connection on a reused key is handled in the same way. While
+the closed flow still holds its way, the SYN is in order there and row 1
+creates the flow, and updates that overtake the SYN park on the closed flow.
+Once the way has been taken by another key, the SYN is a miss, and the
+updates that overtake it make a provisional flow.
 
-A new connection on a reused key finds one of two tables. While the closed
-flow still holds its way, the SYN is in order there and row 1 creates the
-flow, and updates that overtake the SYN park on the closed flow and drain
-behind it. Once the way has been taken by another key, the SYN is a miss and
-creates the flow in a free way, and an update that overtakes it makes a
-provisional flow, or gets no flow when its arrival number is 64 or more.
+A SYN that is in order on a flow in state NONE at ``ahead != 0`` passes the
+updates parked at arrival numbers from ``N`` to ``a``, or every parked update
+when ``ahead >= 64``. Their bitmap bits are cleared at once, they stay in
+their parking entries and are answered by their expiry, and they are never
+drained. A SYN that finds the bit of ``N`` set (the drain of arrival ``N`` on
+its way back) waits behind it like any other update.
 
 Parking and drain
 -----------------

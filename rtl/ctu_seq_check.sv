@@ -88,7 +88,11 @@ module ctu_seq_check (
   logic [1:0]       free_way;
   logic             in_order;
   logic             opening;
-  logic             early;
+  logic             numbered;
+  logic             opens;
+  logic             passing;
+  logic [14:0]      provisional_next;
+  logic             restart;
 
   logic             is_update;
   logic             apply;
@@ -186,12 +190,17 @@ module ctu_seq_check (
     logic stale;
     logic successor_parked;
     logic own_parked;
+    logic next_parked;          // a drain of arrival N is on its way back
+    logic far;                  // beyond the parking window, or behind N
+    logic [63:0] passed;        // bitmap bits that a SYN at this number passes
   } flow_view_t;
 
   function automatic flow_view_t flow_view(input logic [14:0] next_arrival, input logic [63:0] parked,
                                            input logic [14:0] update_number);
     logic [14:0] ahead;
     logic [5:0]  successor_bit;
+    logic [63:0] from_next;
+    logic [63:0] to_update;
 
     ahead         = update_number - next_arrival;
     successor_bit = update_number[5:0] + 6'd1;
@@ -201,6 +210,22 @@ module ctu_seq_check (
     flow_view.stale            = ahead[14];
     flow_view.successor_parked = parked[successor_bit];
     flow_view.own_parked       = parked[update_number[5:0]];
+    flow_view.next_parked      = parked[next_arrival[5:0]];
+    flow_view.far              = ahead[14:6] != '0;
+
+    // Bits N mod 64 to a mod 64, or all of them when a is not within the
+    // parking window.
+    for (int b = 0; b < 64; b++) begin
+      from_next[b] = 6'(b) >= next_arrival[5:0];
+      to_update[b] = 6'(b) <= update_number[5:0];
+    end
+    if (ahead[14:6] != '0) begin
+      flow_view.passed = '1;
+    end else if (next_arrival[5:0] <= update_number[5:0]) begin
+      flow_view.passed = from_next & to_update;
+    end else begin
+      flow_view.passed = from_next | to_update;
+    end
   endfunction
 
   flow_view_t read_view;
@@ -228,10 +253,22 @@ module ctu_seq_check (
 
   // Arrival numbers go on across the connections of one 5-tuple, so a SYN
   // with ACK clear opens a flow at any number: on a miss, and on a flow in
-  // state NONE, which holds only updates that overtook their SYN.
+  // state NONE, which holds only updates that overtook their SYN. It waits
+  // while the drain of arrival N is on its way back. The parked updates that
+  // it passes lose their bits and are left to expire, so that no bit is
+  // drained under a later N.
   assign opening  = syn && !ack;
-  assign early    = arrival[14:6] == '0 && arrival != '0;
-  assign in_order = view.in_order || (opening && state.tcp == ST_NONE);
+  assign numbered = arrival != '0;
+  assign opens    = opening && state.tcp == ST_NONE && !view.next_parked;
+  assign in_order = view.in_order || opens;
+  assign passing  = is_update && seq_hit && opens && !view.in_order;
+
+  // A provisional flow starts far enough back that its first update parks
+  // at the end of the window. One with nothing parked starts again at an
+  // update too far ahead of it, which would otherwise retry for good.
+  assign provisional_next = arrival[14:6] == '0 ? '0 : arrival - 15'd63;
+  assign restart          = is_update && seq_hit && !in_order && state.tcp == ST_NONE && free[seq_way] &&
+                            view.far && !view.stale && !seq_occupied[seq_way];
 
   // OUTCOME CLASSES
   // An eviction that finds bit N set leaves N alone, because that arrival is
@@ -241,11 +278,11 @@ module ctu_seq_check (
   assign apply       = is_update && seq_hit && in_order;
   assign park_hit    = is_update && seq_hit && !in_order && view.ahead_near && !view.own_parked &&
                        !seq_occupied[seq_way];
-  assign retry_hit   = is_update && seq_hit && !in_order && !view.stale && !park_hit;
+  assign retry_hit   = is_update && seq_hit && !in_order && !view.stale && !park_hit && !restart;
   assign create      = is_update && !seq_hit && opening && any_free;
-  assign provisional = is_update && !seq_hit && !opening && early && any_free && !seq_occupied[free_way];
-  assign full_miss   = is_update && !seq_hit && (opening || early) && !any_free;
-  assign retry_miss  = is_update && !seq_hit && !opening && early && any_free && seq_occupied[free_way];
+  assign provisional = is_update && !seq_hit && !opening && numbered && any_free && !seq_occupied[free_way];
+  assign full_miss   = is_update && !seq_hit && (opening || numbered) && !any_free;
+  assign retry_miss  = is_update && !seq_hit && !opening && numbered && any_free && seq_occupied[free_way];
   assign evict       = seq_op.valid && seq_op.kind == KIND_EVICT && seq_valid;
   assign evict_move  = evict && seq_evict_found && !seq_evict_hold;
   assign evict_drain = evict_move && occupancy[seq_evict_index];
@@ -256,7 +293,8 @@ module ctu_seq_check (
   assign park_index = {seq_park_base[7:6] + target_way, seq_park_base[5:0]};
 
   // DRAIN REQUEST
-  assign drain_request = (apply && view.successor_parked && seq_next_occupied[seq_way]) || evict_drain;
+  assign drain_request = (apply && view.successor_parked && !(passing && view.far) && seq_next_occupied[seq_way]) ||
+                         evict_drain;
   assign drain_index   = evict ? seq_evict_index : {seq_next_base[7:6] + seq_way, seq_next_base[5:0]};
 
   // EXPIRY PROBE
@@ -269,7 +307,7 @@ module ctu_seq_check (
   always_comb begin
     occupancy_set   = '0;
     occupancy_clear = '0;
-    occupancy_set[park_index]    = park_hit || provisional;
+    occupancy_set[park_index]    = park_hit || provisional || restart;
     occupancy_clear[drain_index] = drain_request;
     if (probe) begin
       occupancy_clear[probe_index] = 1'b1;
@@ -415,7 +453,7 @@ module ctu_seq_check (
     end
     win.way           <= target_way;
     win.apply         <= apply || create;
-    win.park          <= park_hit || provisional;
+    win.park          <= park_hit || provisional || restart;
     win.evict         <= evict;
     win.key_write     <= create || provisional;
     win.clear_own     <= (apply && seq_op.drained) || expire;
@@ -423,7 +461,10 @@ module ctu_seq_check (
     win.next_arrival  <= evict ? (evict_move ? seq_evict_arrival : seq_state.next_arrival) : arrival + 15'd1;
     // A new flow starts from an empty word and bitmap.
     win_state         <= create || provisional ? '0 : state;
-    win_bitmap        <= create || provisional ? '0 : bitmap;
+    win_bitmap        <= create || provisional ? '0 : (passing ? bitmap & ~view.passed : bitmap);
+    if (provisional || restart) begin
+      win_state.next_arrival <= provisional_next;
+    end
     win.gap           <= terms.gap;
     win.limit         <= terms.limit;
     win.window_scaled <= terms.window_scaled;
@@ -432,7 +473,7 @@ module ctu_seq_check (
     win.syn_edge_o    <= terms.syn_edge_o;
     win.maxwin_grown  <= terms.maxwin_grown;
     // applied updates get their outcome in window 2
-    win.verdict       <= seq_op.valid && !(park_hit || provisional || seq_op.kind == KIND_EVICT ||
+    win.verdict       <= seq_op.valid && !(park_hit || provisional || restart || seq_op.kind == KIND_EVICT ||
                                            seq_op.kind == KIND_PROBE);
     if (seq_op.kind == KIND_EXPIRE) begin
       win.outcome <= seq_valid && state.tcp != ST_NONE ? OUT_RETRY : OUT_NO_FLOW;
