@@ -191,7 +191,7 @@ module ctu_seq_check (
     logic successor_parked;
     logic own_parked;
     logic next_parked;          // a drain of arrival N is on its way back
-    logic far;                  // beyond the parking window, or behind N
+    logic beyond;               // past the parking window, or behind N
     logic [63:0] passed;        // bitmap bits that a SYN at this number passes
   } flow_view_t;
 
@@ -211,7 +211,7 @@ module ctu_seq_check (
     flow_view.successor_parked = parked[successor_bit];
     flow_view.own_parked       = parked[update_number[5:0]];
     flow_view.next_parked      = parked[next_arrival[5:0]];
-    flow_view.far              = ahead[14:6] != '0;
+    flow_view.beyond           = ahead[14:6] != '0;
 
     // Bits N mod 64 to a mod 64, or all of them when a is not within the
     // parking window.
@@ -268,7 +268,7 @@ module ctu_seq_check (
   // update too far ahead of it, which would otherwise retry for good.
   assign provisional_next = arrival[14:6] == '0 ? '0 : arrival - 15'd63;
   assign restart          = is_update && seq_hit && !in_order && state.tcp == ST_NONE && free[seq_way] &&
-                            view.far && !view.stale && !seq_occupied[seq_way];
+                            view.beyond && !view.stale && !seq_occupied[seq_way];
 
   // OUTCOME CLASSES
   // An eviction that finds bit N set leaves N alone, because that arrival is
@@ -293,8 +293,8 @@ module ctu_seq_check (
   assign park_index = {seq_park_base[7:6] + target_way, seq_park_base[5:0]};
 
   // DRAIN REQUEST
-  assign drain_request = (apply && view.successor_parked && !(passing && view.far) && seq_next_occupied[seq_way]) ||
-                         evict_drain;
+  assign drain_request = (apply && view.successor_parked && !(passing && view.beyond) &&
+                          seq_next_occupied[seq_way]) || evict_drain;
   assign drain_index   = evict ? seq_evict_index : {seq_next_base[7:6] + seq_way, seq_next_base[5:0]};
 
   // EXPIRY PROBE
