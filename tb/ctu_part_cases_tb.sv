@@ -1,4 +1,4 @@
-// Testbench of a partition for reused 5-tuple keys and for the expiry of parked updates.
+// Testbench of a partition for reused 5-tuple keys, updates passed by a SYN and the expiry of parked updates.
 `timescale 1ns / 1ps
 
 module ctu_part_cases_tb;
@@ -288,6 +288,201 @@ module ctu_part_cases_tb;
     step(syn_ack(other, 1), APPLIED, SYN_RECV);
   endtask
 
+  function automatic update_t reply_ack(input key_t key, input int arrival);
+    return make_update(key, arrival, 1, ACK, 2, 2, 30000);
+  endfunction
+
+  task automatic set_timeout(input int timeout);
+    ring.write_reg(node, PART_TIMEOUT, 32'(timeout));
+    traffic.sb.timeout_cycles = timeout;
+  endtask
+
+  // Parked, and never answered with retry meanwhile.
+  function automatic void expect_parked(input int id);
+    traffic.expect_open(id);
+    if (traffic.sb.records[id].resent)
+      traffic.fail($sformatf("arrival %0d got retry where it should park", traffic.sb.records[id].upd.arrival));
+  endfunction
+
+  // UPDATES THAT OVERTAKE THE SYN OF A REUSED KEY
+  // The first connection ends at arrival 70, and another key takes the
+  // closed way. The next connection's SYN and ACK (72) comes 116 cycles
+  // ahead of its SYN (71): it misses at an arrival number above 63, makes a
+  // provisional flow and parks, and drains behind the SYN.
+  task automatic case_overtake();
+    int set = 60;
+    key_t k = traffic.key_at(0, set);
+    key_t other = traffic.key_at(0, set);
+    int tickets[$];
+    int ids[$];
+    int answer;
+    int id;
+    set_timeout(256);
+    connection(k, 0, 70);
+    step(syn(other, 0), CREATED, SYN_SENT);
+
+    traffic.send(ENGINE, syn_ack(k, 72), answer);
+    traffic.wait_cycles(115);
+    expect_parked(answer);
+    tickets.push_back(traffic.post(ENGINE, syn(k, 71)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 73)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 74)));
+    tickets.push_back(traffic.post(ENGINE, reply_ack(k, 75)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(answer);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(answer, APPLIED, SYN_RECV, 1);
+    for (int i = 1; i < 4; i++)
+      traffic.expect_got(ids[i], APPLIED, ESTABLISHED);
+    step(data(k, 76), APPLIED, ESTABLISHED);
+    step(syn_ack(other, 1), APPLIED, SYN_RECV);
+  endtask
+
+  // A provisional flow whose only update expired starts again from an
+  // update 64 or more ahead of it, which parks and drains behind its SYN.
+  task automatic case_restart();
+    int set = 70;
+    key_t k = traffic.key_at(0, set);
+    int parked;
+    traffic.send(ENGINE, ack(k, 200), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    traffic.wait_done(parked, 3000);
+    traffic.expect_got(parked, NO_FLOW, NONE, 1);
+    traffic.send(ENGINE, ack(k, 300), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    step(syn(k, 299), CREATED, SYN_SENT);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, SYN_SENT, 1);
+  endtask
+
+  // UPDATES PASSED BY A SYN
+  // Arrival 0 is answered before 1 and 2 park, so the SYN at 3 passes them.
+  // They lose their bits at once and expire later, so that 65 and 66 drain
+  // nothing and the closed flow's way is free for four new keys. The first
+  // of them takes the way, and its arrival 2 retries while the passed
+  // update holds the entry. The expiries take that flow's state.
+  task automatic case_passed(input int timeout);
+    int set = 80;
+    key_t k = traffic.key_at(0, set);
+    key_t fresh[4];
+    int passed[$];
+    int id;
+    step(ack(k, 0), NO_FLOW, NONE);
+    for (int a = 1; a < 3; a++) begin
+      traffic.send(ENGINE, ack(k, a), id);
+      passed.push_back(id);
+    end
+    traffic.wait_cycles(40);
+    foreach (passed[i])
+      expect_parked(passed[i]);
+    connection(k, 3, 140);
+    foreach (passed[i])
+      traffic.expect_open(passed[i]);
+
+    foreach (fresh[i]) begin
+      fresh[i] = traffic.key_at(0, set);
+      step(syn(fresh[i], 0), CREATED, SYN_SENT);
+    end
+    step(ack(fresh[0], 2), RETRY, SYN_SENT);
+    foreach (passed[i]) begin
+      traffic.wait_done(passed[i], 3 * timeout + 1000);
+      traffic.expect_got(passed[i], RETRY, SYN_SENT, 1);
+    end
+
+    // The entries are free again
+    traffic.send(ENGINE, ack(fresh[0], 2), id);
+    traffic.wait_cycles(40);
+    expect_parked(id);
+    step(syn_ack(fresh[0], 1), APPLIED, SYN_RECV);
+    traffic.wait_done(id);
+    traffic.expect_got(id, APPLIED, ESTABLISHED, 1);
+  endtask
+
+  // The SYN at 2, sent right behind arrival 0, comes while the drain of 1
+  // is on its way back: it parks behind it and drains after it. Bit 1 is
+  // then free for arrival 129.
+  task automatic case_syn_behind_drain();
+    int set = 90;
+    key_t k = traffic.key_at(0, set);
+    int tickets[$];
+    int ids[$];
+    int parked;
+    int id;
+    traffic.send(ENGINE, ack(k, 1), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    tickets.push_back(traffic.post(ENGINE, ack(k, 0)));
+    tickets.push_back(traffic.post(ENGINE, syn(k, 2)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    traffic.wait_done(ids[1]);
+    traffic.expect_got(ids[0], NO_FLOW, NONE, 0);
+    traffic.expect_got(parked, NO_FLOW, NONE, 1);
+    traffic.expect_got(ids[1], CREATED, SYN_SENT, 1);
+
+    step(syn_ack(k, 3), APPLIED, SYN_RECV);
+    step(ack(k, 4), APPLIED, ESTABLISHED);
+    ids.delete();
+    for (int a = 5; a < 128; a++)
+      ids.push_back(traffic.post(ENGINE, data(k, a)));
+    foreach (ids[i]) begin
+      traffic.wait_taken(ids[i], id);
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+    end
+    traffic.send(ENGINE, data(k, 129), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    step(data(k, 128), APPLIED, ESTABLISHED);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, ESTABLISHED, 1);
+  endtask
+
+  // An eviction at N = 41 after a SYN passed arrival 1 finds nothing
+  // parked: N stays, and the rows of the state table answer the closed
+  // flow, a SYN among them creating a new one.
+  task automatic case_evict_after_pass(input int timeout);
+    int set = 110;
+    key_t k = traffic.key_at(0, set);
+    int ids[$];
+    int passed;
+    int id;
+    step(ack(k, 0), NO_FLOW, NONE);
+    traffic.send(ENGINE, ack(k, 1), passed);
+    traffic.wait_cycles(40);
+    expect_parked(passed);
+    step(syn(k, 2), CREATED, SYN_SENT);
+    step(syn_ack(k, 3), APPLIED, SYN_RECV);
+    step(ack(k, 4), APPLIED, ESTABLISHED);
+    for (int a = 5; a < 41; a++)
+      ids.push_back(traffic.post(ENGINE, data(k, a)));
+    foreach (ids[i]) begin
+      traffic.wait_taken(ids[i], id);
+      traffic.wait_done(id);
+    end
+
+    traffic.sb.evict(0, set, 0);
+    ring.write_reg(node, PART_EVICT, 32'(set));
+    for (int a = 41; a < 45; a++)
+      step(data(k, a), NO_FLOW, CLOSED);
+    step(syn(k, 45), CREATED, SYN_SENT);
+    step(syn_ack(k, 46), APPLIED, SYN_RECV);
+    step(ack(k, 47), APPLIED, ESTABLISHED);
+    for (int a = 48; a < 52; a++)
+      step(data(k, a), APPLIED, ESTABLISHED);
+    traffic.wait_done(passed, 3 * timeout + 1000);
+    traffic.expect_got(passed, RETRY, ESTABLISHED, 1);
+  endtask
+
   // EXPIRY OF A RUN OF PARKED UPDATES
   // Cycles from the one with upd_valid high to the one with vrd_valid high.
   function automatic int latency(input int id);
@@ -432,6 +627,14 @@ module ctu_part_cases_tb;
         part_id = 3'd6;
         seed = 3;
       end
+      "overtake": begin
+        part_id = 3'd1;
+        seed = 5;
+      end
+      "strand": begin
+        part_id = 3'd4;
+        seed = 9;
+      end
       default: begin
         $display("BENCH FAIL: no test named '%s'", test);
         $finish;
@@ -457,15 +660,28 @@ module ctu_part_cases_tb;
     checking = 1'b1;
     wait_sweep();
 
-    if (test == "reuse") begin
-      case_closed_way();
-      case_way_taken();
-      case_provisional();
-    end else begin
-      case_expiry(timeout, parked, set, delay);
-    end
+    case (test)
+      "reuse": begin
+        case_closed_way();
+        case_way_taken();
+        case_provisional();
+      end
+      "overtake": begin
+        case_overtake();
+        case_restart();
+      end
+      "strand": begin
+        timeout = 2048;
+        void'($value$plusargs("timeout=%d", timeout));
+        set_timeout(timeout);
+        case_passed(timeout);
+        case_syn_behind_drain();
+        case_evict_after_pass(timeout);
+      end
+      default: case_expiry(timeout, parked, set, delay);
+    endcase
     wait_quiet();
-    check_counters(test == "expiry");
+    check_counters(test != "reuse");
     ring.expect_none_left();
     traffic.finish(ring.failures);
   end

@@ -608,6 +608,7 @@ module ctu_part_tb;
     key_t e = key_in(12);
     key_t f = key_in(12);
     int id;
+    int parked;
     int latency;
     int worst = 0;
     int best = 1000;
@@ -676,19 +677,17 @@ module ctu_part_tb;
     step(5, make_update(c, 4, 0, ACK | FIN, 12, 22, 4000), APPLIED, CLOSING, 0, id);
     step(5, make_update(c, 5, 0, ACK, 12, 22, 4000), APPLIED, CLOSED, 0, id);
 
-    // Misses that create nothing
-    step(7, data_update(d, 100, 0, 1, 1), NO_FLOW, NONE, 0, id);
-    step(7, data_update(d, 0, 0, 1, 1), NO_FLOW, NONE, 0, id);
-    step(7, make_update(d, 0, 0, syn_flags(NO_SCALE, 1), 1, 1, 100), NO_FLOW, NONE, 0, id);
-
-    // That SYN and ACK took no way: arrival 1 parks in a provisional flow
-    // in the closed way 0, and an eviction answers it
-    send(7, data_update(d, 1, 0, 1, 1), id);
-    wait_cycles(40);
-    traffic.expect_open(id);
+    // A miss without SYN at arrival 100 parks in a provisional flow in the
+    // closed way 0, with N at 37. Arrivals 0 and 1 are behind N there, so
+    // they are stale, and an eviction drains arrival 100 as no flow.
+    send(7, data_update(d, 100, 0, 1, 1), parked);
+    step(7, data_update(d, 0, 0, 1, 1), STALE, NONE, 0, id);
+    step(7, make_update(d, 0, 0, syn_flags(NO_SCALE, 1), 1, 1, 100), STALE, NONE, 0, id);
+    step(7, data_update(d, 1, 0, 1, 1), STALE, NONE, 0, id);
+    traffic.expect_open(parked);
     evict(11, 0);
-    traffic.wait_done(id);
-    traffic.expect_got(id, NO_FLOW, CLOSED, 1);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, NO_FLOW, CLOSED, 1);
 
     // Window scale in the SYN flags: a segment 10,000 bytes ahead is in the
     // window scaled by 7 and outside the unscaled one.
@@ -826,15 +825,15 @@ module ctu_part_tb;
   endtask
 
   // Exactly two verdicts of each engine pass while its credits are held.
+  // Each update is a miss at arrival 0, which creates nothing.
   task automatic check_idle_credits();
     int ids[$];
     for (int e = 0; e < 8; e++) begin
-      key_t k = key_in(240 + e);
       int first;
       credit_hold[e] = 1;
-      traffic.wait_taken(post(e, make_update(k, 100, 0, ACK, 1, 1, 1)), first);
+      traffic.wait_taken(post(e, make_update(key_in(240 + e), 0, 0, ACK, 1, 1, 1)), first);
       for (int i = 1; i < 3; i++)
-        void'(post(e, make_update(k, 100 + i, 0, ACK, 1, 1, 1)));
+        void'(post(e, make_update(key_in(240 + e), 0, 0, ACK, 1, 1, 1)));
       wait_cycles(60);
       if (traffic.sb.records[first].done + traffic.sb.records[first + 1].done + traffic.sb.records[first + 2].done != 2)
         traffic.fail($sformatf("engine %0d: %0d verdicts passed on two credits", e,

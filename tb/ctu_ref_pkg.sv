@@ -277,6 +277,7 @@ package ctu_ref_pkg;
     logic [15:0] maxwin[2];
     logic [3:0]  scale[2];
     bit          parked[64];
+    bit          held[64];      // passed by a SYN, its entry taken until it expires
     parked_t     store[64];
     bit          draining;      // the update parked at arrival N is on its way back
     longint      drain_at;
@@ -295,6 +296,12 @@ package ctu_ref_pkg;
       end
       for (int i = 0; i < 64; i++)
         parked[i] = 0;
+    endfunction
+
+    // A new flow in the way keeps the entries of passed updates.
+    function void free_entries();
+      for (int i = 0; i < 64; i++)
+        held[i] = 0;
     endfunction
 
     function bit any_parked();
@@ -340,13 +347,16 @@ package ctu_ref_pkg;
         for (int w = 0; w < WAYS; w++) begin
           ways[s][w] = new();
           ways[s][w].clear();
+          ways[s][w].free_entries();
         end
     endfunction
 
     function void clear();
       for (int s = 0; s < SETS; s++)
-        for (int w = 0; w < WAYS; w++)
+        for (int w = 0; w < WAYS; w++) begin
           ways[s][w].clear();
+          ways[s][w].free_entries();
+        end
     endfunction
 
     function int find(input int set, input key_t key);
@@ -444,12 +454,15 @@ package ctu_ref_pkg;
     endfunction
 
     // A parked update that expired: its entry and bitmap bit are freed, N stays.
+    // The verdict takes the state of the entry's way, whichever flow now
+    // holds it.
     function bit expire(input int set, input int id, output int state);
       for (int w = 0; w < WAYS; w++)
         for (int i = 0; i < 64; i++)
-          if (ways[set][w].parked[i] && ways[set][w].store[i].id == id
+          if ((ways[set][w].parked[i] || ways[set][w].held[i]) && ways[set][w].store[i].id == id
               && !(ways[set][w].draining && i == int'(ways[set][w].next) % 64)) begin
             ways[set][w].parked[i] = 0;
+            ways[set][w].held[i] = 0;
             state = ways[set][w].state;
             return 1;
           end
@@ -515,23 +528,32 @@ package ctu_ref_pkg;
     endfunction
 
     // A SYN without ACK opens a flow at any arrival number, because arrival
-    // numbers go on across the connections of a reused key.
+    // numbers go on across the connections of a reused key, unless the drain
+    // of arrival N is on its way back.
     function void admit(input int id, input int engine, input update_t u, input int set, input logic [15:0] sig);
       int w;
+      int slot = int'(u.arrival) % 64;
       bit opening = u.flags[1] && !u.flags[4];
       settle(set);
       w = find(set, u.key);
       if (w >= 0) begin
         flow_way f = ways[set][w];
         logic [14:0] ahead = u.arrival - f.next;
-        if (ahead == 0 || (opening && f.state == NONE))
+        if (ahead == 0) begin
           apply(set, w, id, engine, u, sig, 0);
-        else if (ahead < 64 && !f.parked[int'(u.arrival) % 64])
+        end else if (opening && f.state == NONE && !f.parked[int'(f.next) % 64]) begin
+          pass(f, ahead);
+          apply(set, w, id, engine, u, sig, 0);
+        end else if (ahead < 64 && !f.parked[slot] && !f.held[slot]) begin
           park(set, w, id, engine, u);
-        else if (ahead < 16384)
+        end else if (ahead >= 64 && ahead < 16384 && f.state == NONE && f.is_free() && !f.held[slot]) begin
+          f.next = provisional_next(u.arrival);
+          park(set, w, id, engine, u);
+        end else if (ahead < 16384) begin
           answer(id, engine, u, sig, RETRY, f.state, 0);
-        else
+        end else begin
           answer(id, engine, u, sig, STALE, f.state, 0);
+        end
         return;
       end
       w = free_way(set);
@@ -542,15 +564,36 @@ package ctu_ref_pkg;
           take_way(set, w, u.key);
           apply(set, w, id, engine, u, sig, 0);
         end
-      end else if (u.arrival >= 1 && u.arrival <= 63) begin
+      end else if (u.arrival != 0) begin
         if (w < 0) begin
           answer(id, engine, u, sig, TABLE_FULL, NONE, 0);
+        end else if (ways[set][w].held[slot]) begin
+          answer(id, engine, u, sig, RETRY, NONE, 0);
         end else begin
           take_way(set, w, u.key);
+          ways[set][w].next = provisional_next(u.arrival);
           park(set, w, id, engine, u);
         end
       end else begin
         answer(id, engine, u, sig, NO_FLOW, NONE, 0);
+      end
+    endfunction
+
+    // A provisional flow starts far enough back that its first update parks
+    // at the end of the window.
+    function logic [14:0] provisional_next(input logic [14:0] arrival);
+      return arrival <= 63 ? 15'd0 : arrival - 15'd63;
+    endfunction
+
+    // The parked updates that a SYN passes, arrivals N to a or all of them,
+    // lose their bits and keep their entries until they expire.
+    function void pass(flow_way f, input logic [14:0] ahead);
+      for (int k = 0; k < 64; k++) begin
+        int slot = (int'(f.next) + k) % 64;
+        if ((ahead >= 64 || k <= int'(ahead)) && f.parked[slot]) begin
+          f.parked[slot] = 0;
+          f.held[slot] = 1;
+        end
       end
     endfunction
 
@@ -589,7 +632,7 @@ package ctu_ref_pkg;
           while (ways[s][w].draining)
             land(s, w);
           for (int i = 0; i < 64; i++)
-            if (ways[s][w].parked[i])
+            if (ways[s][w].parked[i] || ways[s][w].held[i])
               answer(ways[s][w].store[i].id, ways[s][w].store[i].engine, ways[s][w].store[i].upd, 16'h0000, RETRY,
                      ways[s][w].state, 1);
         end

@@ -184,8 +184,19 @@ module ctu_top_cases_tb;
     int base = 32 * p;
     key_t filled[4];
 
-    // Misses that create nothing
-    step(p % 8, data(traffic.key_at(p, base + 1), 100), NO_FLOW, NONE);
+    // A miss without SYN at arrival 100 parks in a provisional flow, and
+    // the SYN at 99 creates the flow there and drains it. A miss at arrival 0
+    // creates nothing.
+    begin
+      key_t k = traffic.key_at(p, base + 1);
+      int parked;
+      traffic.send(p % 8, data(k, 100), parked);
+      traffic.wait_cycles(40);
+      traffic.expect_open(parked);
+      step(p % 8, syn(k, 99), CREATED, SYN_SENT);
+      traffic.wait_done(parked);
+      traffic.expect_got(parked, APPLIED, SYN_SENT, 1);
+    end
     step((p + 1) % 8, syn_ack(traffic.key_at(p, base + 2), 0), NO_FLOW, NONE);
 
     // The second arrival 0 breaks the engine's rule of one update for each
@@ -209,24 +220,82 @@ module ctu_top_cases_tb;
   // ANOTHER SET'S PARKING ENTRY
   // A flow in set base + 8 parks arrival 2 in entry base + 10. A late update
   // that misses in set base + 5 maps to the same entry through way 0 and
-  // arrival 69, and must still get no flow, since only an early miss can
-  // retry on a taken entry.
+  // arrival 69. It gets retry and takes no way, and is applied once the SYN
+  // at 68 has created its flow.
   task automatic parked_entry_case(input int p);
     int base = 32 * p;
     int parked;
+    int late;
     key_t flow = traffic.key_at(p, base + 8);
+    key_t other = traffic.key_at(p, base + 5);
 
     step((p + 6) % 8, syn(flow, 0), CREATED, SYN_SENT);
     traffic.send((p + 7) % 8, make_update(flow, 2, 0, ACK, 2, 3, 30000), parked);
     traffic.wait_cycles(40);
     traffic.expect_open(parked);
 
-    step(p % 8, data(traffic.key_at(p, base + 5), 69), NO_FLOW, NONE);
+    traffic.send(p % 8, data(other, 69), late);
+    traffic.wait_retry(late);
+    step(p % 8, syn(other, 68), CREATED, SYN_SENT);
+    traffic.wait_done(late);
+    traffic.expect_got(late, APPLIED, SYN_SENT, 0);
 
     // Arrival 1 releases the parked update, so the partition ends quiet
     step((p + 1) % 8, syn_ack(flow, 1), APPLIED, SYN_RECV);
     traffic.wait_done(parked);
     traffic.expect_got(parked, APPLIED, ESTABLISHED, 1);
+  endtask
+
+  // UPDATES THAT OVERTAKE THE SYN OF A REUSED KEY
+  // The first connection ends at arrival 70, and another key takes the
+  // closed way. The next connection's SYN and ACK (72) comes 116 cycles
+  // ahead of its SYN (71): it misses at an arrival number above 63, makes a
+  // provisional flow and parks, and drains behind the SYN. Engine p sends
+  // every update to partition p.
+  task automatic overtake_case(input int p);
+    int set = 32 * p + 12;
+    key_t k = traffic.key_at(p, set);
+    key_t other = traffic.key_at(p, set);
+    int tickets[$];
+    int ids[$];
+    int answer;
+    int id;
+    ring.write_reg(1 + p, PART_TIMEOUT, 32'd256);
+    step(p, syn(k, 0), CREATED, SYN_SENT);
+    step(p, syn_ack(k, 1), APPLIED, SYN_RECV);
+    step(p, data(k, 2), APPLIED, ESTABLISHED);
+    for (int a = 3; a < 70; a++)
+      tickets.push_back(traffic.post(p, data(k, a)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+    end
+    step(p, make_update(k, 70, 0, RST, 2, 0, 0), APPLIED, CLOSED);
+    step(p, syn(other, 0), CREATED, SYN_SENT);
+
+    traffic.send(p, syn_ack(k, 72), answer);
+    traffic.wait_cycles(115);
+    traffic.expect_open(answer);
+    if (traffic.sb.records[answer].resent)
+      traffic.fail("arrival 72 got retry where it should park");
+    tickets.delete();
+    tickets.push_back(traffic.post(p, syn(k, 71)));
+    tickets.push_back(traffic.post(p, data(k, 73)));
+    tickets.push_back(traffic.post(p, data(k, 74)));
+    tickets.push_back(traffic.post(p, make_update(k, 75, 1, ACK, 2, 2, 30000)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(answer);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(answer, APPLIED, SYN_RECV, 1);
+    for (int i = 1; i < 4; i++)
+      traffic.expect_got(ids[i], APPLIED, ESTABLISHED);
+    ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
   endtask
 
   // COUNTERS
@@ -254,12 +323,18 @@ module ctu_top_cases_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(11));
     traffic.sb = new(PARTITIONS, 200);
-    if (test != "cases")
+    if (test != "cases" && test != "overtake")
       traffic.fail($sformatf("no test %s", test));
     power_on();
     enable_traffic();
-    for (int p = 0; p < PARTITIONS; p++)
-      partition_cases(p);
+    if (test == "overtake") begin
+      traffic.sb.timeout_cycles = 256;
+      for (int p = 0; p < PARTITIONS; p++)
+        overtake_case(p);
+    end else begin
+      for (int p = 0; p < PARTITIONS; p++)
+        partition_cases(p);
+    end
     check_counters();
     ring.expect_none_left();
     traffic.finish(ring.failures);

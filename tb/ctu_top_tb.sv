@@ -590,7 +590,8 @@ module ctu_top_tb;
   // Parking entries shared between sets: set 20 + 64w way 0 arrival 6
   // holds entry 26 + 64w, which arrival 1 of a provisional flow in way w of
   // set 25 needs. The flows of the earlier rounds fill ways 0 to w - 1 of
-  // set 25. A miss in set 24 at arrival 66 (entry 26 too) still gets no flow.
+  // set 25. A miss in set 24 at arrival 66 (entry 26 too) gets retry and
+  // takes no way, and is applied once the SYN at 65 has created its flow.
   task automatic case_shared_entries(input int p);
     for (int w = 0; w < 4; w++) begin
       key_t g = traffic.key_at(p, 20 + 64 * w);
@@ -604,8 +605,15 @@ module ctu_top_tb;
       traffic.expect_open(first);
       traffic.send(5, make_update(q, 1, 1, ACK, 900, 51, 5000), provisional);
       traffic.wait_retry(provisional);
-      if (w == 0)
-        traffic.step(6, traffic.data_update(traffic.key_at(p, 24), 66, 0, 2, 2), NO_FLOW, NONE, 0, id);
+      if (w == 0) begin
+        key_t late = traffic.key_at(p, 24);
+        int missed;
+        traffic.send(6, traffic.data_update(late, 66, 0, 2, 2), missed);
+        traffic.wait_retry(missed);
+        traffic.step(6, make_update(late, 65, 0, syn_flags(NO_SCALE, 0), 1, 0, 1000), CREATED, SYN_SENT, 0, id);
+        traffic.wait_done(missed);
+        traffic.expect_got(missed, APPLIED, SYN_SENT, 0);
+      end
       for (int a = 3; a < 6; a++)
         traffic.step(1, traffic.data_update(g, a, 1, 2, 2), APPLIED, ESTABLISHED, 0, id);
       traffic.wait_done(first);
