@@ -98,8 +98,9 @@ xcheck-part-netlist-bad: $(SIM_CELLS) $(CHECK_NETLIST_ctu_part)
 	  $(XCHECK_DIR)/ctu_part_netlist_bad.log,unknown ring valid)
 
 # PARTITION BENCHES AND RING RESET
-# The partition's bench for reused keys and for the expiry of a run of
-# parked updates, which sign-off runs as an extra bench, one run at a time.
+# The partition's bench for reused keys, updates that overtake a reused key's
+# SYN, updates that a SYN passes and the expiry of a run of parked updates,
+# which sign-off runs as an extra bench, one run at a time.
 # The ring reset check holds the top's ring reset synchronizer over one edge,
 # so it reaches inside the design and is not a sign-off bench.
 BENCH_DIR = $(CHECKS)/bench
@@ -115,11 +116,22 @@ expiry_log = $(BENCH_DIR)/expiry_$(1)_$(2).log
 expiry_run = $(call passes,$(call part_bench,+test=expiry +parked=$(1) +timeout=$(2),$(call expiry_log,$(1),$(2))),\
   $(call expiry_log,$(1),$(2)),^BENCH PASS) && grep '^FIGURE' $(call expiry_log,$(1),$(2))
 
-.PHONY: bench-reuse bench-expiry ring-reset-late
+# $(call part_run,TEST)
+part_run = $(call passes,$(call part_bench,+test=$(1),$(BENCH_DIR)/$(1).log),$(BENCH_DIR)/$(1).log,^BENCH PASS)
+
+.PHONY: bench-reuse bench-overtake bench-strand bench-expiry ring-reset-late
 
 bench-reuse: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
-	$(call passes,$(call part_bench,+test=reuse,$(BENCH_DIR)/reuse.log),$(BENCH_DIR)/reuse.log,^BENCH PASS)
+	$(call part_run,reuse)
+
+bench-overtake: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call part_run,overtake)
+
+bench-strand: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call part_run,strand)
 
 bench-expiry: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
@@ -127,15 +139,21 @@ bench-expiry: $(SIM_CELLS)
 	$(call expiry_run,25,512)
 	$(call expiry_run,10,256)
 
-# The top's bench for the outcomes of the sequence stage in every partition
+# The top's bench for the outcomes of the sequence stage in every partition,
+# and for updates that overtake a reused key's SYN
 TOP_CASES_FILES = -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
   tb/ctu_top_cases_tb.sv
+
+# $(call top_cases_run,TEST)
+top_cases_log = $(BENCH_DIR)/top_$(1).log
+top_cases_run = $(call passes,$(call simulate,ctu_top_cases_tb,$(SIM_MODELS) $(TOP_CASES_FILES) +test=$(1),\
+  $(call top_cases_log,$(1))),$(call top_cases_log,$(1)),^BENCH PASS)
 
 .PHONY: bench-top-cases
 bench-top-cases: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
-	$(call passes,$(call simulate,ctu_top_cases_tb,$(SIM_MODELS) $(TOP_CASES_FILES) +test=cases,$(BENCH_DIR)/top_cases.log),\
-	  $(BENCH_DIR)/top_cases.log,^BENCH PASS)
+	$(call top_cases_run,cases)
+	$(call top_cases_run,overtake)
 
 ring-reset-late: $(SIM_CELLS)
 	mkdir -p $(RING_RESET_DIR)
