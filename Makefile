@@ -262,10 +262,47 @@ $(BUILD)/$(1)/close.done: $(BUILD)/$(1)/close.hash
 	touch $$@
 endef
 
+# HOLD STAGE
+# The top's last stage. The open extractor reads the closing stage's DEF, and
+# a scripted stage puts one buffer in front of each pin whose hold at either
+# corner is under the margin, where setup keeps its own margin, legalizes
+# only those buffers and routes only their nets. It runs once on the flow's
+# constraints and once on shift mode's. The hold margin covers the few
+# picoseconds between this reading and the sign-off's; the cells run from
+# fast to slow.
+HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=8 HOLD_ECO_SETUP_MARGIN=15 \
+  HOLD_ECO_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R'
+hold_results = $(BUILD)/$(1)/results/asap7/$(1)/hold
+# $(call hold_rules,LEVEL)
+define hold_rules
+$(BUILD)/$(1)/hold.hash: $(BUILD)/$(1)/close.done FORCE
+	$$(call stamp,$(BUILD)/$(1)/close.hash $(FLOW)/hold_eco.tcl $(FLOW)/extract_open.tcl $$(call mode_inputs,$(1)),$$(HOLD_ECO_SETTINGS))
+
+$(BUILD)/$(1)/hold.done: $(BUILD)/$(1)/hold.hash
+	rm -rf $(call hold_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/hold $(BUILD)/$(1)/reports/asap7/$(1)/hold \
+	  $(BUILD)/$(1)/reports/asap7/$(1)/close/hold_eco_*
+	mkdir -p $(call hold_results,$(1))
+	OPEN_LEFS='$$(KIT_TECH_LEF) $$(KIT_CELL_LEFS) $(BLOCK_LEFS_$(1))' OPEN_DEF=$(call close_results,$(1))/6_final.def \
+	  OPEN_RC_TABLE=$(OPEN_RC_TABLE) OPEN_RC_RULES=$(OPEN_RC_RULES) OPEN_SPEF=$(call hold_results,$(1))/open.spef \
+	  $(OPEN_EXTRACTOR) -no_init -threads $(PNR_THREADS) -exit $(FLOW)/extract_open.tcl > $(BUILD)/$(1)/hold.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/hold.log; exit 1; }
+	$(HOLD_ECO_SETTINGS) HOLD_ECO_SPEF=$(call hold_results,$(1))/open.spef HOLD_ECO_RESULTS_DIR=$(call hold_results,$(1)) \
+	  HOLD_ECO_PASS=flow HOLD_ECO_DB=6_final.odb HOLD_ECO_SDC=$(FLOW_SDC_$(1)) \
+	  $$(call orfs,$(1),FLOW_VARIANT=close RUN_SCRIPT=$(FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=7_4_hold run) \
+	  >> $(BUILD)/$(1)/hold.log 2>&1 || { tail -30 $(BUILD)/$(1)/hold.log; exit 1; }
+	$(HOLD_ECO_SETTINGS) HOLD_ECO_SPEF=$(call hold_results,$(1))/open.spef HOLD_ECO_RESULTS_DIR=$(call hold_results,$(1)) \
+	  HOLD_ECO_PASS=shift HOLD_ECO_DB=6_1_fill.odb HOLD_ECO_SDC=$(call mode_sdc,$(1),shift) \
+	  $$(call orfs,$(1),FLOW_VARIANT=hold RUN_SCRIPT=$(FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=7_5_hold_shift run) \
+	  >> $(BUILD)/$(1)/hold.log 2>&1 || { tail -30 $(BUILD)/$(1)/hold.log; exit 1; }
+	$$(call orfs,$(1),FLOW_VARIANT=hold do-6_report do-gds) >> $(BUILD)/$(1)/hold.log 2>&1 || \
+	  { tail -30 $(BUILD)/$(1)/hold.log; exit 1; }
+	touch $$@
+endef
+
 # The level's hand-off files come from its last database: the ECO round's at
-# the partition, the closing stage's at the top.
+# the partition, the hold stage's at the top.
 last_stage_ctu_part = eco
-last_stage_ctu_top = close
+last_stage_ctu_top = hold
 last_results = $(BUILD)/$(1)/results/asap7/$(1)/$(last_stage_$(1))
 # $(call final_rules,LEVEL)
 define final_rules
@@ -436,6 +473,7 @@ gds-top: $(BUILD)/ctu_top/gds.done
 $(eval $(call eco_rules,ctu_top))
 $(eval $(call slew_rules,ctu_top))
 $(eval $(call close_rules,ctu_top))
+$(eval $(call hold_rules,ctu_top))
 $(eval $(call final_rules,ctu_top))
 $(eval $(call final_timing_rules,ctu_top))
 eco-top: $(BUILD)/ctu_top/final.done $(RUNS)/ctu_top_routed.png $(RUNS)/ctu_top_routed_grid.png
