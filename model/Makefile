@@ -13,8 +13,8 @@ CHECKS := update_protocol partition_pipeline partition_pipeline_two_slots
 
 # Failing forms: each undoes one rule of the models, and the check named
 # with it must catch it.
-FAILING := drain_frees_bit bitmap_not_written no_reclaim no_hold_back bist_during_drain \
-  park_keeps_slot no_forward_four one_drain_register
+FAILING := drain_frees_bit bitmap_not_written no_reclaim no_expiry syn_keeps_passed_bits \
+  syn_passes_drain no_hold_back bist_during_drain park_keeps_slot no_forward_four one_drain_register
 
 drain_frees_bit.model := update_protocol
 drain_frees_bit.edit := s/^  DRAIN_HOLDS_BIT: true;/  DRAIN_HOLDS_BIT: false;/
@@ -26,7 +26,19 @@ bitmap_not_written.expect := read of undefined value
 
 no_reclaim.model := update_protocol
 no_reclaim.edit := s/^  STRANDED_RECLAIM: true;/  STRANDED_RECLAIM: false;/
-no_reclaim.expect := deadlock
+no_reclaim.expect := liveness property
+
+no_expiry.model := update_protocol
+no_expiry.edit := s/^  PARKED_EXPIRY: true;/  PARKED_EXPIRY: false;/
+no_expiry.expect := deadlock
+
+syn_keeps_passed_bits.model := update_protocol
+syn_keeps_passed_bits.edit := s/^  SYN_CLEARS_PASSED_BITS: true;/  SYN_CLEARS_PASSED_BITS: false;/
+syn_keeps_passed_bits.expect := every bitmap bit belongs to an update of its flow in the window
+
+syn_passes_drain.model := update_protocol
+syn_passes_drain.edit := s/^  SYN_WAITS_FOR_DRAIN: true;/  SYN_WAITS_FOR_DRAIN: false;/
+syn_passes_drain.expect := drained update is not in order
 
 no_hold_back.model := update_protocol
 no_hold_back.edit := s/ & HoldBackClear(k, a, e)$$//

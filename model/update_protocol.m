@@ -4,8 +4,9 @@
 -- retry at two or three ahead, stale at four or more behind), arrival
 -- numbers modulo 8 and two engines. Keys 0, 1 and 2 share set 0, and key 3
 -- lives in set 1, whose parking entries overlap those of set 0. Keys 0 and
--- 1 share one signature, keys 2 and 3 another. The controller may evict once
--- and run BIST once.
+-- 1 share one signature, keys 2 and 3 another. The controller may evict a
+-- way in use once and run BIST once. A parked update may expire whenever no
+-- drain is on its way back.
 --
 -- Left out: the window check and the out-of-window outcome (the TCP states
 -- fold into NONE, OPEN and CLOSED), cycle timing (an admitted update is
@@ -16,7 +17,7 @@ const
   SETS: 2;
   WAYS: 2;
   KEYS: 4;
-  ARRIVALS: 3;
+  ARRIVALS: 4;
   BITMAP: 2;
   MODULUS: 8;
   ENTRIES: 4;
@@ -28,6 +29,13 @@ const
   DRAIN_HOLDS_BIT: true;
   ALLOCATION_WRITES_BITMAP: true;
   STRANDED_RECLAIM: true;
+  PARKED_EXPIRY: true;
+  SYN_CLEARS_PASSED_BITS: true;
+  SYN_WAITS_FOR_DRAIN: true;
+
+  -- An eviction of a free provisional flow leaves it CLOSED with N behind
+  -- the arrivals that expired on it, and the key's next SYN retries for good.
+  EVICT_FREE_WAYS: false;
 
 type
   Set: 0..SETS-1;
@@ -105,30 +113,36 @@ begin
   return 0;
 end;
 
--- key 0 opens and resets, key 1 carries a second SYN, key 2 is a lone SYN, key 3 never opens
+-- Arrival numbers go on across the connections of a key. Key 0 opens,
+-- resets and opens again, key 1 opens and sends one update, and key 2 is a
+-- lone SYN. Key 3 sends arrivals 1 and 2 of a connection whose arrival 0 has
+-- already been answered, and then its next connection's SYN.
 function UpdateKind(k: Key; a: Arrival): Kind;
 begin
-  if a = 0 & k != 3 then
+  if a = 0 then
     return SYN;
   end;
   if k = 0 & a = 1 then
     return RST;
   end;
-  if k = 1 & a = 2 then
+  if (k = 0 & a = 2) | (k = 3 & a = 3) then
     return SYN;
   end;
   return DATA;
 end;
 
-function KeyArrivals(k: Key): 1..ARRIVALS;
+function Sent(k: Key; a: Arrival): boolean;
 begin
-  if k = 2 then
-    return 1;
+  switch k
+  case 0:
+    return a <= 2;
+  case 1:
+    return a <= 1;
+  case 2:
+    return a = 0;
+  else
+    return a >= 1;
   end;
-  if k = 3 then
-    return 2;
-  end;
-  return ARRIVALS;
 end;
 
 function EntryIndex(s: Set; w: Way; a: Count): Entry;
@@ -139,6 +153,15 @@ end;
 function Ahead(a: Count; next: Count): Count;
 begin
   return (a + MODULUS - next) % MODULUS;
+end;
+
+-- the first update parks at the end of the window
+function ProvisionalNext(a: Arrival): Count;
+begin
+  if a < BITMAP then
+    return 0;
+  end;
+  return a - (BITMAP - 1);
 end;
 
 function Outstanding(k: Key; a: Arrival): boolean;
@@ -173,16 +196,19 @@ begin
   return false;
 end;
 
+function Free(s: Set; w: Way): boolean;
+begin
+  if !table[s][w].valid then
+    return true;
+  end;
+  return (table[s][w].state = NONE | table[s][w].state = CLOSED) & !AnyParked(s, w);
+end;
+
 function FreeWay(s: Set): WayOrNone;
 begin
   for w: Way do
-    if !table[s][w].valid then
+    if Free(s, w) then
       return w;
-    end;
-    if table[s][w].state = NONE | table[s][w].state = CLOSED then
-      if !AnyParked(s, w) then
-        return w;
-      end;
     end;
   end;
   return WAYS;
@@ -297,14 +323,37 @@ begin
   end;
 end;
 
+-- a SYN that opens a flow in state NONE past its parked updates leaves them to expire
+procedure Pass(s: Set; w: Way; ahead: Count);
+begin
+  cover "SYN passes parked updates" AnyParked(s, w);
+  if SYN_CLEARS_PASSED_BITS then
+    if ahead < BITMAP then
+      for d := 0 to BITMAP - 1 do
+        if d <= ahead then
+          table[s][w].bitmap[(table[s][w].next + d) % BITMAP] := false;
+        end;
+      end;
+    else
+      for b: Bit do
+        table[s][w].bitmap[b] := false;
+      end;
+    end;
+  end;
+end;
+
 -- APPLY
 
-procedure Apply(k: Key; a: Arrival; s: Set; w: Way; dest: Engine; drained: boolean);
+procedure Apply(k: Key; a: Arrival; s: Set; w: Way; dest: Engine; drained: boolean; ahead: Count);
 var
   outcome: Outcome;
   next: Count;
 begin
-  assert table[s][w].writer = a - 1 "update does not see the state of its predecessor";
+  if ahead = 0 then
+    assert table[s][w].writer = a - 1 "update does not see the state of its predecessor";
+  else
+    Pass(s, w, ahead);
+  end;
   if !broken[k] then
     assert a > last_applied[k] "arrival order broken";
   end;
@@ -333,12 +382,23 @@ begin
   table[s][w].next := next;
   Answer(k, a, dest, outcome, drained);
 
-  if table[s][w].bitmap[next % BITMAP] then
+  -- no drain for a bit that the SYN passed
+  if ahead < BITMAP & table[s][w].bitmap[next % BITMAP] then
     Release(s, w, next);
   end;
 end;
 
 -- ADMISSION
+
+-- arrivals before a provisional flow's N that are still to come are lost to it
+procedure Skip(k: Key; next: Count);
+begin
+  for a: Arrival do
+    if a < next & update[k][a].status != DONE then
+      broken[k] := true;
+    end;
+  end;
+end;
 
 -- the flow that held a free way loses any arrival still to come
 procedure TakeWay(s: Set; w: Way; k: Key; state: TcpState; next: Count);
@@ -365,6 +425,7 @@ var
   w: Way;
   hit: boolean;
   ahead: Count;
+  opening: boolean;
   free: WayOrNone;
 begin
   s := KeySet(k);
@@ -384,11 +445,17 @@ begin
 
   if hit then
     ahead := Ahead(a, table[s][w].next);
+    opening := UpdateKind(k, a) = SYN & table[s][w].state = NONE;
     if drained then
       assert ahead = 0 "drained update is not in order";
     end;
+    if opening & ahead != 0 then
+      cover "SYN waits behind a drain" table[s][w].bitmap[table[s][w].next % BITMAP];
+    end;
     if ahead = 0 then
-      Apply(k, a, s, w, dest, drained);
+      Apply(k, a, s, w, dest, drained, 0);
+    elsif opening & (!SYN_WAITS_FOR_DRAIN | !table[s][w].bitmap[table[s][w].next % BITMAP]) then
+      Apply(k, a, s, w, dest, drained, ahead);
     elsif ahead < BITMAP then
       if store[EntryIndex(s, w, a)].valid | table[s][w].bitmap[a % BITMAP] then
         cover "entry held by the other set" store[EntryIndex(s, w, a)].valid;
@@ -397,8 +464,16 @@ begin
         Park(k, a, s, w, dest);
       end;
     elsif ahead < MODULUS / 2 then
-      cover "too far ahead" true;
-      Answer(k, a, dest, RETRY, false);
+      if table[s][w].state = NONE & !AnyParked(s, w) & !store[EntryIndex(s, w, a)].valid then
+        cover "provisional flow starts again" true;
+        table[s][w].next := ProvisionalNext(a);
+        table[s][w].writer := table[s][w].next - 1;
+        Skip(k, table[s][w].next);
+        Park(k, a, s, w, dest);
+      else
+        cover "too far ahead" true;
+        Answer(k, a, dest, RETRY, false);
+      end;
     else
       if !broken[k] then
         assert a <= last_applied[k] "stale update was never consumed";
@@ -409,19 +484,20 @@ begin
   end;
 
   free := FreeWay(s);
-  if a = 0 & UpdateKind(k, a) = SYN then
+  if UpdateKind(k, a) = SYN then
     if free = WAYS then
       broken[k] := true;
       Answer(k, a, dest, TABLE_FULL, false);
     else
       if !broken[k] then
-        assert last_applied[k] = -1 "flow created twice";
+        assert last_applied[k] < a "flow created twice";
       end;
-      last_applied[k] := 0;
-      TakeWay(s, free, k, OPEN, 1);
+      cover "created at a later arrival" a != 0;
+      last_applied[k] := a;
+      TakeWay(s, free, k, OPEN, a + 1);
       Answer(k, a, dest, CREATED, false);
     end;
-  elsif a >= 1 & a < BITMAP then
+  elsif a != 0 then
     if free = WAYS then
       broken[k] := true;
       Answer(k, a, dest, TABLE_FULL, false);
@@ -430,7 +506,9 @@ begin
       Answer(k, a, dest, RETRY, false);
     else
       cover "provisional flow made" true;
-      TakeWay(s, free, k, NONE, 0);
+      cover "provisional flow at a later arrival" a >= BITMAP;
+      TakeWay(s, free, k, NONE, ProvisionalNext(a));
+      Skip(k, ProvisionalNext(a));
       Park(k, a, s, free, dest);
     end;
   else
@@ -503,7 +581,7 @@ startstate
 begin
   for k: Key do
     for a: Arrival do
-      Settle(k, a, a < KeyArrivals(k));
+      Settle(k, a, Sent(k, a));
     end;
     drain[k].valid := false;
     undefine drain[k].arrival;
@@ -564,19 +642,51 @@ end;
 
 ruleset s: Set; w: Way do
   rule "controller evicts a way"
-    evictions_left > 0
+    evictions_left > 0 & (EVICT_FREE_WAYS | !Free(s, w))
   ==>
   begin
     evictions_left := evictions_left - 1;
     Evict(s, w);
   end;
 
-  -- stands for the timeout that evicts a flow whose parked updates wait for a lost arrival
+  -- stands for the controller's eviction of a flow whose parked updates wait for a lost arrival
   rule "stranded flow reclaimed"
     STRANDED_RECLAIM & Stranded(s, w)
   ==>
   begin
     Evict(s, w);
+  end;
+end;
+
+-- Expiries go behind drained updates. The timeout answers by the state of
+-- the entry's way, whichever key it holds now.
+ruleset e: Entry do
+  rule "parked update expires"
+    PARKED_EXPIRY & store[e].valid & NoDrainPending()
+  ==>
+  var
+    k: Key;
+    a: Arrival;
+    dest: Engine;
+    s: Set;
+    w: Way;
+  begin
+    k := store[e].key;
+    a := store[e].arrival;
+    dest := store[e].engine;
+    w := store[e].way;
+    s := KeySet(k);
+    undefine store[e];
+    store[e].valid := false;
+
+    cover "passed update expires" !table[s][w].bitmap[a % BITMAP];
+    table[s][w].bitmap[a % BITMAP] := false;
+    if table[s][w].state = NONE then
+      broken[k] := true;
+      Answer(k, a, dest, NO_FLOW, true);
+    else
+      Answer(k, a, dest, RETRY, true);
+    end;
   end;
 end;
 
@@ -612,15 +722,32 @@ invariant "one way for each key of a set"
     (w != v & table[s][w].valid & table[s][v].valid) -> table[s][w].key != table[s][v].key
   end end end;
 
-invariant "every parking entry holds a parked update of its own flow"
+-- an entry whose bit a SYN has passed stays until it expires, and its way may have been taken
+invariant "every parking entry holds a parked update"
   forall e: Entry do
     store[e].valid ->
       (update[store[e].key][store[e].arrival].status = PARKED
        & table[KeySet(store[e].key)][store[e].way].valid
-       & table[KeySet(store[e].key)][store[e].way].key = store[e].key
-       & EntryIndex(KeySet(store[e].key), store[e].way, store[e].arrival) = e
-       & table[KeySet(store[e].key)][store[e].way].bitmap[store[e].arrival % BITMAP])
+       & EntryIndex(KeySet(store[e].key), store[e].way, store[e].arrival) = e)
   end;
+
+invariant "every bitmap bit belongs to an update of its flow in the window"
+  forall s: Set do forall w: Way do forall b: Bit do
+    (table[s][w].valid & table[s][w].bitmap[b]) ->
+      exists a: Arrival do
+        a % BITMAP = b
+        & Ahead(a, table[s][w].next) < BITMAP
+        & ((update[table[s][w].key][a].status = PARKED
+            & store[EntryIndex(s, w, a)].valid
+            & store[EntryIndex(s, w, a)].key = table[s][w].key
+            & store[EntryIndex(s, w, a)].arrival = a
+            & store[EntryIndex(s, w, a)].way = w)
+         | (update[table[s][w].key][a].status = DRAINING
+            & drain[table[s][w].key].valid
+            & drain[table[s][w].key].arrival = a
+            & drain[table[s][w].key].way = w))
+      end
+  end end end;
 
 invariant "every parked update has its entry"
   forall k: Key do forall a: Arrival do
