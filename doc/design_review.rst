@@ -262,8 +262,7 @@ Faults found in release 1.1
      - serious
      - Arrival numbers go on across connections of a key. A SYN with ACK
        clear creates on a miss at any number and is in order on a flow in
-       state NONE. An update at 64 or more that overtakes the SYN after
-       the key left the table still gets no flow (open).
+       state NONE. The rest of this fault is F6.
      - partition extra bench ``+test=reuse``
    * - F2
      - 21 updates park behind a lost arrival at TIMEOUT 256; the last is
@@ -295,3 +294,36 @@ Faults found in release 1.1
      - Every run and check runs to the end, with a verdict line each, and
        the target fails if any failed.
      - the sign-off run of ``make signoff``
+
+Faults found in release 1.2
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - K closes at arrival 70 and another key takes its way. The new
+       connection's SYN-ACK at 72 overtakes its SYN at 71: a miss at 64 or
+       more without SYN got no flow, and 73 to 75 parked behind 72 and
+       expired for good.
+     - serious
+     - A miss without SYN at any number but 0 makes the provisional flow,
+       with N 63 below the update, and an empty provisional flow starts
+       again from an update too far ahead of it.
+     - partition and top extra benches ``+test=overtake``
+   * - F7
+     - A SYN in order on a NONE flow moved N past parked updates, or past
+       the drain of N on its way back. They were later drained under a
+       number 64 higher and answered stale, their bits stayed set, and the
+       way was never free again.
+     - serious
+     - The SYN waits while bit N is set. The updates that it passes lose
+       their bits at once and are answered by their expiry, and no drain
+       is requested for a passed bit.
+     - partition extra bench ``+test=strand``

@@ -426,9 +426,12 @@ throughput, random partitions              3,632 per 1,000 cycles, no        fin
                                                                              latency (design review R6)
 throughput, two arrivals of one flow a      3,611 per 1,000 cycles, no        a drain takes an admission slot (design review
 visit, a fifth of the pairs reversed       locked limit                      R5)
-update at arrival 64 or more that          no flow                           a provisional flow would need the number of a SYN
-overtakes a new connection's SYN after                                       that has not come (interface specification,
-its key left the table                                                       Flow table)
+SYN passing parked updates, SYN waiting    directed cases only               the random traffic never sends a SYN onto a flow in
+behind a drain                                                               state NONE
+overtaking SYN at four partitions          not simulated                     a bench cannot set ``NUM_PARTITIONS``; eight were
+                                                                             run
+parking entries shared between sets in     not modelled                      the bench accepts retry where the reference model
+the reference model                                                          parks, as before
 top's release run                          not run for release 1.2           the partition's passed; time
 CI duration                                1,312 s on the landing at commit  the checks added since take under a minute
                                            f9f481b (aim 30 minutes)
