@@ -7,6 +7,7 @@ module ctu_top_cases_tb;
 
   localparam int PARTITIONS = 8;
   localparam real WATCHDOG_US = 60.0;
+  localparam int STRAND_TIMEOUT = 2048;
 
   // CLOCKS
   logic core_clk;
@@ -298,6 +299,79 @@ module ctu_top_cases_tb;
     ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
   endtask
 
+  // An update that its engine offers from the given number of cycles on.
+  function automatic int post_after(input int engine, input update_t u, input int delay);
+    traffic.queue(engine, '{traffic.next_ticket, u, -1, traffic.cycle + longint'(delay)});
+    traffic.next_ticket++;
+    return traffic.next_ticket - 1;
+  endfunction
+
+  // UPDATES PASSED BY A SYN
+  // Arrival 0 is answered before 1 and 2 park on a provisional flow, so the
+  // SYN at 3 passes them: their bits clear at once and their entries stay held
+  // until they expire. Arrival 4 comes from another engine, and the SYN is
+  // offered delay cycles after it. At small delays the SYN is admitted right
+  // behind the park of 4 and sees the flow forwarded from it. Arrival 4 parks
+  // and drains, or comes in order behind the SYN, and is applied either way.
+  // An eviction then finds nothing parked, so N stays at 5 and arrival 5 gets
+  // no flow. A bit left set would move N to 65 and drain arrival 1 as stale.
+  task automatic passed_case(input int p, input int set, input int delay, ref int held[$]);
+    key_t k = traffic.key_at(p, set);
+    int passed[$];
+    int four_ticket;
+    int syn_ticket;
+    int four;
+    int opening;
+    int id;
+
+    step(p % 8, data(k, 0), NO_FLOW, NONE);
+    for (int a = 1; a < 3; a++) begin
+      traffic.send((p + a) % 8, data(k, a), id);
+      passed.push_back(id);
+    end
+    traffic.wait_cycles(30);
+    foreach (passed[i])
+      traffic.expect_open(passed[i]);
+
+    // Arrival 4 and the SYN
+    four_ticket = traffic.post((p + 3) % 8, data(k, 4));
+    syn_ticket = post_after((p + 7) % 8, syn(k, 3), delay);
+    traffic.wait_taken(four_ticket, four);
+    traffic.wait_taken(syn_ticket, opening);
+    traffic.wait_done(opening);
+    traffic.wait_done(four);
+    traffic.expect_got(opening, CREATED, SYN_SENT, 0);
+    traffic.expect_got(four, APPLIED, SYN_SENT);
+    foreach (passed[i])
+      traffic.expect_open(passed[i]);
+
+    // Eviction with nothing parked
+    traffic.wait_cycles(20);
+    traffic.sb.evict(p, set, 0);
+    ring.write_reg(1 + p, PART_EVICT, 32'(set));
+    step(p % 8, data(k, 5), NO_FLOW, CLOSED);
+    foreach (passed[i]) begin
+      traffic.expect_open(passed[i]);
+      held.push_back(passed[i]);
+    end
+  endtask
+
+  // Each delay in a set of its own. The held updates expire last, answered
+  // retry on the closed flow.
+  task automatic strand_case(input int timeout);
+    int delays[$] = '{40, 0, 1, 2, 3, 4};
+    int held[$];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      ring.write_reg(1 + p, PART_TIMEOUT, 32'(timeout));
+      foreach (delays[i])
+        passed_case(p, 20 + 8 * i, delays[i], held);
+    end
+    foreach (held[i]) begin
+      traffic.wait_done(held[i], 3 * timeout + 1000);
+      traffic.expect_got(held[i], RETRY, CLOSED, 1);
+    end
+  endtask
+
   // COUNTERS
   task automatic check_counters();
     ring.write_reg(0, TOP_SNAPSHOT, 32'h1);
@@ -323,7 +397,7 @@ module ctu_top_cases_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(11));
     traffic.sb = new(PARTITIONS, 200);
-    if (test != "cases" && test != "overtake")
+    if (test != "cases" && test != "overtake" && test != "strand")
       traffic.fail($sformatf("no test %s", test));
     power_on();
     enable_traffic();
@@ -331,6 +405,9 @@ module ctu_top_cases_tb;
       traffic.sb.timeout_cycles = 256;
       for (int p = 0; p < PARTITIONS; p++)
         overtake_case(p);
+    end else if (test == "strand") begin
+      traffic.sb.timeout_cycles = STRAND_TIMEOUT;
+      strand_case(STRAND_TIMEOUT);
     end else begin
       for (int p = 0; p < PARTITIONS; p++)
         partition_cases(p);
