@@ -140,7 +140,8 @@ bench-expiry: $(SIM_CELLS)
 	$(call expiry_run,10,256)
 
 # The top's bench for the outcomes of the sequence stage in every partition,
-# and for updates that overtake a reused key's SYN
+# for updates that overtake a reused key's SYN, and for parked updates that
+# a SYN passes
 TOP_CASES_FILES = -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
   tb/ctu_top_cases_tb.sv
 
@@ -154,6 +155,7 @@ bench-top-cases: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
 	$(call top_cases_run,cases)
 	$(call top_cases_run,overtake)
+	$(call top_cases_run,strand)
 
 ring-reset-late: $(SIM_CELLS)
 	mkdir -p $(RING_RESET_DIR)
