@@ -30,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 top = "ctu_top_cases_tb"
 files = ["tb/ctu_ref_pkg.sv", "tb/ctu_ring_master.sv", "tb/ctu_tb_clocks.sv", "tb/ctu_tb_traffic.sv",
          "tb/ctu_top_cases_tb.sv"]
-plusargs = ["+test=cases", "+test=overtake", "+test=strand"]
+plusargs = ["+test=cases", "+test=overtake", "+test=strand", "+test=mask"]
 
 # MODES
 [[mode]]

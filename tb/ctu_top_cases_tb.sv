@@ -7,6 +7,7 @@ module ctu_top_cases_tb;
 
   localparam int PARTITIONS = 8;
   localparam real WATCHDOG_US = 60.0;
+  localparam real MASK_WATCHDOG_US = 200.0;
   localparam int STRAND_TIMEOUT = 2048;
 
   // CLOCKS
@@ -127,11 +128,13 @@ module ctu_top_cases_tb;
   end
 
   // WATCHDOG
-  // Shorter than the clock module's own, since the whole run takes a few
-  // microseconds.
+  // Shorter than the clock module's own. The mask test runs for about 50
+  // microseconds, the others for a few.
   initial begin
-    #(WATCHDOG_US * 1000.0);
-    $display("BENCH FAIL: watchdog after %0.1f us", WATCHDOG_US);
+    real limit;
+    limit = $test$plusargs("test=mask") ? MASK_WATCHDOG_US : WATCHDOG_US;
+    #(limit * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us", limit);
     $finish;
   end
 
@@ -372,6 +375,184 @@ module ctu_top_cases_tb;
     end
   endtask
 
+  // PASSED-BIT MASK
+  // Each flow parks updates on both sides of its SYN at a, on a provisional
+  // flow at N. The first update sets N: a miss at N + 63, or one at 63 or
+  // below for N = 0. The bits from N to a must clear when the SYN passes
+  // them, and the run behind a must stay and drain behind the SYN. An
+  // eviction then finds nothing parked, and the passed updates expire with
+  // retry. A bit left set would be drained by the eviction, and a kept bit
+  // cleared would stop the run and expire. A flow at N = 0 keeps
+  // a + 1 to a + 16, a later one keeps N + 62 and N + 63, so the SYN is
+  // wrapped (N mod 64 above a mod 64) once N mod 64 is 3 or more.
+  typedef struct {
+    int next;
+    int syn;
+    int first;
+    int last;
+  } mask_flow_t;
+
+  localparam int MASK_TIMEOUT = 4096;
+  localparam int MASK_FLOWS = 13;
+
+  int mask_held[PARTITIONS][$];   // passed updates, by partition
+
+  // Largest flows first, so that every flow finds room in the parked store
+  function automatic mask_flow_t mask_flow(input int index);
+    case (index)
+      0: return '{0, 23, 6, 22};
+      1: return '{0, 41, 23, 40};
+      2: return '{0, 56, 39, 55};
+      3: return '{0, 8, 1, 7};
+      4: return '{2, 63, 47, 62};
+      5: return '{16, 77, 64, 76};
+      // N + 1 to N + 7 passed, at N mod 16 of 0 and 7
+      default: begin
+        int starts[7] = '{7, 16, 23, 32, 39, 48, 55};
+        int next = starts[index - 6];
+        return '{next, next + 61, next + 1, next + 7};
+      end
+    endcase
+  endfunction
+
+  // Arrivals in the order sent: the one that sets N, the passed ones, then
+  // the rest of the kept run. The last is sent next to the SYN.
+  function automatic void mask_arrivals(input mask_flow_t f, output int sent[$], output int kept[$]);
+    int kept_end = f.next == 0 ? (f.syn + 16 > 63 ? 63 : f.syn + 16) : f.next + 63;
+    sent.delete();
+    kept.delete();
+    for (int a = f.syn + 1; a <= kept_end; a++)
+      kept.push_back(a);
+    sent.push_back(kept_end);
+    for (int a = f.first; a <= f.last; a++)
+      sent.push_back(a);
+    for (int a = f.syn + 1; a < kept_end; a++)
+      sent.push_back(a);
+  endfunction
+
+  // Sets for the flows of one round, packed so that no two parked updates
+  // share an entry. Way 0 takes entries set to set + 63.
+  function automatic void mask_sets(output int sets[MASK_FLOWS + 1]);
+    bit used[256];
+    bit taken[256];
+    for (int i = 0; i <= MASK_FLOWS; i++) begin
+      int sent[$];
+      int kept[$];
+      if (i < MASK_FLOWS)
+        mask_arrivals(mask_flow(i), sent, kept);
+      else
+        sent = '{5};
+      sets[i] = -1;
+      for (int s = 0; s < 256 && sets[i] < 0; s++) begin
+        bit room = !taken[s];
+        foreach (sent[j])
+          room &= !used[(s + sent[j] % 64) % 256];
+        if (room) begin
+          sets[i] = s;
+          taken[s] = 1'b1;
+          foreach (sent[j])
+            used[(s + sent[j] % 64) % 256] = 1'b1;
+        end
+      end
+      if (sets[i] < 0)
+        traffic.fail($sformatf("no room in the parked store for flow %0d", i));
+    end
+  endfunction
+
+  // One flow. The SYN comes delay cycles after the last update, from
+  // another engine.
+  task automatic mask_case(input int p, input int set, input mask_flow_t f, input int delay);
+    key_t k = traffic.key_at(p, set);
+    int sent[$];
+    int kept[$];
+    int ids[int];
+    int last_ticket;
+    int syn_ticket;
+    int opening;
+    int id;
+
+    mask_arrivals(f, sent, kept);
+    for (int i = 0; i < sent.size() - 1; i++) begin
+      traffic.send((p + i) % 8, data(k, sent[i]), id);
+      ids[sent[i]] = id;
+    end
+    traffic.wait_cycles(30);
+    foreach (ids[a])
+      traffic.expect_open(ids[a]);
+
+    last_ticket = traffic.post((p + 1) % 8, data(k, sent[$]));
+    syn_ticket = post_after((p + 5) % 8, syn(k, f.syn), delay);
+    traffic.wait_taken(last_ticket, id);
+    ids[sent[$]] = id;
+    traffic.wait_taken(syn_ticket, opening);
+    traffic.wait_done(opening);
+    traffic.expect_got(opening, CREATED, SYN_SENT, 0);
+
+    // Kept run drains in order
+    foreach (kept[i]) begin
+      traffic.wait_done(ids[kept[i]]);
+      traffic.expect_got(ids[kept[i]], APPLIED, SYN_SENT, kept[i] == sent[$] ? -1 : 1);
+    end
+
+    // Eviction finds nothing parked, so N stays
+    traffic.wait_cycles(20);
+    traffic.sb.evict(p, set, 0);
+    ring.write_reg(1 + p, PART_EVICT, 32'(set));
+    step(p % 8, data(k, kept[$] + 1), NO_FLOW, CLOSED);
+    foreach (ids[a])
+      if (a >= f.next && a < f.syn) begin
+        traffic.expect_open(ids[a]);
+        mask_held[p].push_back(ids[a]);
+      end
+  endtask
+
+  // A SYN 68 ahead of N passes arrival 5, whose bit is also the SYN's
+  // successor bit. Arrival 5 is not drained.
+  task automatic beyond_case(input int p, input int set);
+    key_t k = traffic.key_at(p, set);
+    int parked;
+    traffic.send((p + 2) % 8, data(k, 5), parked);
+    traffic.wait_cycles(30);
+    traffic.expect_open(parked);
+    step((p + 6) % 8, syn(k, 68), CREATED, SYN_SENT);
+    traffic.wait_cycles(20);
+    traffic.expect_open(parked);
+    traffic.sb.evict(p, set, 0);
+    ring.write_reg(1 + p, PART_EVICT, 32'(set));
+    step(p % 8, data(k, 69), NO_FLOW, CLOSED);
+    traffic.expect_open(parked);
+    mask_held[p].push_back(parked);
+  endtask
+
+  task automatic expect_expired(input int p);
+    foreach (mask_held[p][i]) begin
+      traffic.wait_done(mask_held[p][i], 3 * MASK_TIMEOUT + 1000);
+      traffic.expect_got(mask_held[p][i], RETRY, CLOSED, 1);
+    end
+    mask_held[p].delete();
+  endtask
+
+  // A round for each view: the SYN read long after the last park, then
+  // forwarded from it. A partition's round waits for the expiry of its
+  // previous one, which frees the entries again.
+  task automatic mask_test();
+    int delays[3] = '{40, 0, 2};
+    int sets[MASK_FLOWS + 1];
+    mask_sets(sets);
+    for (int p = 0; p < PARTITIONS; p++)
+      ring.write_reg(1 + p, PART_TIMEOUT, 32'(MASK_TIMEOUT));
+    foreach (delays[r])
+      for (int p = 0; p < PARTITIONS; p++) begin
+        expect_expired(p);
+        for (int i = 0; i < MASK_FLOWS; i++)
+          mask_case(p, sets[i], mask_flow(i), delays[r]);
+        if (r == 0)
+          beyond_case(p, sets[MASK_FLOWS]);
+      end
+    for (int p = 0; p < PARTITIONS; p++)
+      expect_expired(p);
+  endtask
+
   // COUNTERS
   task automatic check_counters();
     ring.write_reg(0, TOP_SNAPSHOT, 32'h1);
@@ -397,7 +578,7 @@ module ctu_top_cases_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(11));
     traffic.sb = new(PARTITIONS, 200);
-    if (test != "cases" && test != "overtake" && test != "strand")
+    if (test != "cases" && test != "overtake" && test != "strand" && test != "mask")
       traffic.fail($sformatf("no test %s", test));
     power_on();
     enable_traffic();
@@ -408,6 +589,9 @@ module ctu_top_cases_tb;
     end else if (test == "strand") begin
       traffic.sb.timeout_cycles = STRAND_TIMEOUT;
       strand_case(STRAND_TIMEOUT);
+    end else if (test == "mask") begin
+      traffic.sb.timeout_cycles = MASK_TIMEOUT;
+      mask_test();
     end else begin
       for (int p = 0; p < PARTITIONS; p++)
         partition_cases(p);
