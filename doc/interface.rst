@@ -48,14 +48,15 @@ register nearest the mean arrival at the top's own registers, at each
 corner, as the block's timing reads it with the partitions as hard blocks.
 The top delivers each partition's clock so that the mean arrival at the
 partition's registers lies within the bound for port registers (30 ps) of
-the top's, but not on it: the partitions' registers are clocked from 4 ps
-before to 10 ps after the top's at SS. Timed flat, the source constraints would take the
+the top's, but not on it: the partitions' registers are clocked from 8 ps
+before to 15 ps after the top's at SS. Timed flat, the source constraints would take the
 mean over both levels' registers and so a later reference, which shortens
 every input budget by up to that much. The budgets are the top's, so flat
 timing takes the top's reference: it reads the top's constraints as the
 hand-off views resolve them, which name the reference register of every
-budget (for the core ports a top register, ``g_arbiter[1].u_arbiter``
-``port_payload[165]`` on the layout of commit ee2edb7).
+budget (for the core ports a top register,
+``g_ingress[6].u_ingress`` ``g_entry[1].entry_payload_q[18]`` on the layout
+of commit 124cfc5).
 
 Update
 ------

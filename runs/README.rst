@@ -299,3 +299,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - drc deck clean
      - 32,551 um2 die
      - signoff_release.txt
+   * - both levels from synthesis on the RTL of commit b5fb179, top hold stage of commit 124cfc5 (make signoff on commit 87c375e)
+     - both
+     - SIGN-OFF TARGET PASS: SIGNOFF PASS at both levels, BIST-mode runs, own checks, flat timing
+     - +42.9 partition, +11.3 top
+     - 0
+     - +7.2 partition, +8.0 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - overtake_passed_updates.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
