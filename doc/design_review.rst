@@ -327,3 +327,29 @@ Faults found in release 1.2
        their bits at once and are answered by their expiry, and no drain
        is requested for a passed bit.
      - partition extra bench ``+test=strand``
+
+Faults found in release 1.3
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F8
+     - K's first connection ends at arrival 32766 and another key takes its
+       way. The new connection's SYN-ACK at 0 overtakes its SYN at 32767:
+       the miss at 0 got no flow, and 1 to 3 parked behind 0 and expired
+       for good. With the RST at 32764, a data segment at 1 that overtook
+       the SYN at 32765 got a provisional flow at N = 0, which the SYN
+       passed, so it waited for its expiry.
+     - serious
+     - No arrival number marks a key's first connection. A miss without
+       SYN at any number makes the provisional flow at N = a - 63 modulo
+       2^15, and so does the row that starts an empty provisional flow
+       again.
+     - partition and top extra benches ``+test=wrap``

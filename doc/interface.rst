@@ -110,7 +110,7 @@ Code    Outcome           Meaning
 0       applied           in order and in window, state updated
 1       out of window     in order, sequence outside the window; state kept, arrival consumed
 2       created           a new flow was made from this SYN
-3       no flow           in order on a flow that does not exist or has closed, or a miss
+3       no flow           in order on a NONE or CLOSED flow, or expired from a NONE flow
 4       table full        a miss that needed a way, and all four ways of the set are in use
 5       stale             the arrival number was already consumed
 6       retry             too far ahead, or the update's parking entry is taken
@@ -194,12 +194,10 @@ Miss (no valid way of the set holds this key)
   * SYN set and ACK clear, at any arrival number: the flow is created in a
     free way (outcome created), and ``N`` becomes ``a + 1``. With no free way,
     the outcome is table full.
-  * any other update with ``a != 0``: a provisional flow is made in a free
-    way, in state NONE with ``N = 0`` when ``a <= 63`` and ``N = a - 63``
-    otherwise, and the update parks there. With no free way the outcome is
-    table full. If its parking entry is taken the outcome is retry and no way
-    is taken.
-  * otherwise: no flow.
+  * any other update, at any arrival number: a provisional flow is made in a
+    free way, in state NONE with ``N = (a - 63) mod 2^15``, and the update
+    parks there. With no free way the outcome is table full. If its parking
+    entry is taken the outcome is retry and no way is taken.
 
 A way is free when its key is not valid, or when its state is NONE or CLOSED
 and its bitmap is empty. The lowest-numbered free way is taken. A free way
@@ -656,8 +654,7 @@ BIST march                      2,560    all written           all written      
   state and bitmap macros of one way are always enabled together, and a key
   macro is written only on a creation in a free way or on a provisional
   flow. Retry,
-  stale, table full, no flow on a miss, a BIST flush answer and an expiry
-  probe write nothing.
+  stale, table full, a BIST flush answer and an expiry probe write nothing.
 * A park writes both parked-store macros, which hold one 256-bit word, and
   the flow's state and bitmap in the same cycle.
 * A drain reads the parked store at ``t+4`` of the update (or eviction) that

@@ -158,10 +158,7 @@ end;
 -- the first update parks at the end of the window
 function ProvisionalNext(a: Arrival): Count;
 begin
-  if a < BITMAP then
-    return 0;
-  end;
-  return a - (BITMAP - 1);
+  return (a + MODULUS - (BITMAP - 1)) % MODULUS;
 end;
 
 function Outstanding(k: Key; a: Arrival): boolean;
@@ -497,7 +494,7 @@ begin
       TakeWay(s, free, k, OPEN, a + 1);
       Answer(k, a, dest, CREATED, false);
     end;
-  elsif a != 0 then
+  else
     if free = WAYS then
       broken[k] := true;
       Answer(k, a, dest, TABLE_FULL, false);
@@ -511,9 +508,6 @@ begin
       Skip(k, ProvisionalNext(a));
       Park(k, a, s, free, dest);
     end;
-  else
-    broken[k] := true;
-    Answer(k, a, dest, NO_FLOW, false);
   end;
 end;
 

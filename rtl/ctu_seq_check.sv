@@ -88,7 +88,6 @@ module ctu_seq_check (
   logic [1:0]       free_way;
   logic             in_order;
   logic             opening;
-  logic             numbered;
   logic             opens;
   logic             passing;
   logic [14:0]      provisional_next;
@@ -258,15 +257,15 @@ module ctu_seq_check (
   // it passes lose their bits and are left to expire, so that no bit is
   // drained under a later N.
   assign opening  = syn && !ack;
-  assign numbered = arrival != '0;
   assign opens    = opening && state.tcp == ST_NONE && !view.next_parked;
   assign in_order = view.in_order || opens;
   assign passing  = is_update && seq_hit && opens && !view.in_order;
 
-  // A provisional flow starts far enough back that its first update parks
-  // at the end of the window. One with nothing parked starts again at an
-  // update too far ahead of it, which would otherwise retry for good.
-  assign provisional_next = arrival[14:6] == '0 ? '0 : arrival - 15'd63;
+  // A provisional flow starts far enough back, modulo 2^15, that its first
+  // update parks at the end of the window: no arrival number marks a key's
+  // first connection. One with nothing parked starts again at an update too
+  // far ahead of it, which would otherwise retry for good.
+  assign provisional_next = arrival - 15'd63;
   assign restart          = is_update && seq_hit && !in_order && state.tcp == ST_NONE && free[seq_way] &&
                             view.beyond && !view.stale && !seq_occupied[seq_way];
 
@@ -280,9 +279,9 @@ module ctu_seq_check (
                        !seq_occupied[seq_way];
   assign retry_hit   = is_update && seq_hit && !in_order && !view.stale && !park_hit && !restart;
   assign create      = is_update && !seq_hit && opening && any_free;
-  assign provisional = is_update && !seq_hit && !opening && numbered && any_free && !seq_occupied[free_way];
-  assign full_miss   = is_update && !seq_hit && (opening || numbered) && !any_free;
-  assign retry_miss  = is_update && !seq_hit && !opening && numbered && any_free && seq_occupied[free_way];
+  assign provisional = is_update && !seq_hit && !opening && any_free && !seq_occupied[free_way];
+  assign full_miss   = is_update && !seq_hit && !any_free;
+  assign retry_miss  = is_update && !seq_hit && !opening && any_free && seq_occupied[free_way];
   assign evict       = seq_op.valid && seq_op.kind == KIND_EVICT && seq_valid;
   assign evict_move  = evict && seq_evict_found && !seq_evict_hold;
   assign evict_drain = evict_move && occupancy[seq_evict_index];
