@@ -19,13 +19,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 # default for a block with supply pins, so [power] names no sources.
 
 # EXTRA BENCH
-# Reused keys, updates that overtake a reused key's SYN, updates that a SYN
-# passes, and the expiry of a run of parked updates, beside the locked bench.
+# Reused keys, updates that overtake a reused key's SYN, also where arrival
+# numbers wrap, updates that a SYN passes, and the expiry of a run of parked
+# updates, beside the locked bench.
 [[extra_bench]]
 top = "ctu_part_cases_tb"
 files = ["tb/ctu_ref_pkg.sv", "tb/ctu_ring_master.sv", "tb/ctu_tb_clocks.sv", "tb/ctu_tb_traffic.sv",
          "tb/ctu_part_cases_tb.sv"]
-plusargs = ["+test=reuse", "+test=overtake", "+test=strand", "+test=expiry +parked=21 +timeout=256",
+plusargs = ["+test=reuse", "+test=overtake", "+test=wrap", "+test=strand", "+test=expiry +parked=21 +timeout=256",
             "+test=expiry +parked=25 +timeout=512", "+test=expiry +parked=10 +timeout=256"]
 
 # MODES

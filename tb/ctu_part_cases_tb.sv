@@ -363,7 +363,10 @@ module ctu_part_cases_tb;
   endtask
 
   // UPDATES PASSED BY A SYN
-  // Arrival 0 is answered before 1 and 2 park, so the SYN at 3 passes them.
+  // Arrival 0 parks at N = 32705 and expires before 1 and 2 park, so the
+  // SYN at 3 passes them. Arrival 2 goes first: it is 65 ahead of N and
+  // starts the provisional flow again at N = 32707, where 1 parks too. Sent
+  // the other way round, 1 would take N = 32706 and leave 2 too far ahead.
   // They lose their bits at once and expire later, so that 65 and 66 drain
   // nothing and the closed flow's way is free for four new keys. The first
   // of them takes the way, and its arrival 2 retries while the passed
@@ -374,8 +377,12 @@ module ctu_part_cases_tb;
     key_t fresh[4];
     int passed[$];
     int id;
-    step(ack(k, 0), NO_FLOW, NONE);
-    for (int a = 1; a < 3; a++) begin
+    traffic.send(ENGINE, ack(k, 0), id);
+    traffic.wait_cycles(40);
+    expect_parked(id);
+    traffic.wait_done(id, 3 * timeout + 1000);
+    traffic.expect_got(id, NO_FLOW, NONE, 1);
+    for (int a = 2; a > 0; a--) begin
       traffic.send(ENGINE, ack(k, a), id);
       passed.push_back(id);
     end
@@ -405,18 +412,22 @@ module ctu_part_cases_tb;
     traffic.expect_got(id, APPLIED, ESTABLISHED, 1);
   endtask
 
-  // The SYN at 2, sent right behind arrival 0, comes while the drain of 1
-  // is on its way back: it parks behind it and drains after it. Bit 1 is
-  // then free for arrival 129.
+  // Arrival 63 makes the provisional flow at N = 0, and 1 parks on it. The
+  // SYN at 2, sent right behind arrival 0, comes while the drain of 1 is on
+  // its way back: it parks behind it and drains after it. Arrival 63 drains
+  // behind 62, and bit 1 is then free for arrival 129.
   task automatic case_syn_behind_drain();
     int set = 90;
     key_t k = traffic.key_at(0, set);
     int tickets[$];
     int ids[$];
+    int first;
     int parked;
     int id;
+    traffic.send(ENGINE, data(k, 63), first);
     traffic.send(ENGINE, ack(k, 1), parked);
     traffic.wait_cycles(40);
+    expect_parked(first);
     expect_parked(parked);
     tickets.push_back(traffic.post(ENGINE, ack(k, 0)));
     tickets.push_back(traffic.post(ENGINE, syn(k, 2)));
@@ -432,7 +443,18 @@ module ctu_part_cases_tb;
     step(syn_ack(k, 3), APPLIED, SYN_RECV);
     step(ack(k, 4), APPLIED, ESTABLISHED);
     ids.delete();
-    for (int a = 5; a < 128; a++)
+    for (int a = 5; a < 63; a++)
+      ids.push_back(traffic.post(ENGINE, data(k, a)));
+    foreach (ids[i]) begin
+      traffic.wait_taken(ids[i], id);
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+    end
+    traffic.wait_done(first);
+    traffic.expect_got(first, APPLIED, ESTABLISHED, 1);
+
+    ids.delete();
+    for (int a = 64; a < 128; a++)
       ids.push_back(traffic.post(ENGINE, data(k, a)));
     foreach (ids[i]) begin
       traffic.wait_taken(ids[i], id);
@@ -449,14 +471,19 @@ module ctu_part_cases_tb;
 
   // An eviction at N = 41 after a SYN passed arrival 1 finds nothing
   // parked: N stays, and the rows of the state table answer the closed
-  // flow, a SYN among them creating a new one.
+  // flow, a SYN among them creating a new one. Arrival 0 parks and expires
+  // first, and 1 starts the provisional flow again.
   task automatic case_evict_after_pass(input int timeout);
     int set = 110;
     key_t k = traffic.key_at(0, set);
     int ids[$];
     int passed;
     int id;
-    step(ack(k, 0), NO_FLOW, NONE);
+    traffic.send(ENGINE, ack(k, 0), id);
+    traffic.wait_cycles(40);
+    expect_parked(id);
+    traffic.wait_done(id, 3 * timeout + 1000);
+    traffic.expect_got(id, NO_FLOW, NONE, 1);
     traffic.send(ENGINE, ack(k, 1), passed);
     traffic.wait_cycles(40);
     expect_parked(passed);
@@ -481,6 +508,157 @@ module ctu_part_cases_tb;
       step(data(k, a), APPLIED, ESTABLISHED);
     traffic.wait_done(passed, 3 * timeout + 1000);
     traffic.expect_got(passed, RETRY, ESTABLISHED, 1);
+  endtask
+
+  // ARRIVAL NUMBERS THAT WRAP
+  // Long first connections on two keys, each alone in its set, run side by
+  // side: the handshake, data, and a RST at the given arrival number.
+  task automatic long_connections(input key_t keys[2], input int lasts[2]);
+    int ids[$];
+    int id;
+    foreach (keys[i]) begin
+      step(syn(keys[i], 0), CREATED, SYN_SENT);
+      step(syn_ack(keys[i], 1), APPLIED, SYN_RECV);
+      step(ack(keys[i], 2), APPLIED, ESTABLISHED);
+    end
+    for (int a = 3; a < lasts[0] || a < lasts[1]; a++)
+      foreach (keys[i])
+        if (a < lasts[i])
+          ids.push_back(traffic.post(ENGINE, data(keys[i], a)));
+    foreach (ids[i]) begin
+      traffic.wait_taken(ids[i], id);
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+    end
+    foreach (keys[i])
+      step(reset_segment(keys[i], lasts[i]), APPLIED, CLOSED);
+  endtask
+
+  // The first connection closes at 32766, so the next one starts at 32767
+  // and another key takes the closed way. The responder's SYN and ACK at 0
+  // comes 110 cycles ahead of the SYN: it misses and parks on a provisional
+  // flow at N = 32705. The SYN at 32767 creates the flow there and arrival 0
+  // drains behind it, and 1 to 3 follow in order or drain.
+  task automatic wrap_after_syn(input key_t k, input key_t other);
+    int tickets[$];
+    int ids[$];
+    int answer;
+    int id;
+    step(syn(other, 0), CREATED, SYN_SENT);
+    traffic.send(ENGINE, syn_ack(k, 0), answer);
+    traffic.wait_cycles(109);
+    expect_parked(answer);
+    tickets.push_back(traffic.post(ENGINE, syn(k, 32767)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 1)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 2)));
+    tickets.push_back(traffic.post(ENGINE, reply_ack(k, 3)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(answer);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(answer, APPLIED, SYN_RECV, 1);
+    for (int i = 1; i < 4; i++) begin
+      traffic.expect_got(ids[i], APPLIED, ESTABLISHED);
+      if (traffic.sb.records[ids[i]].resent)
+        traffic.fail($sformatf("arrival %0d got retry", i));
+    end
+    step(data(k, 4), APPLIED, ESTABLISHED);
+    step(syn_ack(other, 1), APPLIED, SYN_RECV);
+  endtask
+
+  // The first connection closes at 32764, and another key takes the closed
+  // way. The data segment at 1 comes ahead of the SYN at 32765: it misses
+  // and parks at N = 32706, the SYN passes only 32706 to 32765, and 1 drains
+  // behind the ACK at 0.
+  task automatic wrap_before_syn(input key_t k, input key_t other);
+    int tickets[$];
+    int ids[$];
+    int early;
+    int id;
+    step(syn(other, 0), CREATED, SYN_SENT);
+    traffic.send(ENGINE, data(k, 1), early);
+    traffic.wait_cycles(40);
+    expect_parked(early);
+    tickets.push_back(traffic.post(ENGINE, syn(k, 32765)));
+    tickets.push_back(traffic.post(ENGINE, syn_ack(k, 32766)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 32767)));
+    tickets.push_back(traffic.post(ENGINE, ack(k, 0)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(early);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(ids[1], APPLIED, SYN_RECV);
+    traffic.expect_got(ids[2], APPLIED, ESTABLISHED);
+    traffic.expect_got(ids[3], APPLIED, ESTABLISHED);
+    traffic.expect_got(early, APPLIED, ESTABLISHED, 1);
+    if (traffic.sb.records[early].resent)
+      traffic.fail("arrival 1 got retry where it should park");
+    step(data(k, 2), APPLIED, ESTABLISHED);
+    step(syn_ack(other, 1), APPLIED, SYN_RECV);
+  endtask
+
+  // A provisional flow at N = 32637 whose only update expired starts again
+  // from arrival 5, 136 ahead, at N = 32710. The SYN at 32766 passes only
+  // 32710 to 32766, and 5 drains behind 4, as it would on a fresh key.
+  task automatic wrap_restart();
+    int set = 150;
+    key_t k = traffic.key_at(0, set);
+    int parked;
+    traffic.send(ENGINE, ack(k, 32700), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    traffic.wait_done(parked, 3000);
+    traffic.expect_got(parked, NO_FLOW, NONE, 1);
+
+    traffic.send(ENGINE, data(k, 5), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    step(syn(k, 32766), CREATED, SYN_SENT);
+    step(syn_ack(k, 32767), APPLIED, SYN_RECV);
+    step(ack(k, 0), APPLIED, ESTABLISHED);
+    for (int a = 1; a < 4; a++)
+      step(data(k, a), APPLIED, ESTABLISHED);
+    expect_parked(parked);
+    step(data(k, 4), APPLIED, ESTABLISHED);
+    traffic.wait_done(parked);
+    traffic.expect_got(parked, APPLIED, ESTABLISHED, 1);
+  endtask
+
+  // A miss without SYN at arrival 0 on a fresh key parks at N = 32705 and
+  // is answered by its expiry.
+  task automatic wrap_first_arrival();
+    key_t k = traffic.key_at(0, 200);
+    int parked;
+    traffic.send(ENGINE, data(k, 0), parked);
+    traffic.wait_cycles(40);
+    expect_parked(parked);
+    traffic.wait_done(parked, 3000);
+    traffic.expect_got(parked, NO_FLOW, NONE, 1);
+  endtask
+
+  task automatic case_wrap();
+    key_t keys[2];
+    key_t others[2];
+    int lasts[2] = '{32766, 32764};
+    int sets[2] = '{10, 20};
+    set_timeout(256);
+    wrap_first_arrival();
+    wrap_restart();
+    foreach (keys[i])
+      keys[i] = traffic.key_at(0, sets[i]);
+    foreach (others[i])
+      others[i] = traffic.key_at(0, sets[i]);
+    long_connections(keys, lasts);
+    wrap_after_syn(keys[0], others[0]);
+    wrap_before_syn(keys[1], others[1]);
   endtask
 
   // EXPIRY OF A RUN OF PARKED UPDATES
@@ -635,6 +813,10 @@ module ctu_part_cases_tb;
         part_id = 3'd4;
         seed = 9;
       end
+      "wrap": begin
+        part_id = 3'd3;
+        seed = 13;
+      end
       default: begin
         $display("BENCH FAIL: no test named '%s'", test);
         $finish;
@@ -678,6 +860,7 @@ module ctu_part_cases_tb;
         case_syn_behind_drain();
         case_evict_after_pass(timeout);
       end
+      "wrap": case_wrap();
       default: case_expiry(timeout, parked, set, delay);
     endcase
     wait_quiet();

@@ -825,15 +825,27 @@ module ctu_part_tb;
   endtask
 
   // Exactly two verdicts of each engine pass while its credits are held.
-  // Each update is a miss at arrival 0, which creates nothing.
+  // Each update is a stale arrival 0 of a flow that a reset has closed,
+  // which changes nothing.
   task automatic check_idle_credits();
     int ids[$];
     for (int e = 0; e < 8; e++) begin
+      int set = 240 + e;
+      key_t key;
       int first;
+      int id;
+
+      // The random traffic may have filled the set
+      while (traffic.sb.tables[0].free_way(set) < 0)
+        set = (set + 8) % SETS;
+      key = key_in(set);
+      step(e, syn(key, 0), CREATED, SYN_SENT, 0, id);
+      step(e, make_update(key, 1, 0, RST, 2, 0, 0), APPLIED, CLOSED, 0, id);
+      wait (vrd_credits[e] == VRD_CREDITS);
       credit_hold[e] = 1;
-      traffic.wait_taken(post(e, make_update(key_in(240 + e), 0, 0, ACK, 1, 1, 1)), first);
+      traffic.wait_taken(post(e, ack(key, 0)), first);
       for (int i = 1; i < 3; i++)
-        void'(post(e, make_update(key_in(240 + e), 0, 0, ACK, 1, 1, 1)));
+        void'(post(e, ack(key, 0)));
       wait_cycles(60);
       if (traffic.sb.records[first].done + traffic.sb.records[first + 1].done + traffic.sb.records[first + 2].done != 2)
         traffic.fail($sformatf("engine %0d: %0d verdicts passed on two credits", e,
@@ -954,12 +966,15 @@ module ctu_part_tb;
     step(5, make_update(key_in(9), 0, 0, syn_flags(NO_SCALE, 0), 5, 0, 100), CREATED, SYN_SENT, 0, id);
     step(2, data_update(full[2], 4, 0, 11, 21), TABLE_FULL, NONE, 0, id);
 
-    // Arrivals 1 and 2 overtake the SYN: a provisional flow, drained behind it
+    // Arrivals 2 and 1 overtake the SYN: a provisional flow, drained behind
+    // it. Arrival 2 comes first because the provisional flow starts 63
+    // arrival numbers before its first update, so 1 parks as well.
     begin
       key_t q = key_in(12);
       key_t r = key_in(13);
-      send(2, make_update(q, 1, 1, syn_flags(NO_SCALE, 1), 900, 51, 5000), first);
+      int last;
       send(3, make_update(q, 2, 0, ACK, 51, 901, 5000), second);
+      send(2, make_update(q, 1, 1, syn_flags(NO_SCALE, 1), 900, 51, 5000), first);
       wait_cycles(40);
       traffic.expect_open(first);
       traffic.expect_open(second);
@@ -969,7 +984,10 @@ module ctu_part_tb;
       traffic.expect_got(first, APPLIED, SYN_RECV, 1);
       traffic.expect_got(second, APPLIED, ESTABLISHED, 1);
 
-      // ... and drained as no flow when arrival 0 is not a SYN
+      // ... and drained as no flow when arrival N is not a SYN. Arrival 63
+      // comes first and puts N at 0, so 1 and 2 drain behind 0, and 63
+      // behind 3 to 62.
+      send(4, data_update(r, 63, 1, 900, 51), last);
       send(2, data_update(r, 1, 1, 900, 51), first);
       send(3, data_update(r, 2, 0, 51, 901), second);
       wait_cycles(40);
@@ -979,6 +997,11 @@ module ctu_part_tb;
       traffic.wait_done(second);
       traffic.expect_got(first, NO_FLOW, NONE, 1);
       traffic.expect_got(second, NO_FLOW, NONE, 1);
+      traffic.expect_open(last);
+      for (int a = 3; a < 63; a++)
+        void'(post(3, data_update(r, a, 0, 51, 901)));
+      traffic.wait_done(last);
+      traffic.expect_got(last, NO_FLOW, NONE, 1);
     end
 
     // Parking entries shared between sets: set 20 way 0 arrival 6 holds
@@ -1124,21 +1147,20 @@ module ctu_part_tb;
     step(0, ack(a, 1), STALE, SYN_SENT, 0, id);
   endtask
 
-  // A provisional flow whose arrival 0 has already been answered is
-  // reclaimed by an eviction.
+  // A provisional flow whose earlier arrivals never come is reclaimed by an
+  // eviction.
   task automatic case_stranded_provisional_flow();
     int set = 170;
     key_t k = key_in(set);
     int parked;
     int id;
-    step(0, ack(k, 0), NO_FLOW, NONE, 0, id);
-    send(0, ack(k, 1), parked);
+    send(0, ack(k, 0), parked);
     wait_cycles(60);
     traffic.expect_open(parked);
     evict(set, 0);
     traffic.wait_done(parked);
     traffic.expect_got(parked, NO_FLOW, CLOSED, 1);
-    step(0, ack(k, 2), NO_FLOW, CLOSED, 0, id);
+    step(0, ack(k, 1), NO_FLOW, CLOSED, 0, id);
   endtask
 
   // A way taken for a new or provisional flow gets a whole new bitmap; the
@@ -1277,7 +1299,6 @@ module ctu_part_tb;
     expect_all(ids, '{APPLIED, APPLIED}, '{SYN_SENT, SYN_SENT}, '{0, 0});
     write_reg(PART_TIMEOUT, 32'd256);
     traffic.sb.timeout_cycles = 256;
-    step(2, ack(k, 0), NO_FLOW, NONE, 0, id);
     send(2, ack(k, 1), stranded);
     traffic.wait_done(stranded, 800);
     traffic.expect_got(stranded, NO_FLOW, NONE, 1);
@@ -1295,7 +1316,9 @@ module ctu_part_tb;
     key_t a = key_in(set);
     int parked[$];
     int id;
-    burst('{1, 1}, '{ack(a, 1), ack(a, 2)}, parked);
+
+    // Arrival 2 first, so that both park in the provisional flow
+    burst('{1, 1}, '{ack(a, 2), ack(a, 1)}, parked);
     hold_engine_one();
     step(0, syn(a, 0), CREATED, SYN_SENT, 0, id);
     evict(set, 0);
@@ -1332,14 +1355,12 @@ module ctu_part_tb;
     key_t f = key_in(236);
     int stranded;
     int hole;
-    int id;
     expect_reg(PART_TIMEOUT, 32'd65536);
     expect_error(OP_WRITE, PART_TIMEOUT, 32'd255, ERR_REFUSED);
     expect_error(OP_WRITE, PART_TIMEOUT, 32'h0100_0000, ERR_REFUSED);
     write_reg(PART_TIMEOUT, 32'd256);
     expect_reg(PART_TIMEOUT, 32'd256);
     traffic.sb.timeout_cycles = 256;
-    step(0, ack(k, 0), NO_FLOW, NONE, 0, id);
     send(0, ack(k, 1), stranded);
     open_flow(f, 2, 3, 1, 1);
     send(3, data_update(f, 5, 1, 2, 2), hole);

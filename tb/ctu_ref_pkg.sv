@@ -564,7 +564,7 @@ package ctu_ref_pkg;
           take_way(set, w, u.key);
           apply(set, w, id, engine, u, sig, 0);
         end
-      end else if (u.arrival != 0) begin
+      end else begin
         if (w < 0) begin
           answer(id, engine, u, sig, TABLE_FULL, NONE, 0);
         end else if (ways[set][w].held[slot]) begin
@@ -574,15 +574,14 @@ package ctu_ref_pkg;
           ways[set][w].next = provisional_next(u.arrival);
           park(set, w, id, engine, u);
         end
-      end else begin
-        answer(id, engine, u, sig, NO_FLOW, NONE, 0);
       end
     endfunction
 
-    // A provisional flow starts far enough back that its first update parks
-    // at the end of the window.
+    // A provisional flow starts far enough back, modulo 2^15, that its first
+    // update parks at the end of the window. No arrival number marks a key's
+    // first connection.
     function logic [14:0] provisional_next(input logic [14:0] arrival);
-      return arrival <= 63 ? 15'd0 : arrival - 15'd63;
+      return arrival - 15'd63;
     endfunction
 
     // The parked updates that a SYN passes, arrivals N to a or all of them,

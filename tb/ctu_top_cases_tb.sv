@@ -8,6 +8,7 @@ module ctu_top_cases_tb;
   localparam int PARTITIONS = 8;
   localparam real WATCHDOG_US = 60.0;
   localparam real MASK_WATCHDOG_US = 200.0;
+  localparam real WRAP_WATCHDOG_US = 380.0;
   localparam int STRAND_TIMEOUT = 2048;
 
   // CLOCKS
@@ -129,10 +130,14 @@ module ctu_top_cases_tb;
 
   // WATCHDOG
   // Shorter than the clock module's own. The mask test runs for about 50
-  // microseconds, the others for a few.
+  // microseconds, the wrap test for about 330, the others for a few.
   initial begin
     real limit;
-    limit = $test$plusargs("test=mask") ? MASK_WATCHDOG_US : WATCHDOG_US;
+    limit = WATCHDOG_US;
+    if ($test$plusargs("test=mask"))
+      limit = MASK_WATCHDOG_US;
+    if ($test$plusargs("test=wrap"))
+      limit = WRAP_WATCHDOG_US;
     #(limit * 1000.0);
     $display("BENCH FAIL: watchdog after %0.1f us", limit);
     $finish;
@@ -190,7 +195,8 @@ module ctu_top_cases_tb;
 
     // A miss without SYN at arrival 100 parks in a provisional flow, and
     // the SYN at 99 creates the flow there and drains it. A miss at arrival 0
-    // creates nothing.
+    // parks the same way, at N = 32705, and the SYN at 32767 creates the flow
+    // and drains it.
     begin
       key_t k = traffic.key_at(p, base + 1);
       int parked;
@@ -201,7 +207,16 @@ module ctu_top_cases_tb;
       traffic.wait_done(parked);
       traffic.expect_got(parked, APPLIED, SYN_SENT, 1);
     end
-    step((p + 1) % 8, syn_ack(traffic.key_at(p, base + 2), 0), NO_FLOW, NONE);
+    begin
+      key_t k = traffic.key_at(p, base + 2);
+      int parked;
+      traffic.send((p + 1) % 8, syn_ack(k, 0), parked);
+      traffic.wait_cycles(40);
+      traffic.expect_open(parked);
+      step((p + 1) % 8, syn(k, 32767), CREATED, SYN_SENT);
+      traffic.wait_done(parked);
+      traffic.expect_got(parked, APPLIED, SYN_RECV, 1);
+    end
 
     // The second arrival 0 breaks the engine's rule of one update for each
     // arrival number on purpose: the number is consumed, so it is stale.
@@ -302,6 +317,109 @@ module ctu_top_cases_tb;
     ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
   endtask
 
+  // ARRIVAL NUMBERS THAT WRAP
+  // Two keys of partition p, each alone in its set, run long first
+  // connections side by side, from engine p. Key 0 closes at 32766 and key 1
+  // at 32764, and another key then takes each closed way.
+  task automatic wrap_case(input int p);
+    key_t keys[2];
+    key_t others[2];
+    int sets[2] = '{32 * p + 14, 32 * p + 24};
+    int lasts[2] = '{32766, 32764};
+    int tickets[$];
+    int ids[$];
+    int answer;
+    int id;
+    foreach (keys[i]) begin
+      keys[i] = traffic.key_at(p, sets[i]);
+      others[i] = traffic.key_at(p, sets[i]);
+      step(p, syn(keys[i], 0), CREATED, SYN_SENT);
+      step(p, syn_ack(keys[i], 1), APPLIED, SYN_RECV);
+      step(p, data(keys[i], 2), APPLIED, ESTABLISHED);
+    end
+    for (int a = 3; a < lasts[0]; a++)
+      foreach (keys[i])
+        if (a < lasts[i])
+          tickets.push_back(traffic.post(p, data(keys[i], a)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      traffic.wait_done(id);
+      traffic.expect_got(id, APPLIED, ESTABLISHED, 0);
+    end
+    foreach (keys[i]) begin
+      step(p, make_update(keys[i], lasts[i], 0, RST, 2, 0, 0), APPLIED, CLOSED);
+      step(p, syn(others[i], 0), CREATED, SYN_SENT);
+    end
+
+    // The responder's SYN and ACK at 0 parks at N = 32705, 110 cycles ahead
+    // of the SYN at 32767, and drains behind it
+    traffic.send(p, make_update(keys[0], 0, 1, syn_flags(NO_SCALE, 1), 1, 2, 30000), answer);
+    traffic.wait_cycles(109);
+    traffic.expect_open(answer);
+    if (traffic.sb.records[answer].resent)
+      traffic.fail("arrival 0 got retry where it should park");
+    tickets.delete();
+    tickets.push_back(traffic.post(p, syn(keys[0], 32767)));
+    tickets.push_back(traffic.post(p, data(keys[0], 1)));
+    tickets.push_back(traffic.post(p, data(keys[0], 2)));
+    tickets.push_back(traffic.post(p, make_update(keys[0], 3, 1, ACK, 2, 2, 30000)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(answer);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(answer, APPLIED, SYN_RECV, 1);
+    for (int i = 1; i < 4; i++) begin
+      traffic.expect_got(ids[i], APPLIED, ESTABLISHED);
+      if (traffic.sb.records[ids[i]].resent)
+        traffic.fail($sformatf("arrival %0d got retry", i));
+    end
+
+    // The responder's data at 1 parks at N = 32706 ahead of the SYN at
+    // 32765, which does not pass it, and drains behind the ACK at 0
+    traffic.send(p, make_update(keys[1], 1, 1, ACK, 2, 2, 30000), answer);
+    traffic.wait_cycles(40);
+    traffic.expect_open(answer);
+    tickets.delete();
+    ids.delete();
+    tickets.push_back(traffic.post(p, syn(keys[1], 32765)));
+    tickets.push_back(traffic.post(p, syn_ack(keys[1], 32766)));
+    tickets.push_back(traffic.post(p, data(keys[1], 32767)));
+    tickets.push_back(traffic.post(p, data(keys[1], 0)));
+    foreach (tickets[i]) begin
+      traffic.wait_taken(tickets[i], id);
+      ids.push_back(id);
+    end
+    foreach (ids[i])
+      traffic.wait_done(ids[i]);
+    traffic.wait_done(answer);
+    traffic.expect_got(ids[0], CREATED, SYN_SENT, 0);
+    traffic.expect_got(ids[1], APPLIED, SYN_RECV);
+    traffic.expect_got(ids[2], APPLIED, ESTABLISHED);
+    traffic.expect_got(ids[3], APPLIED, ESTABLISHED);
+    traffic.expect_got(answer, APPLIED, ESTABLISHED, 1);
+    if (traffic.sb.records[answer].resent)
+      traffic.fail("arrival 1 got retry where it should park");
+  endtask
+
+  // Every partition at once, each from its own engine
+  task automatic wrap_test();
+    for (int p = 0; p < PARTITIONS; p++)
+      ring.write_reg(1 + p, PART_TIMEOUT, 32'd256);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      automatic int partition = p;
+      fork
+        wrap_case(partition);
+      join_none
+    end
+    wait fork;
+    for (int p = 0; p < PARTITIONS; p++)
+      ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
+  endtask
+
   // An update that its engine offers from the given number of cycles on.
   function automatic int post_after(input int engine, input update_t u, input int delay);
     traffic.queue(engine, '{traffic.next_ticket, u, -1, traffic.cycle + longint'(delay)});
@@ -310,29 +428,32 @@ module ctu_top_cases_tb;
   endfunction
 
   // UPDATES PASSED BY A SYN
-  // Arrival 0 is answered before 1 and 2 park on a provisional flow, so the
-  // SYN at 3 passes them: their bits clear at once and their entries stay held
-  // until they expire. Arrival 4 comes from another engine, and the SYN is
-  // offered delay cycles after it. At small delays the SYN is admitted right
-  // behind the park of 4 and sees the flow forwarded from it. Arrival 4 parks
-  // and drains, or comes in order behind the SYN, and is applied either way.
-  // An eviction then finds nothing parked, so N stays at 5 and arrival 5 gets
-  // no flow. A bit left set would move N to 65 and drain arrival 1 as stale.
+  // Arrival 0 is lost. Arrival 5 makes a provisional flow at N = 32710, and
+  // 1 and 2 park on it, so the SYN at 3 passes them: their bits clear at
+  // once and their entries stay held until they expire. Arrival 4 comes from
+  // another engine, and the SYN is offered delay cycles after it. At small
+  // delays the SYN is admitted right behind the park of 4 and sees the flow
+  // forwarded from it. Arrival 4 parks and drains, or comes in order behind
+  // the SYN, and is applied either way, and 5 drains behind it. An eviction
+  // then finds nothing parked, so N stays at 6 and arrival 6 gets no flow. A
+  // bit left set would move N to 65 and drain arrival 1 as stale.
   task automatic passed_case(input int p, input int set, input int delay, ref int held[$]);
     key_t k = traffic.key_at(p, set);
     int passed[$];
     int four_ticket;
     int syn_ticket;
     int four;
+    int five;
     int opening;
     int id;
 
-    step(p % 8, data(k, 0), NO_FLOW, NONE);
+    traffic.send(p % 8, data(k, 5), five);
     for (int a = 1; a < 3; a++) begin
       traffic.send((p + a) % 8, data(k, a), id);
       passed.push_back(id);
     end
     traffic.wait_cycles(30);
+    traffic.expect_open(five);
     foreach (passed[i])
       traffic.expect_open(passed[i]);
 
@@ -343,8 +464,10 @@ module ctu_top_cases_tb;
     traffic.wait_taken(syn_ticket, opening);
     traffic.wait_done(opening);
     traffic.wait_done(four);
+    traffic.wait_done(five);
     traffic.expect_got(opening, CREATED, SYN_SENT, 0);
     traffic.expect_got(four, APPLIED, SYN_SENT);
+    traffic.expect_got(five, APPLIED, SYN_SENT, 1);
     foreach (passed[i])
       traffic.expect_open(passed[i]);
 
@@ -352,7 +475,7 @@ module ctu_top_cases_tb;
     traffic.wait_cycles(20);
     traffic.sb.evict(p, set, 0);
     ring.write_reg(1 + p, PART_EVICT, 32'(set));
-    step(p % 8, data(k, 5), NO_FLOW, CLOSED);
+    step(p % 8, data(k, 6), NO_FLOW, CLOSED);
     foreach (passed[i]) begin
       traffic.expect_open(passed[i]);
       held.push_back(passed[i]);
@@ -377,14 +500,14 @@ module ctu_top_cases_tb;
 
   // PASSED-BIT MASK
   // Each flow parks updates on both sides of its SYN at a, on a provisional
-  // flow at N. The first update sets N: a miss at N + 63, or one at 63 or
-  // below for N = 0. The bits from N to a must clear when the SYN passes
-  // them, and the run behind a must stay and drain behind the SYN. An
-  // eviction then finds nothing parked, and the passed updates expire with
-  // retry. A bit left set would be drained by the eviction, and a kept bit
-  // cleared would stop the run and expire. A flow at N = 0 keeps
-  // a + 1 to a + 16, a later one keeps N + 62 and N + 63, so the SYN is
-  // wrapped (N mod 64 above a mod 64) once N mod 64 is 3 or more.
+  // flow at N. The first update, a miss at N + 63, sets N. The bits from N
+  // to a must clear when the SYN passes them, and the run behind a must stay
+  // and drain behind the SYN. An eviction then finds nothing parked, and the
+  // passed updates expire with retry. A bit left set would be drained by the
+  // eviction, and a kept bit cleared would stop the run and expire. The first
+  // four flows start at or below zero, modulo 2^15, and keep a + 1 to at most
+  // a + 16, later ones keep N + 62 and N + 63, so the SYN is wrapped
+  // (N mod 64 above a mod 64) once N mod 64 is 3 or more.
   typedef struct {
     int next;
     int syn;
@@ -400,10 +523,10 @@ module ctu_top_cases_tb;
   // Largest flows first, so that every flow finds room in the parked store
   function automatic mask_flow_t mask_flow(input int index);
     case (index)
-      0: return '{0, 23, 6, 22};
-      1: return '{0, 41, 23, 40};
+      0: return '{32744, 23, 6, 22};
+      1: return '{32762, 41, 23, 40};
       2: return '{0, 56, 39, 55};
-      3: return '{0, 8, 1, 7};
+      3: return '{32729, 8, 1, 7};
       4: return '{2, 63, 47, 62};
       5: return '{16, 77, 64, 76};
       // N + 1 to N + 7 passed, at N mod 16 of 0 and 7
@@ -418,7 +541,7 @@ module ctu_top_cases_tb;
   // Arrivals in the order sent: the one that sets N, the passed ones, then
   // the rest of the kept run. The last is sent next to the SYN.
   function automatic void mask_arrivals(input mask_flow_t f, output int sent[$], output int kept[$]);
-    int kept_end = f.next == 0 ? (f.syn + 16 > 63 ? 63 : f.syn + 16) : f.next + 63;
+    int kept_end = (f.next + 63) % 32768;
     sent.delete();
     kept.delete();
     for (int a = f.syn + 1; a <= kept_end; a++)
@@ -500,7 +623,7 @@ module ctu_top_cases_tb;
     ring.write_reg(1 + p, PART_EVICT, 32'(set));
     step(p % 8, data(k, kept[$] + 1), NO_FLOW, CLOSED);
     foreach (ids[a])
-      if (a >= f.next && a < f.syn) begin
+      if (a >= f.first && a <= f.last) begin
         traffic.expect_open(ids[a]);
         mask_held[p].push_back(ids[a]);
       end
@@ -578,7 +701,7 @@ module ctu_top_cases_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(11));
     traffic.sb = new(PARTITIONS, 200);
-    if (test != "cases" && test != "overtake" && test != "strand" && test != "mask")
+    if (test != "cases" && test != "overtake" && test != "strand" && test != "mask" && test != "wrap")
       traffic.fail($sformatf("no test %s", test));
     power_on();
     enable_traffic();
@@ -592,6 +715,9 @@ module ctu_top_cases_tb;
     end else if (test == "mask") begin
       traffic.sb.timeout_cycles = MASK_TIMEOUT;
       mask_test();
+    end else if (test == "wrap") begin
+      traffic.sb.timeout_cycles = 256;
+      wrap_test();
     end else begin
       for (int p = 0; p < PARTITIONS; p++)
         partition_cases(p);

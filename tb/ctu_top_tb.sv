@@ -658,16 +658,18 @@ module ctu_top_tb;
     wait_quiet();
   endtask
 
-  // A provisional flow in set 180 parks arrivals 1, 3 and 4 in entries 181,
-  // 183 and 184, and none of them ever drains. The timeout is shortened only
-  // once all three are parked, so they fall due at one check, and two of the
-  // expiries wait in the drain buffer together. Each is answered with no flow,
-  // drained set, whichever buffer entry holds it.
+  // A provisional flow in set 180 parks arrivals 4, 3 and 1 in entries 184,
+  // 183 and 181, and none of them ever drains. Arrival 4 comes first because
+  // the provisional flow starts 63 arrival numbers before its first update,
+  // so 3 and 1 park as well. The timeout is shortened only once all three are
+  // parked, so they fall due at one check, and two of the expiries wait in
+  // the drain buffer together. Each is answered with no flow, drained set,
+  // whichever buffer entry holds it.
   task automatic case_expiries_together(input int p);
     key_t k = traffic.key_at(p, 180);
     int parked[$];
     int id;
-    for (int a = 1; a < 5; a++) begin
+    for (int a = 4; a > 0; a--) begin
       if (a == 2)
         continue;
       traffic.send((p + a) % 8, traffic.data_update(k, a, 0, 2, 2), id);
