@@ -99,8 +99,9 @@ xcheck-part-netlist-bad: $(SIM_CELLS) $(CHECK_NETLIST_ctu_part)
 
 # PARTITION BENCHES AND RING RESET
 # The partition's bench for reused keys, updates that overtake a reused key's
-# SYN, updates that a SYN passes and the expiry of a run of parked updates,
-# which sign-off runs as an extra bench, one run at a time.
+# SYN, updates that a SYN passes, arrival numbers that wrap and the expiry of
+# a run of parked updates, which sign-off runs as an extra bench, one run at
+# a time.
 # The ring reset check holds the top's ring reset synchronizer over one edge,
 # so it reaches inside the design and is not a sign-off bench.
 BENCH_DIR = $(CHECKS)/bench
@@ -119,7 +120,7 @@ expiry_run = $(call passes,$(call part_bench,+test=expiry +parked=$(1) +timeout=
 # $(call part_run,TEST)
 part_run = $(call passes,$(call part_bench,+test=$(1),$(BENCH_DIR)/$(1).log),$(BENCH_DIR)/$(1).log,^BENCH PASS)
 
-.PHONY: bench-reuse bench-overtake bench-strand bench-expiry ring-reset-late
+.PHONY: bench-reuse bench-overtake bench-strand bench-wrap bench-expiry ring-reset-late
 
 bench-reuse: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
@@ -133,6 +134,10 @@ bench-strand: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
 	$(call part_run,strand)
 
+bench-wrap: $(SIM_CELLS)
+	mkdir -p $(BENCH_DIR)
+	$(call part_run,wrap)
+
 bench-expiry: $(SIM_CELLS)
 	mkdir -p $(BENCH_DIR)
 	$(call expiry_run,21,256)
@@ -140,8 +145,9 @@ bench-expiry: $(SIM_CELLS)
 	$(call expiry_run,10,256)
 
 # The top's bench for the outcomes of the sequence stage in every partition,
-# for updates that overtake a reused key's SYN, and for parked updates that
-# a SYN passes, at every bit of the parking bitmap
+# for updates that overtake a reused key's SYN, for parked updates that a
+# SYN passes, at every bit of the parking bitmap, and for arrival numbers
+# that wrap
 TOP_CASES_FILES = -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
   tb/ctu_top_cases_tb.sv
 
@@ -157,6 +163,7 @@ bench-top-cases: $(SIM_CELLS)
 	$(call top_cases_run,overtake)
 	$(call top_cases_run,strand)
 	$(call top_cases_run,mask)
+	$(call top_cases_run,wrap)
 
 ring-reset-late: $(SIM_CELLS)
 	mkdir -p $(RING_RESET_DIR)
