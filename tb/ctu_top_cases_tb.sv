@@ -104,6 +104,7 @@ module ctu_top_cases_tb;
   // BENCH STATE
   bit checking;
   bit enabled;
+  int wrap_finished;
 
   // ENGINE PORTS
   // Each engine keeps offering its update until it is taken.
@@ -409,13 +410,19 @@ module ctu_top_cases_tb;
   task automatic wrap_test();
     for (int p = 0; p < PARTITIONS; p++)
       ring.write_reg(1 + p, PART_TIMEOUT, 32'd256);
+    // The count of finished cases stands in for wait fork, which the
+    // coverage build's compiler mishandles.
+    wrap_finished = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       automatic int partition = p;
       fork
-        wrap_case(partition);
+        begin
+          wrap_case(partition);
+          wrap_finished++;
+        end
       join_none
     end
-    wait fork;
+    wait (wrap_finished == PARTITIONS);
     for (int p = 0; p < PARTITIONS; p++)
       ring.write_reg(1 + p, PART_TIMEOUT, 32'd65536);
   endtask
