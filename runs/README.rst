@@ -309,3 +309,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - overtake_passed_updates.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
+   * - both levels from synthesis on the RTL of commit f64ef3a, flow of commit 124cfc5 (make signoff on commit 2ea43eb)
+     - both
+     - SIGN-OFF TARGET FAIL: partition SIGNOFF PASS; top SIGNOFF FAIL on clocks (port-register skew 47.3 ps at SS, at most 42) and its own gate (-0.8 ps setup, -1.4 ps hold on the router's extraction); BIST-mode runs, flat timing and other own checks pass
+     - +52.9 partition, +9.8 top
+     - 0
+     - +9.7 partition, +3.0 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - wrapped_arrival_numbers.rst, signoff_ctu_part.txt, signoff_ctu_top.txt

@@ -1,0 +1,109 @@
+Release 1.4: overtaking updates where arrival numbers wrap
+==========================================================
+
+A fault of the sequence check in release 1.3 (design review F8), mended in
+commit f64ef3a.
+
+Cause and fix
+-------------
+
+The miss rule read arrival 0 as a key's first update, answered no flow at
+once, and arrivals 1 to 63 as updates that overtook a SYN at 0, which made
+a provisional flow at ``N = 0``. Arrival numbers go on across the
+connections of a key and are compared modulo 2^15, so both readings hold
+only for a key's first connection. On the partition extra bench's new
+``+test=wrap`` (TIMEOUT 256), K's first connection closed at 32766 and
+another key took its way. The new connection's SYN-ACK at 0 came 110 cycles
+ahead of its SYN at 32767: release 1.3 answered it no flow, and 1 to 3
+parked behind it and expired with retry. With the first connection closed at
+32764, a data segment at 1 ahead of the SYN at 32765 got ``N = 0``, the SYN
+passed it, and its expiry answered it retry.
+
+A miss that is not a SYN with ACK clear now makes the provisional flow at
+every arrival number, with ``N = (a - 63) mod 2^15``, and the row that
+starts an empty provisional flow again sets ``N`` the same way. The two
+cases now give 32767 created, 0 applied and drained in SYN_RECV, 1 to 3
+applied in ESTABLISHED, and 32765 to 0 applied with 1 drained behind 0, no
+retry. A miss at 0 on a fresh key without SYN now parks and is answered by
+its expiry (no flow, drained), or drains behind a SYN at 32705 to 32767.
+
+A second update that overtakes the SYN gets retry when it is 64 or more
+ahead of the first one's ``N``, as it did on a reused key from release 1.3
+on. Arrivals 1 and 2 ahead of a SYN at 0 now park only when 2 comes first.
+
+========================================  ==================  ==================
+Bench run                                 Release 1.3 RTL     Now
+========================================  ==================  ==================
+partition ``+test=wrap``                  17 mismatches       pass
+top ``+test=wrap`` (eight partitions)     64 mismatches       pass
+========================================  ==================  ==================
+
+The release 1.3 runs used the new benches and reference model on the RTL
+of commit a93d85d. With the new reference model, that RTL also fails the
+changed rows of the partition extra bench's strand case (10 mismatches) and
+of the top extra bench's cases case (24). Every other extra bench run
+passes on it. Bench rows changed only where the rule changes the outcome.
+They are named in commit 2bb7d3a.
+
+The protocol model takes the same rule and finds no error in 1,816,569
+states, as before. Its arrival numbers stay below the modulus, so it could
+not have shown this fault.
+
+The layout
+----------
+
+The RTL change added no register (7,006 in the partition at synthesis).
+Both levels were laid out again from synthesis (8 threads, 39 minutes in
+all, the top's slew, closing and hold stages included). The top's closing
+stage swapped 346 cells to SLVT (setup -2.5 to +10.0 ps on its own
+extraction). Its hold stage found -3.6 ps on the flow's constraints and put
+in 390 buffers there and 12 on shift mode's.
+
+``make signoff`` on commit 2ea43eb (about 175 minutes) ended SIGN-OFF
+TARGET FAIL. The partition is SIGNOFF PASS, both BIST-mode runs pass, and
+so do flat timing and every own check but the top's gate. The top fails
+two things:
+
+* The sign-off's clocks check, at SS only. 17 of the top's 2,016 registers
+  on port paths see the core clock more than 42 ps from the mean of them
+  all. The worst is ``g_merge[0].u_merge_queue.vrd_data[33]``, at 930.5 ps
+  against a mean of 977.8 ps (47.3 ps). It is 40.9 ps at TT and 37.2 ps at
+  FF. The register hangs on leaf buffer ``clkbuf_leaf_286``, which the
+  tree shares with the merge queue's pointers and ``g_merge[4]``'s clock
+  gates. The layout of release 1.3 passed this check, and the flow has no
+  step that holds the port registers' skew. This layout was not mended.
+* The project's gate on the top's final timing reports, which time the
+  router's extraction: -0.8 ps of setup at SS (``g_ingress[2]``'s
+  ``input_data[76]`` to ``lane_payload[110]``) and -1.4 ps of hold at FF in
+  shift (``eng2_upd_data[141]`` into its ingress register). On the
+  sign-off's extraction the top has +9.8 ps of setup and +3.0 ps of hold,
+  and the hold stage left no pin under its 8 ps margin there.
+
+::
+
+    FAIL  clocks       19 of 21 items passed, 8870 s
+            fail port_skew/func/SS/core_clk: 0.047342 ns (at most 0.042), g_merge[0].u_merge_queue.vrd_data[33]$_DFF_P_/CLK at 0.9305, mean 0.9778; 17 of 2016 port registers over
+    FAIL     ctu_top:slack:setup/func/SS                        WNS -0.8 ps, TNS -0.8 ps
+    FAIL     ctu_top:slack:hold/shift/FF                        WNS -1.4 ps
+
+========================================  ==================  ==================
+Figure                                    Release 1.3         Now (2ea43eb)
+========================================  ==================  ==================
+partition registers at synthesis          7,006               7,006
+partition setup at SS, sign-off           +42.9 ps            +52.9 ps
+partition hold at FF, sign-off            +7.2 ps             +9.7 ps
+top setup at SS, sign-off                 +11.3 ps            +9.8 ps
+top hold at SS and FF, sign-off           +22.9, +8.0 ps      +13.3, +3.0 ps
+top port-register skew at SS              within 42 ps        47.3 ps (fails)
+top hold stage buffers                    239                 402
+SLVT share, partition and top             12.73%, 7.83%       12.82%, 13.43%
+flat setup at SS, func                    +11.1 ps            +7.9 ps
+flat hold at FF                           +7.2 ps             +8.0 ps
+top power, func workload                  220.5 mW            217.5 mW
+top IR drop, VDD and VSS                  0.90%, 0.99%        0.82%, 0.91%
+top mutants, all and control              27/30, 18/20        30/30, 19/20
+========================================  ==================  ==================
+
+The top's mutant survivor is the parking store's allocate at the flush
+flag, as in release 1.3. Not run: the fresh-clone rebuild, and
+``signoff run --release`` at the top.
