@@ -208,13 +208,17 @@ endef
 # changed nets. It reads the ECO variant's final database and parasitics
 # and writes the fill stage of the slew variant. The target keeps 40 ps of
 # the 320 ps limit in hand for the sign-off extraction; the segment and the
-# buffer give about 200 ps at the slow corner on the spine's M5.
-SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=5
+# buffer give about 200 ps at the slow corner on the spine's M5. Before
+# that, the registers on engine port paths whose clock comes more than
+# PORT_CLOCK_LIMIT ahead of their mean take a clock buffer, one per leaf
+# net. The sign-off allows 42 ps; its reading of the same skew has come out
+# about a third larger than this stage's, which times without derates.
+SLEW_ECO_SETTINGS = SLEW_ECO_TARGET=280 SLEW_ECO_SEGMENT=70 SLEW_ECO_BUFFER=BUFx6f_ASAP7_75t_L SLEW_ECO_HOLD_MARGIN=5 PORT_CLOCK_LIMIT=22
 slew_results = $(BUILD)/$(1)/results/asap7/$(1)/slew
 # $(call slew_rules,LEVEL)
 define slew_rules
 $(BUILD)/$(1)/slew.hash: $(BUILD)/$(1)/eco.done FORCE
-	$$(call stamp,$(BUILD)/$(1)/eco.hash $(FLOW)/slew_eco.tcl $(FLOW)/partition_clocks.tcl,$$(SLEW_ECO_SETTINGS))
+	$$(call stamp,$(BUILD)/$(1)/eco.hash $(FLOW)/slew_eco.tcl $(FLOW)/partition_clocks.tcl $(FLOW)/port_clocks.tcl,$$(SLEW_ECO_SETTINGS))
 
 $(BUILD)/$(1)/slew.done: $(BUILD)/$(1)/slew.hash
 	rm -rf $(call slew_results,$(1)) $(BUILD)/$(1)/logs/asap7/$(1)/slew $(BUILD)/$(1)/reports/asap7/$(1)/slew \
@@ -235,8 +239,10 @@ endef
 # moves and no wire changes; the stage writes the fill stage of the close
 # variant, whose final report and GDS follow. The margin covers the
 # difference between that SPEF and the sign-off's own reading of the final
-# layout, which is the same extractor on the same wires.
-CLOSE_SETTINGS = CLOSE_SETUP_MARGIN=10 CLOSE_HOLD_MARGIN=5
+# layout, which is the same extractor on the same wires, and the router's
+# extraction, which the gate reads: at 10 ps one path came out 0.2 ps short
+# there on the layout of commit f64ef3a.
+CLOSE_SETTINGS = CLOSE_SETUP_MARGIN=14 CLOSE_HOLD_MARGIN=5
 OPEN_EXTRACTOR ?= openroad
 OPEN_RC_TABLE = $(KIT_DIR)/setRC.tcl
 OPEN_RC_RULES = $(KIT_DIR)/rcx_patterns.rules
@@ -268,9 +274,11 @@ endef
 # corner is under the margin, where setup keeps its own margin, legalizes
 # only those buffers and routes only their nets. It runs once on the flow's
 # constraints and once on shift mode's. The hold margin covers the few
-# picoseconds between this reading and the sign-off's; the cells run from
+# picoseconds between this reading and the sign-off's, and the router's
+# extraction that the gate reads: at 8 ps one engine input came out 0.5 ps
+# short there in shift on the layout of commit f64ef3a. The cells run from
 # fast to slow.
-HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=8 HOLD_ECO_SETUP_MARGIN=15 \
+HOLD_ECO_SETTINGS = HOLD_ECO_MARGIN=11 HOLD_ECO_SETUP_MARGIN=15 \
   HOLD_ECO_CELLS='BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R'
 hold_results = $(BUILD)/$(1)/results/asap7/$(1)/hold
 # $(call hold_rules,LEVEL)

@@ -74,10 +74,12 @@ set movable {}
 if {[info exists ::env(PARTITION_CLOCKS)]} {
   source [file join [file dirname [info script]] partition_clocks.tcl]
   lassign [deliver_partition_clocks 1] clock_cells clock_nets
-  foreach name $clock_cells {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  lassign [balance_port_registers core_clk $::env(PORT_CLOCK_LIMIT)] port_cells port_nets
+  foreach name [concat $clock_cells $port_cells] {
     dict set movable $name 1
   }
-  set touched $clock_nets
+  set touched [concat $clock_nets $port_nets]
   source $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
 }
