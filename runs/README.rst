@@ -319,3 +319,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - wrapped_arrival_numbers.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
+   * - top again from its slew stage with the flow of commit eb2145f (port register clocks, margins 14 and 11 ps)
+     - ctu_top
+     - gate passes; sign-off parasitics, slack, corners, electrical and equiv pass; clocks unfinished; the rest not run
+     - +14.8 top
+     - 0
+     - +2.8 top
+     - none
+     - 0 (router); drc deck not run
+     - 340,338 um2 die
+     - wrapped_arrival_numbers.rst

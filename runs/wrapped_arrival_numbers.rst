@@ -104,6 +104,57 @@ top IR drop, VDD and VSS                  0.90%, 0.99%        0.82%, 0.91%
 top mutants, all and control              27/30, 18/20        30/30, 19/20
 ========================================  ==================  ==================
 
+Port register clocks and margins
+--------------------------------
+
+The flow has no step that holds the port registers' skew, and the tree
+left ``clkbuf_leaf_286`` and its neighbours early. The slew stage now finds
+the top's registers on engine port paths, scan and reset ports left out
+(2,016, the sign-off's count), and gives each leaf net whose port registers
+arrive more than 22 ps ahead of their mean one clock buffer in front of
+their clock pins (``flow/port_clocks.tcl``, commit eb2145f). It times
+without derates and read ``vrd_data[33]``'s leaf at 34.4 ps where the
+sign-off read 47.3 ps, hence the lower limit. It moved 271 registers with
+23 buffers, each leaf from 22 to 34 ps ahead to between 11 ps late and
+3 ps ahead.
+
+The delayed registers are mostly ingress registers behind engine inputs,
+whose hold then shrinks. With the hold stage at 8 ps the gate read -0.5 ps
+on ``eng2_upd_data[105]`` in shift at FF, and with the closing stage at
+10 ps it read -0.2 ps of setup at SS on the router's extraction. The
+closing margin is now 14 ps (1,159 SLVT swaps) and the hold margin 11 ps
+(2,230 buffers on the flow's constraints and 58 on shift mode's).
+
+======================================  ===================  ====================
+Figure, top                             Layout of 2ea43eb    Layout of eb2145f
+======================================  ===================  ====================
+gate, setup at SS (router extraction)   -0.8 ps              +0.3 ps
+gate, hold at FF in shift               -1.4 ps              0.0 ps
+sign-off setup at SS                    +9.8 ps              +14.8 ps (reports)
+sign-off hold at FF, shift              +3.0 ps              +2.8 ps (reports)
+port-register skew at SS, sign-off      47.3 ps (fails)      not finished
+port-register skew at SS, own reading   not run              37.3 ps
+hold stage buffers                      402                  2,288
+SLVT share                              13.43%               15.18%
+======================================  ===================  ====================
+
+The own reading loads the final database with the sign-off run's SS
+parasitics and the func view constraints, and takes each port register's
+late arrival against their mean (``flow/port_clocks.tcl``'s selection, a
+script outside the repository). It was not run on the layout of 2ea43eb, so
+it is not calibrated against the sign-off's 47.3 ps.
+
+On the layout of eb2145f, ``signoff run --only
+parasitics,slack,corners,clocks,electrical`` passed parasitics, slack,
+corners and electrical. Its clocks group, which in the whole run ended two
+hours after slack, did not finish in this session and was stopped, so the
+port-register skew there is unchecked by the sign-off. ``--only equiv``
+passed. Not run on this layout: the rest of the top's sign-off, BIST-mode
+power and IR, flat timing, the reset-port check and the clock arrivals. The
+top is therefore not signed off.
+
 The top's mutant survivor is the parking store's allocate at the flush
 flag, as in release 1.3. Not run: the fresh-clone rebuild, and
-``signoff run --release`` at the top.
+``signoff run --release`` at the top. The partition's ``--release`` run on
+commit 0467dd8, whose partition inputs are those of 2ea43eb, passed
+(``runs/signoff_release.txt``).
