@@ -245,8 +245,9 @@ Parked-update timeout. A partition timer ticks every ``TIMEOUT`` core cycles
 (a register, 65,536 after reset). Each tick starts a check, which visits the
 parking entries in order, one a cycle. An update that is still parked at two
 successive checks of its entry is due, and expires: it is answered with no
-flow if its flow is in state NONE, and with retry otherwise, with drained set
-in both cases, and its parking entry and bitmap bit are freed. ``N`` does
+flow if the flow that holds its entry's way is in state NONE, and with retry
+otherwise, with drained set in both cases, and its parking entry and bitmap
+bit are freed. ``N`` does
 not change. Expiries count in ``EXPIRED`` and not in ``DRAINED``. This
 reclaims provisional flows whose SYN never comes (it was answered before the
 provisional flow was made, the set was full, or the way was taken by another
@@ -342,7 +343,7 @@ Eviction
 A ring write to a partition's evict register names a set and a way. The
 partition then applies an eviction to that way as one admitted operation. If
 the way holds a valid flow, its state becomes CLOSED, which frees it once
-nothing is parked. If updates are parked on it, ``N`` moves to the first
+its bitmap is empty. If updates are parked on it, ``N`` moves to the first
 parked arrival number after ``N``, and the parked updates drain in order,
 each applied by the rows of the state table on the CLOSED flow (no flow, or a
 new flow for a SYN without ACK). An eviction that finds the bitmap bit of
