@@ -321,7 +321,7 @@ estimated wires; routed runs are timed on the final report's extraction.
      - wrapped_arrival_numbers.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
    * - top again from its slew stage with the flow of commit eb2145f (port register clocks, margins 14 and 11 ps)
      - ctu_top
-     - gate passes; sign-off parasitics, slack, corners, electrical and equiv pass; clocks unfinished; the rest not run
+     - gate passes; sign-off parasitics, slack, corners, electrical, equiv, power and IR (func and BIST) pass; flat timing, reset ports pass; clocks unfinished; DRC, LVS, routing, gatesim and benches not run
      - +14.8 top
      - 0
      - +2.8 top

@@ -136,6 +136,8 @@ port-register skew at SS, sign-off      47.3 ps (fails)      not finished
 port-register skew at SS, own reading   not run              37.3 ps
 hold stage buffers                      402                  2,288
 SLVT share                              13.43%               15.18%
+flat setup at SS, hold at FF            +7.9, +8.0 ps        +15.2, +9.0 ps
+top power, func workload                217.5 mW             217.7 mW
 ======================================  ===================  ====================
 
 The own reading loads the final database with the sign-off run's SS
@@ -149,9 +151,14 @@ parasitics,slack,corners,clocks,electrical`` passed parasitics, slack,
 corners and electrical. Its clocks group, which in the whole run ended two
 hours after slack, did not finish in this session and was stopped, so the
 port-register skew there is unchecked by the sign-off. ``--only equiv``
-passed. Not run on this layout: the rest of the top's sign-off, BIST-mode
-power and IR, flat timing, the reset-port check and the clock arrivals. The
-top is therefore not signed off.
+passed, and so did ``--only power,ir`` in func (217.7 mW, IR 0.82% and
+0.94%) and in BIST mode (402.3 mW, 1.26% and 1.41%). ``make flat-timing``,
+``clock-arrivals`` and ``reset-ports``, with the netlist and SPEF variables
+pointed at that run's outputs, pass: flat setup +15.2 ps at SS and hold
++9.0 ps at FF in func and bist, partitions' mean arrivals -11.1 to +23.8 ps
+from the top's, reset ports 1,734.3 ps at SS. Not run on this layout: the
+rest of the top's sign-off (DRC, LVS, routing, gate-level simulation, the
+bench groups). The top is therefore not signed off.
 
 The top's mutant survivor is the parking store's allocate at the flush
 flag, as in release 1.3. Not run: the fresh-clone rebuild, and
