@@ -329,3 +329,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck not run
      - 340,338 um2 die
      - wrapped_arrival_numbers.rst
+   * - make signoff on commit 01dba3c (partition of commit 2ea43eb, top of the flow of commit eb2145f): release 1.4
+     - both
+     - SIGN-OFF TARGET PASS: SIGNOFF PASS at both levels (top port-register skew 40.9 ps at SS, at most 42), BIST-mode runs, own checks, flat timing
+     - +52.9 partition, +14.8 top
+     - 0
+     - +9.7 partition, +2.8 top
+     - none
+     - 0 (router); drc deck clean
+     - 32,551 and 340,338 um2 die
+     - wrapped_arrival_numbers.rst, signoff_ctu_part.txt, signoff_ctu_top.txt

@@ -19,16 +19,16 @@ ctu_top,bench_random_updates_per_kcycle,3632
 ctu_top,bench_reorder_updates_per_kcycle,3611
 ctu_top,bench_updates_per_kcycle,4000
 ctu_top,bench_verdict_latency_cycles,19
-ctu_top,cell_area_um2,22905.2
+ctu_top,cell_area_um2,23074.1
 ctu_top,core_area_um2,340338
 ctu_top,die_area_um2,340338
 ctu_top,excepted_endpoints,936
 ctu_top,exceptions,10
-ctu_top,hold_slack_ns,0.003017
+ctu_top,hold_slack_ns,0.002776
 ctu_top,max_delays_ns,2.52
 ctu_top,period_ns,0.84
-ctu_top,power_mw,217.511
-ctu_top,setup_slack_ns,0.00981
+ctu_top,power_mw,217.74
+ctu_top,setup_slack_ns,0.014825
 ctu_top,synth_cells,73598
 ctu_top,timed_endpoints,238891
-ctu_top,wire_length_um,3.38569e+06
+ctu_top,wire_length_um,3.38996e+06

@@ -130,9 +130,9 @@ Figure, top                             Layout of 2ea43eb    Layout of eb2145f
 ======================================  ===================  ====================
 gate, setup at SS (router extraction)   -0.8 ps              +0.3 ps
 gate, hold at FF in shift               -1.4 ps              0.0 ps
-sign-off setup at SS                    +9.8 ps              +14.8 ps (reports)
-sign-off hold at FF, shift              +3.0 ps              +2.8 ps (reports)
-port-register skew at SS, sign-off      47.3 ps (fails)      not finished
+sign-off setup at SS                    +9.8 ps              +14.8 ps
+sign-off hold at FF, shift              +3.0 ps              +2.8 ps
+port-register skew at SS, sign-off      47.3 ps (fails)      40.9 ps
 port-register skew at SS, own reading   not run              37.3 ps
 hold stage buffers                      402                  2,288
 SLVT share                              13.43%               15.18%
@@ -143,25 +143,53 @@ top power, func workload                217.5 mW             217.7 mW
 The own reading loads the final database with the sign-off run's SS
 parasitics and the func view constraints, and takes each port register's
 late arrival against their mean (``flow/port_clocks.tcl``'s selection, a
-script outside the repository). It was not run on the layout of 2ea43eb, so
-it is not calibrated against the sign-off's 47.3 ps.
+script outside the repository). It was not run on the layout of 2ea43eb.
+On the layout of eb2145f it read 37.3 ps where the sign-off read 40.9 ps
+(below), so it reads 3.6 ps low there.
 
-On the layout of eb2145f, ``signoff run --only
-parasitics,slack,corners,clocks,electrical`` passed parasitics, slack,
-corners and electrical. Its clocks group, which in the whole run ended two
-hours after slack, did not finish in this session and was stopped, so the
-port-register skew there is unchecked by the sign-off. ``--only equiv``
-passed, and so did ``--only power,ir`` in func (217.7 mW, IR 0.82% and
-0.94%) and in BIST mode (402.3 mW, 1.26% and 1.41%). ``make flat-timing``,
-``clock-arrivals`` and ``reset-ports``, with the netlist and SPEF variables
-pointed at that run's outputs, pass: flat setup +15.2 ps at SS and hold
-+9.0 ps at FF in func and bist, partitions' mean arrivals -11.1 to +23.8 ps
-from the top's, reset ports 1,734.3 ps at SS. Not run on this layout: the
-rest of the top's sign-off (DRC, LVS, routing, gate-level simulation, the
-bench groups). The top is therefore not signed off.
+Sign-off of release 1.4
+-----------------------
 
-The top's mutant survivor is the parking store's allocate at the flush
-flag, as in release 1.3. Not run: the fresh-clone rebuild, and
-``signoff run --release`` at the top. The partition's ``--release`` run on
-commit 0467dd8, whose partition inputs are those of 2ea43eb, passed
-(``runs/signoff_release.txt``).
+``make signoff`` on commit 01dba3c (``SIGNOFF_JOBS=10``, 153 minutes), on
+the partition of 2ea43eb and the top laid out with the flow of eb2145f,
+ended SIGN-OFF TARGET PASS. Both levels are SIGNOFF PASS, both
+BIST-mode runs pass, and so do flat timing and every own check, the top's
+gate included. The top's run took 134 minutes.
+
+::
+
+    PASS  clocks       21 of 21 items passed, 7867 s
+            port_skew/func/SS/core_clk: 0.040866 ns (at most 0.042), g_ingress[0].u_ingress.input_data[147]$_DFF_P_/CLK at 0.9371, mean 0.9779; 0 of 2016 port registers over
+    SIGNOFF PASS ctu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGN-OFF TARGET PASS
+
+The port-register skew passes by 1.1 ps at SS (36.0 ps at TT, 33.6 ps at
+FF). The worst register is now ``g_ingress[0]``'s ``input_data[147]``,
+40.8 ps early. Why the slew stage left its leaf as it was has not been
+traced. The margin is thin, and a later layout can fail the check again.
+
+========================================  ==================  ==================
+Figure, release 1.4 (commit 01dba3c)      Partition           Top
+========================================  ==================  ==================
+setup at SS, sign-off                     +52.9 ps            +14.8 ps
+hold at SS, FF (worst mode), sign-off     +24.4, +9.7 ps      +21.7, +2.8 ps
+flat setup at SS, hold at FF              n/a                 +15.2, +9.0 ps
+partitions' arrivals from the top's       n/a                 -11.1 to +23.8 ps
+power, func workload                      21.20 mW            217.7 mW
+IR drop VDD, VSS (func)                   0.54%, 0.56%        0.82%, 0.94%
+power and IR drop, BIST                   47.4 mW, 0.56%      402.3 mW, 1.41%
+mutants, all and control                  30/30, 20/20        30/30, 19/20
+lines, branches                           100%, 99.7%         100%, 99.5%
+SLVT share                                12.82%              15.18%
+reset ports, worst at SS                  n/a                 1,734.3 ps
+========================================  ==================  ==================
+
+The top's mutant survivor is the parking store's allocate inverted where
+entry 1 takes its flush flag, as in release 1.3. Not run: the fresh-clone
+rebuild, and ``signoff run --release`` at the top. The partition's
+``--release`` run on commit 0467dd8, whose partition inputs are those of
+2ea43eb and of this release, passed (``runs/signoff_release.txt``).
+
+No ECO patch or metal change was made for this mend, so no such script
+stands outside the flow. The layout is the flow's own output from
+synthesis (partition) and from the top's slew stage on.
