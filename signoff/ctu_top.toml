@@ -25,12 +25,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 # EXTRA BENCH
 # Verdicts that the sequence stage sets (no flow, stale, table full),
 # updates that overtake a reused key's SYN, also where arrival numbers wrap,
-# and parked updates that a SYN passes, in every partition.
+# parked updates that a SYN passes, and their retry answers from the BIST
+# flush, in every partition.
 [[extra_bench]]
 top = "ctu_top_cases_tb"
 files = ["tb/ctu_ref_pkg.sv", "tb/ctu_ring_master.sv", "tb/ctu_tb_clocks.sv", "tb/ctu_tb_traffic.sv",
          "tb/ctu_top_cases_tb.sv"]
-plusargs = ["+test=cases", "+test=overtake", "+test=wrap", "+test=strand", "+test=mask"]
+plusargs = ["+test=cases", "+test=overtake", "+test=wrap", "+test=strand", "+test=mask", "+test=flush"]
 
 # MODES
 [[mode]]

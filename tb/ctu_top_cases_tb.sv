@@ -683,6 +683,82 @@ module ctu_top_cases_tb;
       expect_expired(p);
   endtask
 
+  // PASSED UPDATES AT THE BIST FLUSH
+  // Arrival 5 makes a provisional flow at N = 32710, and arrival 1 and the
+  // second one park on it. The SYN at 4 passes both, so they keep their
+  // parking entries with their bits clear, and 5 drains behind it.
+  task automatic passed_pair(input int p, input int set, input int second, ref int held[$], output key_t k);
+    int arrivals[2] = '{1, second};
+    int five;
+    int id;
+    k = traffic.key_at(p, set);
+
+    traffic.send(p % 8, data(k, 5), five);
+    foreach (arrivals[i]) begin
+      traffic.send((p + 1 + i) % 8, data(k, arrivals[i]), id);
+      held.push_back(id);
+    end
+    traffic.wait_cycles(30);
+    traffic.expect_open(five);
+
+    step((p + 3) % 8, syn(k, 4), CREATED, SYN_SENT);
+    traffic.wait_done(five);
+    traffic.expect_got(five, APPLIED, SYN_SENT, 1);
+  endtask
+
+  task automatic wait_bist_done(input int p);
+    logic [31:0] status;
+    int polls = 0;
+    do begin
+      ring.read_reg(1 + p, PART_STATUS, status);
+      if (++polls > 200) begin
+        traffic.fail($sformatf("partition %0d BIST never done", p));
+        return;
+      end
+    end while (!status[2]);
+    if (status[17:2] != 16'h1)
+      traffic.fail($sformatf("partition %0d BIST status %08h after the flush", p, status));
+  endtask
+
+  // The held pairs sit one entry apart (entries 41 and 42) and two apart (81
+  // and 83), with nothing parked near them. The flush scan reads the second
+  // of each pair into drain-buffer entry 1 while entry 0 still holds the
+  // first, and makes no read in the odd cycle before that answer is
+  // admitted. Every held update must be answered retry with the flow's
+  // state, where the same update admitted as a drained one would be stale.
+  // A SYN on each key after the sweep finds the table empty.
+  task automatic flush_test();
+    int held[$];
+    key_t keys[PARTITIONS][2];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      passed_pair(p, 40, 2, held, keys[p][0]);
+      passed_pair(p, 80, 3, held, keys[p][1]);
+    end
+    traffic.wait_cycles(20);
+    foreach (held[i])
+      traffic.expect_open(held[i]);
+
+    // BIST start with traffic off
+    ring.write_reg(0, TOP_CTRL, 32'h0);
+    traffic.wait_cycles(12);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      traffic.sb.bist(p);
+      ring.write_reg(1 + p, PART_CTRL, 32'h1);
+    end
+    foreach (held[i]) begin
+      traffic.wait_done(held[i]);
+      traffic.expect_got(held[i], RETRY, SYN_SENT, 1);
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      wait_bist_done(p);
+
+    // Swept tables
+    enable_traffic();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int i = 0; i < 2; i++)
+        step((p + i) % 8, syn(keys[p][i], 6), CREATED, SYN_SENT);
+  endtask
+
   // COUNTERS
   task automatic check_counters();
     ring.write_reg(0, TOP_SNAPSHOT, 32'h1);
@@ -708,7 +784,8 @@ module ctu_top_cases_tb;
     void'($value$plusargs("test=%s", test));
     void'($urandom(11));
     traffic.sb = new(PARTITIONS, 200);
-    if (test != "cases" && test != "overtake" && test != "strand" && test != "mask" && test != "wrap")
+    if (test != "cases" && test != "overtake" && test != "strand" && test != "mask" && test != "wrap"
+        && test != "flush")
       traffic.fail($sformatf("no test %s", test));
     power_on();
     enable_traffic();
@@ -725,6 +802,8 @@ module ctu_top_cases_tb;
     end else if (test == "wrap") begin
       traffic.sb.timeout_cycles = 256;
       wrap_test();
+    end else if (test == "flush") begin
+      flush_test();
     end else begin
       for (int p = 0; p < PARTITIONS; p++)
         partition_cases(p);
