@@ -146,8 +146,8 @@ bench-expiry: $(SIM_CELLS)
 
 # The top's bench for the outcomes of the sequence stage in every partition,
 # for updates that overtake a reused key's SYN, for parked updates that a
-# SYN passes, at every bit of the parking bitmap, and for arrival numbers
-# that wrap
+# SYN passes, at every bit of the parking bitmap and at the BIST flush, and
+# for arrival numbers that wrap
 TOP_CASES_FILES = -f rtl/ctu_top.f tb/ctu_ref_pkg.sv tb/ctu_ring_master.sv tb/ctu_tb_clocks.sv tb/ctu_tb_traffic.sv \
   tb/ctu_top_cases_tb.sv
 
@@ -164,6 +164,7 @@ bench-top-cases: $(SIM_CELLS)
 	$(call top_cases_run,strand)
 	$(call top_cases_run,mask)
 	$(call top_cases_run,wrap)
+	$(call top_cases_run,flush)
 
 ring-reset-late: $(SIM_CELLS)
 	mkdir -p $(RING_RESET_DIR)
