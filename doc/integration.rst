@@ -11,10 +11,11 @@ in the interface specification, and the budgets and floorplan are derived in
 the plan.
 
 Every figure below names the run that made it. Where a passage names no
-run, it is the sign-off run of ``make signoff`` on commit ee2edb7, or flat
-timing of both levels on the outputs of that run (``make flat-timing``).
-The latest flat timing is recorded in ``runs/flat_timing.txt``. Figures
-marked as estimates rest on the SRAM macros' typical-only model.
+run, it is the sign-off run of ``make signoff`` on commit 01dba3c (release
+1.4), or flat timing of both levels on the outputs of that run (``make
+flat-timing``). The latest flat timing is recorded in
+``runs/flat_timing.txt``. Figures marked as estimates rest on the SRAM
+macros' typical-only model.
 
 Floorplan
 ---------
@@ -110,23 +111,23 @@ top 2%, since their drops add. Every figure in this table is an estimate.
 ==========  =====  ===================  ==================  ====================  ======================
 Level       Share  Drop, ``func``       Power, ``func``     Drop, ``bist``        Power, ``bist``
 ==========  =====  ===================  ==================  ====================  ======================
-ctu_part    1%     0.42% VDD,           21.06 mW            0.43% VDD,            47.4 mW
-                   0.44% VSS                                0.45% VSS
-ctu_top     2%     0.79% VDD,           215.5 mW            1.26% VDD,            402.3 mW, of which
-                   0.91% VSS                                1.41% VSS             382.5 mW in the
+ctu_part    1%     0.54% VDD,           21.20 mW            0.54% VDD,            47.4 mW
+                   0.56% VSS                                0.56% VSS
+ctu_top     2%     0.82% VDD,           217.7 mW            1.26% VDD,            402.3 mW, of which
+                   0.94% VSS                                1.41% VSS             382.5 mW in the
                                                                                   partitions
 ==========  =====  ===================  ==================  ====================  ======================
 
 The ``func`` figures come from the sign-off run of ``make signoff`` on
-commit ee2edb7, with the activity of the partition bench's ``+test=basic``
-run and the top bench's ``+test=workload`` run. The ``bist`` figures come
-from the BIST-mode configurations (power and drop only, ``+test=bist``) on
-the same layouts in the same run. Power is taken at the typical corner. In
-``func`` the top counts each partition at the power of the partition's own
-run. In ``bist`` the top's configuration still counts each partition at
-47.81 mW, the figure that it took from an earlier partition run (commit
-7809e17), so its 382.5 mW in the partitions does not rest on this run's
-partition figure.
+commit 01dba3c (release 1.4), with the activity of the partition bench's
+``+test=basic`` run and the top bench's ``+test=workload`` run. The
+``bist`` figures come from the BIST-mode configurations (power and drop
+only, ``+test=bist``) on the same layouts in the same run. Power is taken
+at the typical corner. In ``func`` the top counts each partition at the
+power of the partition's own run. In ``bist`` the top's configuration still
+counts each partition at 47.81 mW, the figure that it took from an earlier
+partition run (commit 7809e17), so its 382.5 mW in the partitions does not
+rest on this run's partition figure of 47.42 mW.
 
 Clocks
 ------
@@ -146,24 +147,25 @@ muxes put ``scan_clk`` on the core and ring trees, selected by
 Insertion delays, as the mean arrival at the registers (first and last in
 parentheses), in ps:
 
-==================================  ======================  ======================  ======================
-Tree                                SS                      TT                      FF
-==================================  ======================  ======================  ======================
-partition core, from its pin        208.5 (200.1, 218.5)    155.2 (147.7, 165.7)    124.8 (117.5, 135.4)
-partition ring, from its pin        93.8 (92.7, 94.5)       73.2 (72.0, 74.7)       61.2 (59.8, 63.0)
-top core, from the top's pin        907.3 (868.2, 940.9)    not run                 576.8 (549.5, 598.1)
-top ring, from the top's pin        728.3 (723.4, 737.0)    not run                 462.3 (460.9, 467.9)
-top scan, ``shift``                 959.6 (920.8, 993.5)    not run                 609.7 (578.5, 631.3)
-==================================  ======================  ======================  ======================
+==================================  ========================  ========================  ========================
+Tree                                SS                        TT                        FF
+==================================  ========================  ========================  ========================
+partition core, from its pin        215.0 (208.7, 225.0)      161.2 (154.6, 173.5)      130.3 (123.5, 144.0)
+partition ring, from its pin        121.9 (119.8, 122.7)      93.0 (91.9, 93.8)         76.6 (75.3, 77.8)
+top core, from the top's pin        978.0 (927.0, 1,012.8)    not run                   628.1 (588.2, 656.7)
+top ring, from the top's pin        723.9 (722.0, 725.0)      not run                   470.0 (468.0, 471.3)
+top scan, ``shift``                 1,022.4 (947.8, 1,057.9)  not run                   656.0 (601.9, 685.1)
+==================================  ========================  ========================  ========================
 
 The partition's rows are the figures that its views step writes for each
 clock and corner (``build/ctu_part/views/ctu_part_<corner>_clocks.txt``,
-``make views`` on the partition's layout of commit ee2edb7). The top's rows
-come from the clock arrival report of the flat sessions (``make
-clock-arrivals`` on the sign-off outputs of the layouts of commit ee2edb7).
-The partition's SRAM clock pins are its latest sinks. In that report they
-stand 69.7 to 69.8 ps after the partition's registers at SS and 34.5 to
-34.6 ps after them at FF.
+``make views`` on the partition's layout of release 1.4, made from
+synthesis on the RTL of commit f64ef3a). The top's rows come from the clock
+arrival report of the flat sessions (``make clock-arrivals``, run after the
+sign-off run of release 1.4 on its outputs). The partition's SRAM clock
+pins are its latest sinks. In that report they stand 70.8 ps after the
+partition's registers on ``core_clk`` at SS and 35.4 to 35.5 ps after them
+at FF, in every partition.
 
 Clock delivery rule
 ~~~~~~~~~~~~~~~~~~~
@@ -174,9 +176,10 @@ registers on both sides of a partition port see the same arrival. The port
 budgets of both levels count from that mean.
 
 Note that the timing view's ``max_clock_tree_path`` arc is not that figure.
-It is the partition's latest sink, the SRAM clock pins (288.1 ps at SS and
-165.0 ps at FF for ``core_clk`` at the table's lowest slew). A tree that
-balances a partition pin on that arc delivers the clock about 70 ps too
+It is the partition's latest sink, the SRAM clock pins. In the timing views
+of the partition's layout of release 1.4 it reads 296.9 ps at SS and
+176.2 ps at FF for ``core_clk`` at the table's lowest slew. A tree that
+balances a partition pin on that arc delivers the clock about 80 ps too
 early at SS. The trees of commit 4b7c545 were built that way, and the clock
 arrival report shows the result:
 
@@ -208,10 +211,10 @@ the partitions' registers against the top's as follows, all within the
 +18.7 ps at FF, ``scan_clk`` in ``shift`` -5.1 to +21.4 ps at SS and -1.3
 to +20.7 ps at FF. The top's own registers arrive at 964 ps at SS and
 598 ps at FF on ``core_clk`` (means). On the sign-off's parasitics of the
-layouts of commit ee2edb7 the clock arrival report gives ``core_clk`` -3.7
-to +9.9 ps at SS and -6.2 to +8.1 ps at FF, ``ring_clk`` -1.1 to +9.0 and
-+9.4 to +26.4 ps, and ``scan_clk`` -4.1 to +8.9 and -5.8 to +7.9 ps, with
-the top's registers at the means in the table above.
+layouts of release 1.4 the clock arrival report gives ``core_clk`` -3.7 to
++19.4 ps at SS and -11.0 to +11.7 ps at FF, ``ring_clk`` +5.0 to +20.0 and
++14.7 to +23.8 ps, and ``scan_clk`` -4.7 to +17.5 and -11.1 to +10.8 ps,
+with the top's registers at the means in the table above.
 
 Port budgets and flat slack
 ---------------------------
@@ -263,7 +266,7 @@ Flat timing crosses every partition port as one register-to-register path.
 The slack below is the worst path through each port group over all eight
 copies, in ps, with the side that launches it, from the port tables that
 ``make flat-timing`` writes (``<mode>_<corner>_ports.txt``), on the
-sign-off outputs of the layouts of commit ee2edb7.
+outputs of the sign-off run of release 1.4.
 ``func`` and ``bist`` give the same figures.
 
 ``func`` and ``bist``:
@@ -271,15 +274,15 @@ sign-off outputs of the layouts of commit ee2edb7.
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``upd_*``                      top (arbiter)         +302.4       +572.4       +146.8     +52.8
-``vrd_credit``                 top                   +284.5       +559.5       +122.7     +39.3
-``upd_credit``                 partition             +350.1       +591.4       +183.1     +80.8
-``vrd_*``                      partition             +327.1       +574.3       +76.4      +29.2
-``ring_in_*``                  partition p-1         +3,113.9     +3,931.3     +96.4      +35.3
+``upd_*``                      top (arbiter)         +289.2       +546.8       +112.8     +40.5
+``vrd_credit``                 top                   +240.5       +541.5       +153.8     +40.9
+``upd_credit``                 partition             +276.7       +561.1       +226.9     +105.0
+``vrd_*``                      partition             +243.4       +519.8       +78.5      +26.5
+``ring_in_*``                  partition p-1         +2,800.0     +3,851.3     +139.2     +49.8
                                (setup), top (hold)
-``ring_out_*``                 partition             +1,439.7     +2,125.5     +369.7     +169.7
-``scan_in``                    top pin               false        false        +99.1      +32.7
-``scan_out``                   partition             false        false        +173.8     +84.8
+``ring_out_*``                 partition             +1,399.8     +2,147.8     +470.7     +220.7
+``scan_in``                    top pin               false        false        +102.8     +39.5
+``scan_out``                   partition             false        false        +185.0     +74.8
 =============================  ====================  ===========  ===========  =========  =========
 
 ``shift``:
@@ -287,11 +290,18 @@ Partition ports                Launched by           Setup SS     Setup FF     H
 =============================  ====================  ===========  ===========  =========  =========
 Partition ports                Launched by           Setup SS     Setup FF     Hold SS    Hold FF
 =============================  ====================  ===========  ===========  =========  =========
-``scan_in``                    top pin               +4,316.5     +5,048.1     +88.9      +26.6
-``scan_out``                   partition             +4,429.1     +5,051.5     +169.3     +56.6
-``vrd_*``                      partition             +9,623.1     +9,789.4     +141.0     +62.7
-``ring_out_*``                 partition             +4,416.3     +5,119.7     +739.3     +385.6
+``scan_in``                    top pin               +4,331.2     +5,085.3     +95.3      +33.9
+``scan_out``                   partition             +4,274.9     +5,086.1     +148.6     +51.9
+``vrd_*``                      partition             +9,550.2     +9,748.7     +205.2     +85.6
+``ring_out_*``                 partition             +4,414.9     +5,162.5     +891.3     +452.2
 =============================  ====================  ===========  ===========  =========  =========
+
+The port tables leave out ``core_rst_n`` and scan chain 7 in ``func`` and
+``bist``. The boundary report of the same sessions
+(``<mode>_<corner>_boundary.txt``) gives them lower slack than any row
+above: ``core_rst_n`` has +176.0 ps of setup at SS and +476.0 ps at FF
+(``g_part[5]``), and ``scan_in[39]`` into ``g_part[4]``'s ring node has
++83.2 ps of hold at SS and +27.1 ps at FF.
 
 In ``shift`` no timed path crosses ``upd_*``, ``vrd_credit``,
 ``upd_credit`` or ``ring_in_*``: their capturing flops hold ``scan_en`` at
@@ -299,14 +309,15 @@ In ``shift`` no timed path crosses ``upd_*``, ``vrd_credit``,
 checks (the proof is in ``flow/checks/flat_load.tcl``).
 
 Flat timing passes in every mode and corner on those outputs: setup
-+10.2 ps at SS in ``func`` and ``bist`` (+259.3 ps in ``shift``), hold
-+21.4 ps at SS and +8.2 ps at FF. The budgets count from the top's own
++15.2 ps at SS in ``func`` and ``bist`` (+206.8 ps in ``shift``), hold
++24.3 ps at SS and +9.0 ps at FF. The budgets count from the top's own
 reference registers, as the top's timing alone does (interface
 specification, section Top ports). With the source constraints, whose flat
 mean counts the partitions' registers, setup at SS was +3.6 ps on the top's
 layout of commit e2b8da8 (``make flat-timing-mean``), which was not run on
-the layouts of commit ee2edb7. The top's own sign-off reads +13.9 ps of
-setup at SS, its worst path.
+the layouts of release 1.4. The top's own sign-off reads +14.8 ps of setup
+at SS, its worst path, from engine input ``eng6_upd_data[175]`` to its
+ingress register.
 
 Reset, start-up and the ring
 ----------------------------
@@ -374,9 +385,9 @@ Memory BIST:
    set; updates then wait in the partition's input queue until the sweep
    ends.
 
-In the top bench's ``+test=bist`` run every partition showed done 3,025
-cycles after the first start write (3,114 in each run with a stuck bit),
-against the limit of 20,000.
+In the top bench's ``+test=bist`` run of the release 1.4 sign-off, every
+partition showed done 3,025 cycles after the first start write (3,114 in
+each of the two runs with a stuck bit), against the limit of 20,000.
 
 The engines' hold-back rule
 ---------------------------
@@ -407,9 +418,10 @@ lockup latches              none
 ==========================  ==================================================
 
 Each chain holds flops of one clock tree and one edge only, so no chain
-needs a lockup latch, and no chain ends on a synchronizer's first stage. The
-project's scan check flushed every chain of the routed layouts in 1,037
-shifts (``make scan-part scan-top``).
+needs a lockup latch, and no chain ends on a synchronizer's first stage. In
+the release 1.4 sign-off, the project's scan check (``make scan-part
+scan-top``) flushed every chain of the routed layouts, in 1,030 shifts in
+the partition and 1,037 at the top.
 
 Open items and what is not checked
 ----------------------------------
@@ -417,10 +429,9 @@ Open items and what is not checked
 =========================================  ================================  ==================================================
 Item                                       Figure                            Reason
 =========================================  ================================  ==================================================
-surviving mutant at the top                1 (park store allocate inverted   no difference found at the top's ports (argued,
-                                           where an entry takes its flush    not proven); the bench check that kills it
-                                           flag)                             reaches inside the design, which the sign-off
-                                                                             refuses
+surviving mutant at the top                none since the top extra bench's  release 1.4's own sign-off left one (the park
+                                           ``+test=flush`` (commit f710805)  store's allocate inverted where entry 1 takes
+                                                                             its flush flag); the new test catches it
 throughput, random partitions              3,632 per 1,000 cycles, no        finite buffers before the partitions,
                                            locked limit                      see the plan, section Throughput and
                                                                              latency (design review R6)
@@ -432,9 +443,9 @@ overtaking SYN at four partitions          not simulated                     a b
                                                                              run
 parking entries shared between sets in     not modelled                      the bench accepts retry where the reference model
 the reference model                                                          parks, as before
-top's release run                          not run for release 1.2           the partition's passed; time
-CI duration                                1,312 s on the landing at commit  the checks added since take under a minute
-                                           f9f481b (aim 30 minutes)
+top's release run                          not run for release 1.4           time, and the partition's passed
+CI duration                                2,269 s on the landing at commit  over the aim. Which steps grew was not traced,
+                                           01dba3c (aim 30 minutes)          since CI keeps no output of a passing run
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
 sign-off                                                                     Liberty views, and flat timing is the project's
                                                                              own check
@@ -444,7 +455,7 @@ DRC                                        696 of 3,478 windows at the       the
 LVS                                        metal and vias traced to pins     the kit has no LVS deck, so no device is
                                                                              extracted
 equivalence                                ``scan_en`` = ``scan_mode`` = 0   scan outputs are not compared
-RTL against the top's netlist              2,741 of 117,818 compare points   these rest on 20,000 random cycles, not a proof
+RTL against the top's netlist              2,741 of 117,824 compare points   these rest on 20,000 random cycles, not a proof
 clock-domain crossings in ``shift``        not searched                      the mode only shifts the chains
 hold-back rule                             not checked by the block          the engines keep it
 =========================================  ================================  ==================================================

@@ -254,7 +254,7 @@ levels share at the partition pin. Budgets count from the mean clock arrival
 at the registers, because the top delivers each partition's clock early by
 the partition's mean insertion delay at its registers. That is not the
 timing view's ``max_clock_tree_path`` arc, which is the partition's SRAM
-clock pins, about 70 ps later at the slow corner. The integration notes
+clock pins, about 80 ps later at the slow corner. The integration notes
 (section Clocks) give both figures for each clock and corner.
 
 Core ports. A core path has 840 - 25 = 815 ps after the setup uncertainty.
@@ -284,11 +284,11 @@ Minimum delays are 0 everywhere: the other level may change a port at the
 clock edge, and each level meets its own hold.
 
 Beside each budget stands the worst flat slack of a path through a port of
-the group, in ps, from flat timing of both levels on the sign-off outputs of
-the layouts of commit ee2edb7 (the port tables that ``make flat-timing``
-writes, worst over the groups of each row). ``func`` and ``bist`` give the
-same figures. The integration notes give the slack of each port group and
-side.
+the group, in ps, from flat timing of both levels on the outputs of the
+sign-off run of ``make signoff`` on commit 01dba3c, release 1.4 (the
+boundary report that ``make flat-timing`` writes, worst over the paths of
+each row's clock). ``func`` and ``bist`` give the same figures. The integration notes
+give the slack of each port group and side.
 
 .. list-table::
    :header-rows: 1
@@ -306,26 +306,26 @@ side.
      - ``func``, ``bist``
      - 840 ps
      - 0.30 ns, 0
-     - +284.5
-     - +559.5
-     - +76.4
-     - +29.2
+     - +176.0
+     - +476.0
+     - +78.5
+     - +26.5
    * - ``ring_*``, ``ring_rst_n``, scan chain 7
      - ``func``, ``bist``
      - 5.0 ns
      - 3.0 ns, 0
-     - +1,439.7
-     - +2,125.5
-     - +96.4
-     - +35.3
+     - +1,399.8
+     - +2,147.8
+     - +83.2
+     - +27.1
    * - every data port
      - ``shift``
      - 10.0 ns
      - 6.0 ns, 0
-     - +4,316.5
-     - +5,048.1
-     - +88.9
-     - +26.6
+     - +4,274.9
+     - +5,085.3
+     - +95.3
+     - +33.9
 
 Every path across a partition port meets in flat timing.
 
@@ -345,9 +345,9 @@ from the flat reading of the budgets, which counted from the mean over both
 levels' registers; flat timing now takes the top's own reference
 registers, as the top's timing does. The credit path was a skew inside the
 top, which the top's closing stage met (``runs/top_closing.rst``). On the
-sign-off outputs of the layouts of commit ee2edb7 flat timing passes in
-every mode and corner: setup +10.2 ps at SS in ``func`` and ``bist``, hold
-+21.4 ps at SS and +8.2 ps at FF.
+outputs of the sign-off run of release 1.4 flat timing passes in every mode
+and corner: setup +15.2 ps at SS in ``func`` and ``bist``, hold +24.3 ps at
+SS and +9.0 ps at FF.
 
 core_rst_n and ring_rst_n are asynchronous. They clear only the reset
 synchronizers, and their paths are bounded by a maximum delay with hold
@@ -417,11 +417,11 @@ straps land on the partitions' M6 pins. M5 and M7 both run north to south,
 so the M6 straps carry the spine's current between them. A first top grid
 without them fed the spine through the one M5 strap of each net that lay
 under an M7 strap, and its west edge dropped 4.3%. With them the top drops
-0.79% on VDD and 0.91% on VSS in ``func``, and 1.26% on VDD and 1.41% on
+0.82% on VDD and 0.94% on VSS in ``func``, and 1.26% on VDD and 1.41% on
 VSS in ``bist``, where the eight partitions draw 382.5 mW of the top's
-402.3 mW (the sign-off run of ``make signoff`` on commit ee2edb7, whose
-BIST configuration still counts each partition at the 47.81 mW of an
-earlier partition run).
+402.3 mW (the sign-off run of ``make signoff`` on commit 01dba3c, release
+1.4, whose BIST configuration still counts each partition at the 47.81 mW
+of an earlier partition run).
 
 Test
 ----
@@ -574,4 +574,7 @@ RTL freeze
 The RTL is frozen at commit b0d4257, the last change that the layout runs
 called for (the seed passed down the spine a row a cycle). A later RTL
 change needs a reason from a report, a review or a failing test, and is
-recorded in runs/ with that reason.
+recorded in runs/ with that reason. Since the freeze the RTL changed for
+the faults of the design review: F1 to F5 in commit 00da3c2 (release 1.2),
+F6 and F7 in commit 1d6b109 (release 1.3), and F8 in commit f64ef3a
+(release 1.4). Commit b5fb179 renamed one field and changed no logic.
