@@ -339,3 +339,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - 0 (router); drc deck clean
      - 32,551 and 340,338 um2 die
      - wrapped_arrival_numbers.rst, signoff_ctu_part.txt, signoff_ctu_top.txt
+   * - top extra bench +test=flush (commit 2a92bb2, --only bench,coverage,mutants)
+     - ctu_top
+     - SIGNOFF PARTIAL: bench, coverage and mutants pass; mutants 30 of 30 and 20 of 20 (survivor 107 caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - park_flush_flag.rst
