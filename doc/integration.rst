@@ -443,7 +443,7 @@ overtaking SYN at four partitions          not simulated                     a b
                                                                              run
 parking entries shared between sets in     not modelled                      the bench accepts retry where the reference model
 the reference model                                                          parks, as before
-top's release run                          not run for release 1.4           time, and the partition's passed
+top's release run                          SIGNOFF PASS on commit 250264a    release 1.4's layouts; see the README
 CI duration                                2,269 s on the landing at commit  over the aim. Which steps grew was not traced,
                                            01dba3c (aim 30 minutes)          since CI keeps no output of a passing run
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its

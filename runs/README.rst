@@ -349,3 +349,13 @@ estimated wires; routed runs are timed on the final report's extraction.
      - n/a
      - n/a
      - park_flush_flag.rst
+   * - top release run (commit 250264a, --release), layouts of release 1.4
+     - ctu_top
+     - SIGNOFF PASS, nothing open; record figures 21 of 21
+     - +14.8
+     - 0
+     - +2.8
+     - none
+     - drc deck clean
+     - 340,338 um2 die
+     - signoff_release_top.txt

@@ -186,7 +186,8 @@ reset ports, worst at SS                  n/a                 1,734.3 ps
 
 The top's mutant survivor is the parking store's allocate inverted where
 entry 1 takes its flush flag, as in release 1.3. Not run: the fresh-clone
-rebuild, and ``signoff run --release`` at the top. The partition's
+rebuild. ``signoff run --release`` at the top, run after the release on
+commit 250264a, passed (``runs/signoff_release_top.txt``). The partition's
 ``--release`` run on commit 0467dd8, whose partition inputs are those of
 2ea43eb and of this release, passed (``runs/signoff_release.txt``).
 
