@@ -516,12 +516,13 @@ SIGNOFF_JOBS ?= 4
 # of one level run at once. A lane stops at its first failure, while the
 # others go on.
 # Thread counts are fixed so that runs repeat, and only capped by the
-# machine's cores. The busiest stretch, the top's layout beside the bench
-# subsets, the partition's checks and the top's early sign-off, takes
-# 6 + 3 + 4 + 3 threads.
+# machine's cores. The layout takes 8, as in the sign-off build. A fresh
+# clone laid out at 6 gave the same DEF at both levels, so the count changes
+# only the run time. The top's layout runs beside the bench subsets and the
+# top's early sign-off, 8 + 3 + 3 threads, once the partition's checks end.
 CI_CORES := $(shell nproc)
 ci_threads = $(shell echo $$(( $(1) < $(CI_CORES) ? $(1) : $(CI_CORES) )))
-CI_SETTINGS = PNR_THREADS=$(call ci_threads,6) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
+CI_SETTINGS = PNR_THREADS=$(call ci_threads,8) SYNTH_THREADS=$(call ci_threads,4) TIMING_THREADS=$(call ci_threads,2) \
   EQUIVALENCE_THREADS=$(call ci_threads,4) CHECK_THREADS=$(call ci_threads,2) SIGNOFF_JOBS=$(call ci_threads,3)
 ci_make = $(MAKE) --no-print-directory -j1 --no-keep-going
 
