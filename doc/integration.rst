@@ -444,8 +444,8 @@ overtaking SYN at four partitions          not simulated                     a b
 parking entries shared between sets in     not modelled                      the bench accepts retry where the reference model
 the reference model                                                          parks, as before
 top's release run                          SIGNOFF PASS on commit 250264a    release 1.4's layouts; see the README
-CI duration                                2,269 s on the landing at commit  over the aim. Which steps grew was not traced,
-                                           01dba3c (aim 30 minutes)          since CI keeps no output of a passing run
+CI duration                                2,396 s in a fresh clone of       over the aim, because the top's ECO round inserts
+                                           commit a3e3c91 (aim 30 minutes)   hold buffers after routing and reroutes them
 timing of the partitions at the top's      by timing view, not flat          the sign-off command times the partition by its
 sign-off                                                                     Liberty views, and flat timing is the project's
                                                                              own check

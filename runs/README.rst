@@ -359,3 +359,23 @@ estimated wires; routed runs are timed on the final report's extraction.
      - drc deck clean
      - 340,338 um2 die
      - signoff_release_top.txt
+   * - CI on commit 95a92ba
+     - both
+     - failed after 2,341 s: disk full while the top's closing stage wrote its database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ci_time_and_space.rst
+   * - ``.ci/run`` in fresh clones of commits 95a92ba (6 threads) and a3e3c91 (8 threads)
+     - both
+     - CI passes, in 2,964 s and 2,396 s; final DEF of each level byte for byte as in release 1.4
+     - +48.5 partition, +0.3 top (router's extraction)
+     - 0
+     - +10.1 partition, +5.1 top (router's extraction)
+     - not read
+     - 0 (router)
+     - 32,551 and 340,338 um2 die
+     - ci_time_and_space.rst
